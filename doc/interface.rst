@@ -76,7 +76,7 @@ With ``t(i)`` = +1 for a sign input of 1 and -1 for 0, the sample is
 ``sample = sat16( (sum over i of t(i) * w(s,i)) * 2**WEIGHT_SHIFT )``
 
 where ``sat16`` clamps to -32768 .. 32767. The sum is formed exactly, so no
-rounding is needed. A code therefore spans -32768 to 32767 - 2**WEIGHT_SHIFT
+rounding is needed. A code therefore spans -32768 to 32768 - 2**WEIGHT_SHIFT
 output LSBs for every ``WEIGHT_WIDTH`` from 12 to 15, which is the binary
 point that keeps a 16-bit full scale.
 
@@ -284,7 +284,7 @@ weight code. Words 128 to 255 hold the last-good copy.
 
 For a record of slice ``s`` from lane ``n``, with ``mu`` from ``CTRL``:
 
-``delta = (error * 2**16) >> mu`` (arithmetic shift, exact in 34 bits)
+``delta = (error * 2**16) >> mu`` (an arithmetic shift, with the sum below formed in 33 bits)
 
 ``acc(s,i) = sat32(acc(s,i) + t(i) * delta)`` for ``i`` = 0 to 15
 
@@ -539,7 +539,8 @@ answered with ``pslverr``. Reserved bits read 0.
    * - 0x010
      - ``ERRORS``
      - W1C
-     - bit 0 ``stream_error``, bits 15:8 ``nominal[7:0]``
+     - bit 0 ``stream_error``, bits 15:8 ``nominal[7:0]``. A core reset
+       clears both before the reload sets ``nominal``
    * - 0x014
      - ``DROPS0``
      - RO, any write clears
