@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case
+and led to a change of the plan or the specification. Findings R1 to R13
+come from that review. R14 to R17 come from a second review, made after the
+interface specification was written. A test or run marked "to be run" does
+not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - With 8 entries and a start that waited on fill reports, each output
+       FIFO held 6 to 7 entries before the first pop and overflowed at every
+       lane and core phase. The stream never held, and a late lane clock made
+       the other lanes overflow.
+     - serious
+     - ``out_flush`` clears both pointers, ``out_start`` starts the writes
+       and ``out_enable`` follows after ``START_DELAY`` core cycles. The FIFO
+       has 16 entries, and depth and delay are derived in the interface
+       specification.
+     - Testbench run with lane phases spread over the cycle and one lane
+       clock started late, to be run.
+   * - R2
+     - With ``rec_valid`` and ``rec_pop`` registered at both ends, a lone
+       requesting lane was granted again before its valid fell. One record
+       was applied four or five times, and the read pointer passed the write
+       pointer.
+     - serious
+     - Records and weights cross with credits, a valid pulse forward and a
+       credit pulse back.
+     - Testbench check that each record reaches the engine once and each
+       weight slice arrives once, to be run.
+   * - R3
+     - A reset of one side of a crossing corrupted the other. A core reset
+       alone left output FIFO pointers 13 apart, a lane reset changed three
+       Gray bits at once, and an APB or core reset replayed the last command.
+     - serious
+     - Both halves of each crossing reset together through their own
+       synchronizers. The near side refuses transfers while the far side is
+       in reset.
+     - Testbench runs with each reset alone in mid-traffic and an access in
+       the first cycle after it ends, to be run.
+   * - R4
+     - A synchronously reset divider gave ``lms_clk`` no edge during the core
+       reset, so engine and SRAM wrapper flops left reset unknown, and a
+       power-up strobe could advance ``ref_slice``.
+     - serious
+     - Divider enable registers reset asynchronously and release first. Each
+       divided domain has its own reset synchronizer and is released before
+       its source domain.
+     - Four-state simulation with no unknown control output after reset, to
+       be run.
+   * - R5
+     - At the first power-up the random last-good copy was reloaded as good
+       weights, and a record from a slice without weights could make its
+       accumulators unknown.
+     - serious
+     - Each last-good word has a check field. A failing copy is replaced by
+       nominal weights and sets a sticky status bit. Slices without weights
+       send no records.
+     - Testbench run from random SRAM contents, and a run that reloads a
+       saved copy, to be run.
+   * - R6
+     - The converter runs before the lane leaves reset, so its rotation could
+       be at slice 5 when the lane labels the first strobe slice 0, and every
+       error was formed against the wrong slice.
+     - serious
+     - ``adc_half_clk`` is held low during the lane reset and the converter
+       restarts at slice 0 on its first edge, as the integration notes and
+       the testbench's converter model state.
+     - Testbench run with a lane reset in mid-traffic, records checked
+       against the model's slices, to be run.
+   * - R7
+     - Weights were resent only after a core reset, so a lane reset alone
+       left the lane uncalibrated for at least 16 us and the stream off, for
+       good if its strobes stopped.
+     - serious
+     - The top resends a lane's 128 weights when that lane leaves a reset of
+       its own.
+     - Testbench run with a lane reset alone, weights compared with the
+       accumulators and realignment time bounded, to be run.
+   * - R8
+     - A clock mux on both branches left the divider flop's clock-to-output
+       delay (89 to 103 ps at SS) between source and divided clock, over the
+       80 ps limit before any tree skew.
+     - serious
+     - Clock-gate dividers with a twin gate on the source branch.
+     - Skew script on the routed design at SS and FF, both pairs at
+       exchanging flops, to be run.
+   * - R9
+     - An even IR split left the top short. The SRAMs put 2.4 W/mm2 into the
+       left leg, which drops about 2 to 4% at the top.
+     - serious
+     - 0.8% for the lane and 2.2% for the top, a denser mesh over the left
+       leg and feed points at the chip's bump pitch.
+     - Sign-off IR analysis at both levels, to be run.
+   * - R10
+     - The bottom-leg crossing was undercounted. With every wire counted it
+       fills M6 over the lanes to about 94% after straps and derate.
+     - minor
+     - Every wire is counted in the plan (884 at the cut beside lane 1).
+       Lane outputs take M6 over the lanes and lane inputs and scan take M4
+       in the upper strip, with the M6 straps at 8.64 um.
+     - Global route of the top with no overflow, to be run.
+   * - R11
+     - The top's cell estimate left out about 4,500 to 5,000 physical cells
+       (port buffers, bus repeaters, SRAM hold buffers).
+     - minor
+     - Added to the unit table and to the sizing of strips, channels and
+       left leg.
+     - Placed cell counts by unit in the first placement record, to be run.
+   * - R12
+     - Over 650 um an RVT core trunk takes over 300 ps, which puts lane 7's
+       core flops more than 100 ps after top flops held to 350 ps.
+     - minor
+     - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
+       350 ps, lane core flops at 330 to 400 ps.
+     - Insertion and skew script on the routed design, to be run.
+   * - R13
+     - Taken from the ideal edge, the output budget left -28 ps after an RVT
+       flop (1,000 - 500 - 30 ps).
+     - minor
+     - None needed. Port budgets count from the mean clock arrival at the
+       port registers, which leaves 470 ps, and the output register lines
+       the notch edge.
+     - Sign-off constraint and slack checks of the top in ``func``, to be
+       run.
+   * - R14
+     - ``adc_half_clk`` has no timing relation to the capture registers, so
+       input hold can pass sign-off and fail in silicon when it runs ahead of
+       the capture clocks.
+     - serious
+     - ``adc_half_clk`` is taken from the divider gate and driven by a clock
+       buffer at the end of the capture tree. A project check holds its port
+       arrival within 30 ps of the mean capture-register arrival at SS and
+       FF, and the minimum input delay is -30 ps.
+     - Project timing check after the lane's clock tree, to be run.
+   * - R15
+     - A one-cycle ``out_flush`` or ``out_start`` pulse can fall between two
+       edges of a lane clock of the same period and be missed.
+     - serious
+     - Both are levels held for several cycles, as the interface
+       specification states in section "Output FIFO and alignment".
+     - Testbench run with lane phases spread over the cycle, to be run.
+   * - R16
+     - The ``out_start`` synchronizers of different lanes settle in 3 or 4
+       cycles, so each realignment can change the delay between channels by
+       four samples.
+     - serious
+     - Open. Proposed rule: a marker on every sixteenth entry from a lane
+       counter restarted only by the lane reset, and pop control per lane,
+       so that the top aligns the lanes on marked entries.
+     - To be run once the rule is adopted.
+   * - R17
+     - A lane held in reset accepts no weights, so the weight bus, then the
+       LMS engine and then APB accesses to the window wait for it.
+     - serious
+     - Weights for a lane in reset are discarded and taken as accepted. The
+       resend after that lane's reset replaces them.
+     - Testbench run with a lane held in reset while the others run and APB
+       accesses the window, to be run.

@@ -1,0 +1,237 @@
+Integration notes
+=================
+
+The calibrator is an L-shaped block that sits between the eight converters
+of the receiver and its down-converter. Each converter abuts the bottom edge
+under its own lane and sends one 121-bit word per half-rate cycle. The
+down-converter sits in the notch above lanes 1 to 7 and takes the 512-bit
+output stream from the notch's inner vertical edge. Control is a 32-bit APB4
+slave on the left edge. Ports, registers and behaviour are specified in the
+interface specification, and sizes and budgets in the design plan. These
+notes give what the chip must supply and what it can rely on.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - source and relation
+   * - ``laneN_clk`` (N = 0 to 7)
+     - 1.0 GHz
+     - converter N, frequency-locked to ``core_clk`` at any phase
+   * - ``core_clk``
+     - 1.0 GHz
+     - chip clock generator
+   * - ``apb_clk``
+     - 100 MHz
+     - any source, asynchronous to the others
+   * - all clock ports in scan shift
+     - 100 MHz
+     - the tester's scan clock
+
+Each lane clock must have exactly the frequency of ``core_clk`` on average.
+After an alignment each output FIFO holds 6 to 7 entries and has at least 6
+spare in each direction, so the phase of a lane clock may wander against
+``core_clk`` by less than 6 ns. More wander causes an over- or underflow,
+which stops the stream, sets ``ERRORS.stream_error`` and starts a new
+alignment.
+
+The divided clocks are made inside the block by clock gates, which pass the
+high phase of the source. ``laneN_adc_half_clk`` is therefore high for the
+high phase of ``laneN_clk`` (about 500 ps) once every 2 ns. The converter
+must use its rising edge only.
+
+In scan shift the chip must drive the scan clock on every clock port,
+``laneN_clk`` included, in place of the functional clocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domains
+     - clock that must run at release
+   * - ``laneN_rst_n``
+     - lane N and its half-rate domain
+     - ``laneN_clk``
+   * - ``core_rst_n``
+     - core and LMS, and the core side of every lane
+     - ``core_clk``
+   * - ``apb_rst_n``
+     - APB slave
+     - ``apb_clk``
+
+Every reset is active low, asserts asynchronously and is released
+synchronously inside the block. A reset must be held low for at least 40 ns
+(four ``apb_clk`` cycles), because each domain takes the resets of the
+domains it exchanges data with through a synchronizer on its own clock, and
+``apb_clk`` is the slowest of them. The clock of a domain must run when its
+reset is released. A reset can be asserted with its clock stopped.
+
+At power-up all three resets are asserted with the clocks running. They can
+be released in any order, because each reset alone is handled, as the
+interface specification states in section "Resets". Releasing the lane
+resets no later than ``core_rst_n`` avoids a second weight transfer. If
+``core_rst_n`` is released first, the reload sends weights to the lanes that
+are still in reset, which discard them, and sends them again when each lane
+leaves reset.
+
+Inside the block, after ``core_rst_n`` rises the core domain leaves reset
+within about 13 core cycles and the reload of the SRAMs starts. An APB
+access while the core is in reset ends at once with ``pslverr``.
+``STATUS.reload_busy`` shows when the reload is done, and
+``STATUS.all_loaded`` when every slice of every lane holds weights.
+
+Converter interface
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - timing
+   * - ``laneN_adc_decision[103:0]``, ``laneN_adc_reference[15:0]``,
+       ``laneN_adc_strobe``
+     - in
+     - change only from 0 ps to 800 ps after a rising edge of
+       ``laneN_adc_half_clk`` at the pin
+   * - ``laneN_adc_half_clk``
+     - out
+     - half-rate clock, rising edge every 2 ns
+   * - ``laneN_clk``, ``laneN_rst_n``
+     - in
+     - lane clock and reset
+
+The input budget counts from the mean clock arrival at the lane's capture
+registers. The block holds the arrival of ``laneN_adc_half_clk`` at its pin
+within 30 ps of that mean at the slow and fast corners, so the converter can
+time its outputs from ``laneN_adc_half_clk`` at the pin. A converter that
+changes its outputs less than 0 ps after that edge breaks input hold.
+
+The lane holds ``laneN_adc_half_clk`` low while ``laneN_rst_n`` is low. Its
+first rising edge after the release, about 4 ``laneN_clk`` cycles later,
+marks the start of the reference rotation. The converter must restart its
+rotation at slice 0 on that edge, so its first strobe after a lane reset
+refers to slice 0 and each later strobe to the next slice in turn, whether
+the lane made a record of the strobe or not. The first strobe must come at
+least 16 half-rate cycles after that edge, and strobes must be at least
+1,024 half-rate cycles apart in normal operation. The testbench's converter
+model follows this convention.
+
+Output to the down-converter
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - timing
+   * - ``dout_data[511:0]``, ``dout_valid``
+     - out
+     - ``core_clk``, change only from 0 ps to 500 ps after the mean clock
+       arrival at the output register
+
+The down-converter captures the stream on the next rising edge of
+``core_clk``. The output register's clock arrives 300 to 350 ps after the
+``core_clk`` port. The down-converter's capture registers must be clocked
+from the same chip clock, with their arrival matched to that of the output
+register so that the 500 ps remaining in the cycle cover its setup and the
+skew between the two.
+
+``dout_data[64n+16k +: 16]`` is sample ``k`` of channel ``n``, sample 0 the
+oldest. ``dout_valid`` is high when all eight lanes give an entry and
+``dout_data`` is zero when it is low. In steady state ``dout_valid`` is high
+in every core cycle.
+
+The stream stops during an alignment. Alignment happens after reset, when
+``CMD.realign`` is written, when any lane leaves a reset of its own, and
+after a FIFO error. The delay between channels is fixed from the end of one
+alignment to the start of the next. It can change by four samples (one
+FIFO entry of one channel) at each new alignment, which is an open item of
+the design. Until it is fixed, the down-converter must measure the
+delay between channels again after every alignment (``STATUS.streaming``
+falling and rising again).
+
+Abutment
+--------
+
+The converters abut the bottom edge of the bottom leg. The 124 pins of lane
+N (its converter word, ``laneN_clk``, ``laneN_rst_n`` and
+``laneN_adc_half_clk``) are on M5 in the 79 um under lane N. Lanes stand at a
+pitch of 91 um with lane 0 at the left, so the converters must keep that
+pitch.
+
+The down-converter abuts the notch's inner vertical edge, which carries the
+513 output pins on M4 over 110 um, and the top edge of the bottom leg over
+lanes 1 to 7, which carries no pins. The block routes signals up to M7 and
+has its supply mesh on M8 and M9, so the chip must not route over it.
+
+Clock, reset, APB and scan ports are on the left edge on M4.
+
+Power
+-----
+
+The block's supply pins are on the M9 layer of its mesh. Its static drop limit of 3% per
+rail is divided as 0.8% inside each lane and 2.2% at the top. The top's
+analysis takes its feed points on the straps at the chip's bump pitch. The
+chip must therefore place supply bumps over the block at that pitch,
+densest over the left leg, where the SRAMs draw about 2.4 W/mm2.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``scan_enable``
+     - 1 for shift, opens every clock gate
+   * - ``test_mode``
+     - 1 in test, makes every reset synchronizer pass its raw reset
+   * - ``scan_in[36:0]``, ``scan_out[36:0]``
+     - chains 4N to 4N+3 in lane N, chains 32 to 36 in the top
+
+Both controls must be 0 in functional operation. The chains are stitched by
+the flow, and ``scan_out`` is 0 in the RTL. Chains 4N to 4N+2 run on
+``laneN_clk``, 4N+3 and 32 to 34 on ``core_clk``, 35 on the LMS clock and 36
+on ``apb_clk``. Shift is timed at 100 MHz. Capture at speed is not a mode of
+the block and is not timed.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - layout of ``cal_top`` with the eight lanes
+   * - LEF
+     - abstract of ``cal_top`` (and of ``cal_lane``)
+   * - Liberty
+     - timing model at SS and at FF, each written in a session with only its
+       corner loaded
+   * - netlist
+     - Verilog netlist with scan stitched
+   * - SPEF
+     - parasitics of each level
+   * - SDC
+     - constraints for ``func`` and ``scan_shift``
+   * - clock matrix
+     - the relationship matrix of the five clocks
+
+The Liberty views are written from constraints without a driving cell on
+the clock ports, so that the port's driver is not counted into every arc.
+The design is signed off only when the sign-off run passes at every level,
+and the README states the status of the views handed off.
