@@ -1,6 +1,6 @@
 package cal_pkg;
 
-  parameter int WEIGHT_WIDTH = 14;
+  parameter int WEIGHT_WIDTH = 15;
   parameter int WEIGHT_SHIFT = 16 - WEIGHT_WIDTH;
 
   parameter int SLICES = 8;

@@ -1,0 +1,95 @@
+module cal_top_clocks (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic apb_clk,
+  input  logic apb_rst_n,
+  input  logic scan_enable,
+  input  logic test_mode,
+  output logic core_gated_clk,
+  output logic lms_clk,
+  output logic lms_reset_n,
+  output logic core_reset_n,
+  output logic apb_reset_n,
+  output logic apb_seen_reset_n,
+  output logic core_seen_reset_n
+);
+
+  logic       divider_reset_n;
+  logic       core_enable;
+  logic [3:0] lms_phase;
+
+  // divider enables
+  // These flops reset asynchronously and are released first, so that both
+  // clock branches run while the core and lms domains are still in reset.
+  cal_reset_sync u_divider_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (divider_reset_n)
+  );
+
+  always_ff @(posedge core_clk or negedge divider_reset_n) begin
+    if (!divider_reset_n) begin
+      core_enable <= 1'b0;
+      lms_phase   <= 4'b0001;
+    end else begin
+      core_enable <= 1'b1;
+      lms_phase   <= {lms_phase[2:0], lms_phase[3]};
+    end
+  end
+
+  // clock branches
+  cal_clock_gate u_core_gate (
+    .clk         (core_clk),
+    .enable      (core_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (core_gated_clk)
+  );
+
+  cal_clock_gate u_lms_gate (
+    .clk         (core_clk),
+    .enable      (lms_phase[3]),
+    .test_enable (scan_enable),
+    .gated_clk   (lms_clk)
+  );
+
+  // domain resets, lms released before core
+  cal_reset_sync u_lms_reset (
+    .clk        (lms_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (lms_reset_n)
+  );
+
+  cal_reset_sync u_core_reset (
+    .clk        (core_gated_clk),
+    .rst_n      (lms_reset_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_reset_n)
+  );
+
+  cal_reset_sync u_apb_reset (
+    .clk        (apb_clk),
+    .rst_n      (apb_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (apb_reset_n)
+  );
+
+  // resets seen across the apb crossing
+  // Each side takes the far domain's released reset, so it leaves reset
+  // only after the far side has.
+  cal_reset_sync u_apb_seen_reset (
+    .clk        (core_gated_clk),
+    .rst_n      (apb_reset_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (apb_seen_reset_n)
+  );
+
+  cal_reset_sync u_core_seen_reset (
+    .clk        (apb_clk),
+    .rst_n      (core_reset_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_seen_reset_n)
+  );
+
+endmodule
