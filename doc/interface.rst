@@ -22,7 +22,7 @@ Parameters
      - value
      - meaning
    * - ``WEIGHT_WIDTH``
-     - 14 (12 to 15 accepted)
+     - 15 (12 to 15 accepted)
      - width of a signed weight code
    * - ``WEIGHT_SHIFT``
      - 16 - ``WEIGHT_WIDTH``
