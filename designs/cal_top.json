@@ -141,9 +141,17 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lms",
+      "+test=strobes",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=phase",
+      "+test=phase_near",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

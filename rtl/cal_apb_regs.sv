@@ -127,7 +127,9 @@ module cal_apb_regs
   // apb slave
   assign apb_link_reset_n = apb_reset_n && core_seen_reset_n;
   assign core_down = !core_seen_reset_n;
-  assign setup = apb_psel && !apb_penable && !busy && !apb_pready;
+  // A transfer is also taken in its access phase, because the setup phase
+  // can fall in the cycles in which this side is still held in reset.
+  assign setup = apb_psel && !busy && !apb_pready;
 
   // An access while the core is seen in reset ends in its first access
   // cycle with pslverr, and so does one that is waiting when the core resets.

@@ -29,14 +29,23 @@ module cal_top_clocks (
   );
 
   always_ff @(posedge core_clk or negedge divider_reset_n) begin
-    if (!divider_reset_n) begin
-      core_enable <= 1'b0;
-      lms_phase   <= 4'b0001;
-    end else begin
-      core_enable <= 1'b1;
-      lms_phase   <= {lms_phase[2:0], lms_phase[3]};
-    end
+    if (!divider_reset_n)
+      lms_phase <= 4'b0001;
+    else
+      lms_phase <= {lms_phase[2:0], lms_phase[3]};
   end
+
+  // The twin gate's enable is a kit flop whose output stays 1, reset included,
+  // so the core clock runs through a core reset and the synchronous reset
+  // clears the outputs while the reset is held. Inferred, synthesis would
+  // fold it to a tie, and a gate with a tied enable passes no edge in timing.
+  DFFASRHQNx1_ASAP7_75t_R u_core_enable (
+    .CLK    (core_clk),
+    .D      (1'b0),
+    .RESETN (divider_reset_n),
+    .SETN   (1'b1),
+    .QN     (core_enable)
+  );
 
   // clock branches
   cal_clock_gate u_core_gate (
