@@ -61,10 +61,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lms",
+      "+test=strobes",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=phase",
+      "+test=phase_near",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,3 +13,7 @@ sdc = ["constraints/cal_lane.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/cal_lane_scan.sdc"]
+
+# the SRAM is not in the lane; the top's bench, which tests the lane where it stands, needs its model
+[[macro]]
+name = "fakeram7_256x32"
