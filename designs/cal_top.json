@@ -151,7 +151,10 @@
       "+test=reset_apb",
       "+test=phase",
       "+test=phase_near",
-      "+test=registers"
+      "+test=registers",
+      "+test=saturation",
+      "+test=lane_held",
+      "+test=record_full"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@ module cal_tb_converter #(
   input  bit           strobe_on,
   input  int           spacing,
   input  int           first_gap,
+  input  int           limit,
   output logic [103:0] decision,
   output logic [15:0]  reference,
   output logic         strobe,
@@ -115,7 +116,7 @@ module cal_tb_converter #(
 
     if (countdown > 0)
       countdown--;
-    strobe_next = countdown == 0 && strobe_on && spacing > 0;
+    strobe_next = countdown == 0 && strobe_on && spacing > 0 && strobe_count < limit;
     if (strobe_next) begin
       countdown = spacing;
       // the fixed pattern also sets the memory bits of the next strobed conversion

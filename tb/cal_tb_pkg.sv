@@ -51,14 +51,23 @@ package cal_tb_pkg;
   endfunction
 
   // decisions d(s,0..12), memory {second, first}, codes w(s,0..15)
-  function automatic int sample_of(input logic [12:0] decision, input logic [1:0] memory, input int weight[16]);
+  function automatic longint sum_of(input logic [12:0] decision, input logic [1:0] memory, input int weight[16]);
     longint sum;
     sum = weight[15];
     for (int i = 0; i < 13; i++)
       sum += decision[i] ? weight[i] : -weight[i];
     sum += memory[0] ? weight[13] : -weight[13];
     sum += memory[1] ? weight[14] : -weight[14];
-    return sat16(sum * (64'sd1 << WEIGHT_SHIFT));
+    return sum;
+  endfunction
+
+  function automatic int sample_of(input logic [12:0] decision, input logic [1:0] memory, input int weight[16]);
+    return sat16(sum_of(decision, memory, weight) * (64'sd1 << WEIGHT_SHIFT));
+  endfunction
+
+  // the unsaturated sum in whole multiples of full scale, rounded down (-16 to 15)
+  function automatic int scale_of(input longint sum);
+    return int'(sum >>> (WEIGHT_WIDTH - 1));
   endfunction
 
   function automatic logic [15:0] check_field(input logic [31:0] accumulator, input int word);
@@ -132,6 +141,9 @@ package cal_tb_pkg;
     int strobes [8 * 8];
     int records [8 * 8];
 
+    // delivered samples by sum unit (slices j and j+4) and by full-scale multiple of their sum, -16 to 15
+    int scale_count [8 * 4 * 32];
+
     // output stream
     bit aligned [8];
     int next_word [8];
@@ -177,6 +189,8 @@ package cal_tb_pkg;
         last_entry[n] = -1;
         alignments[n] = 0;
         latency[n] = 0.0;
+        for (int i = 0; i < 4 * 32; i++)
+          scale_count[n * 4 * 32 + i] = 0;
         for (int s = 0; s < 8; s++) begin
           strobes[n * 8 + s] = 0;
           records[n * 8 + s] = 0;
@@ -374,10 +388,18 @@ package cal_tb_pkg;
       return version_tail[n * 8 + s];
     endfunction
 
+    function void count_scale(input int n, input int w, input int s, input int index);
+      int weight[16];
+      for (int i = 0; i < 16; i++)
+        weight[i] = version[((n * 8 + s) * VERSIONS + (index % VERSIONS)) * 16 + i];
+      scale_count[(n * 4 + s % 4) * 32 + scale_of(sum_of(decisions_of(n, w, s), memory_of(n, w, s), weight)) + 16]++;
+    endfunction
+
     function bit match_sample(input int n, input int w, input int s, input int value, input bit commit);
       for (int index = first_version(n, w, s); index < end_version(n, w, s); index++) begin
         if (sample_matches(n, w, s, index, value)) begin
           if (commit) begin
+            count_scale(n, w, s, index);
             version_head[n * 8 + s] = index;
             if (hist_strobe[n * HISTORY + (w % HISTORY)] && hist_slice[n * HISTORY + (w % HISTORY)] == s) begin
               hist_seen[n * HISTORY + (w % HISTORY)] = 1;

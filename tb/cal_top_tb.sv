@@ -28,6 +28,7 @@ module cal_top_tb;
   bit strobe_on [8];
   int strobe_spacing [8];
   int first_gap [8];
+  int strobe_limit [8];
   int strobe_count [8];
 
   // APB
@@ -67,6 +68,7 @@ module cal_top_tb;
       strobe_on[n] = 0;
       strobe_spacing[n] = 1024;
       first_gap[n] = 16;
+      strobe_limit[n] = 32'h7fff_ffff;
       lane_start[n] = 0.07 + 0.113 * n;
     end
   end
@@ -188,6 +190,7 @@ module cal_top_tb;
       .strobe_on    (strobe_on[n]),
       .spacing      (strobe_spacing[n]),
       .first_gap    (first_gap[n]),
+      .limit        (strobe_limit[n]),
       .decision     (adc_decision[n]),
       .reference    (adc_reference[n]),
       .strobe       (adc_strobe[n]),
@@ -250,6 +253,29 @@ module cal_top_tb;
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s did not end within %0.0f ns", test, watchdog_ns));
     finish_run();
+  end
+
+  // the stream must stay off while a lane is not loaded
+  bit stream_held;
+  always @(negedge core_clk)
+    if (stream_held && dout_valid)
+      fail("dout_valid is high while a lane's weights are not loaded");
+
+  // Every stop is followed by a whole alignment, so dout_valid stays low at least through the flush, the start
+  // delay, the lane's input register and its first pop.
+  int low_cycles;
+  bit was_valid;
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      was_valid = 0;
+    end else if (dout_valid) begin
+      if (was_valid && low_cycles > 0 && low_cycles < FLUSH_CYCLES + START_DELAY + 2)
+        fail($sformatf("dout_valid was low for only %0d core cycles between two stream runs", low_cycles));
+      was_valid = 1;
+      low_cycles = 0;
+    end else begin
+      low_cycles++;
+    end
   end
 
   // control outputs are known once the resets have acted
@@ -404,6 +430,18 @@ module cal_top_tb;
     end
   endtask
 
+  // exactly count more strobes, then none
+  task automatic strobe_burst(input int n, input int spacing, input int count);
+    strobe_limit[n] = strobe_count[n] + count;
+    start_strobes(n, spacing);
+  endtask
+
+  task automatic end_burst(input int n);
+    wait_strobes(n, strobe_limit[n]);
+    strobe_on[n] = 0;
+    strobe_limit[n] = 32'h7fff_ffff;
+  endtask
+
   task automatic wait_strobes(input int n, input int count);
     while (strobe_count[n] < count)
       @(posedge adc_half_clk[n]);
@@ -496,7 +534,14 @@ module cal_top_tb;
     for (int s = 1; s < 8; s++)
       window_check(2, 16 * s + 15);
     window_check(0, 12);
-    window_check(7, 15);
+    for (int s = 0; s < 8; s++) begin
+      if (u_checker.model.records[0 * 8 + s] > 0)
+        window_check(0, 16 * s + 15);
+      if (u_checker.model.records[7 * 8 + s] > 0)
+        window_check(7, 16 * s + 15);
+    end
+    if (u_checker.model.total_records(7) < 3)
+      fail($sformatf("bench: lane 7 made only %0d records", u_checker.model.total_records(7)));
     if (u_checker.model.total_records(2) < 24)
       fail($sformatf("lane 2 made only %0d records", u_checker.model.total_records(2)));
   endtask
@@ -965,6 +1010,296 @@ module cal_top_tb;
     window_check(4, 16 * 5 + 0);
   endtask
 
+  // Weights set through the window reach the lanes by the resend after a lane reset. In every sum unit one slice
+  // has four weights at the end codes, so its sums run to five times full scale either way.
+  task automatic test_saturation();
+    int count;
+    int missing;
+    int positive;
+    int negative;
+    for (int n = 0; n < 8; n++)
+      converter_mode[n] = MODE_RANDOM;
+    for (int n = 0; n < 8; n++)
+      for (int j = 0; j < 4; j++) begin
+        int primary;
+        primary = j + 4 * ((n + j) % 2);
+        for (int i = 0; i < 4; i++)
+          window_write(n, 16 * primary + i, i % 2 == 0 ? 32'h7fff_ffff : 32'h8000_0000);
+      end
+
+    // every lane reset at once, so the resends queue up behind each other
+    u_checker.model.expect_stream = 0;
+    for (int n = 0; n < 8; n++) begin
+      lane_rst_n[n] = 0;
+      wait_ns(1.3);
+    end
+    wait_ns(50.0);
+    for (int n = 7; n >= 0; n--) begin
+      lane_rst_n[n] = 1;
+      wait_ns(2.1);
+    end
+    stream_up(9000.0);
+    apb_expect(REG_LOADED0, 32'hffff_ffff, '1);
+    apb_expect(REG_LOADED1, 32'hffff_ffff, '1);
+
+    // records whose samples and errors saturate, eight from lane 0 and two from each other lane
+    set_records(1, 12);
+    strobe_burst(0, 160, 8);
+    for (int n = 1; n < 8; n++)
+      strobe_burst(n, 400 + 16 * n, 2);
+    for (int n = 0; n < 8; n++)
+      end_burst(n);
+    wait_ns(2000.0);
+    quiesce();
+    check_drops('0, '0);
+    for (int n = 0; n < 8; n++)
+      for (int s = 7; s >= 0; s--)
+        if (u_checker.model.records[n * 8 + s] > 0) begin
+          window_check(n, 16 * s + 15);
+          break;
+        end
+
+    // each sum unit saw sums of 1, 2 and 4 times full scale and of -2, -3 and -5 (rounded down)
+    missing = 0;
+    positive = 0;
+    negative = 0;
+    for (int n = 0; n < 8; n++)
+      for (int j = 0; j < 4; j++) begin
+        int scales[6];
+        scales = '{1, 2, 4, -2, -3, -5};
+        for (int k = 0; k < 6; k++) begin
+          count = u_checker.model.scale_count[(n * 4 + j) * 32 + scales[k] + 16];
+          if (count == 0) begin
+            fail($sformatf("bench: lane %0d sum unit %0d gave no sample at %0d times full scale", n, j, scales[k]));
+            missing++;
+          end
+        end
+        for (int k = 1; k < 16; k++)
+          positive += u_checker.model.scale_count[(n * 4 + j) * 32 + k + 16];
+        for (int k = -16; k < -1; k++)
+          negative += u_checker.model.scale_count[(n * 4 + j) * 32 + k + 16];
+      end
+    $display("saturation: %0d samples saturated high, %0d low, %0d sum ranges missed", positive, negative, missing);
+  endtask
+
+  // rising edges of a lane's half-rate clock, sampled every 0.1 ns
+  task automatic count_edges(input int n, input real span_ns, output int edges);
+    logic last;
+    edges = 0;
+    last = adc_half_clk[n];
+    for (int step = 0; step < int'(span_ns * 10.0); step++) begin
+      #0.1;
+      if (adc_half_clk[n] === 1'b1 && last !== 1'b1)
+        edges++;
+      last = adc_half_clk[n];
+    end
+  endtask
+
+  // Lane 0 stays in reset through a core reset. The reload discards its weights and goes on, the other lanes
+  // load and apply records, and the stream waits until lane 0 is released and its weights are resent.
+  task automatic test_lane_held();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    int polls;
+    int edges;
+    real taken_ns;
+    logic [31:0] value;
+    int records_before [8 * 8];
+    int pauses;
+    set_records(1, 5);
+    staggered_strobes(1024);
+    wait_ns(1000.0);
+    strobes_off();
+    wait_ns(1500.0);
+
+    u_checker.model.expect_stream = 0;
+    @(posedge lane_clk[0]);
+    #0.3;
+    lane_rst_n[0] = 0;
+    wait_ns(60.0);
+    stream_held = 1;
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 0;
+    wait_ns(100.0);
+    @(posedge apb_clk);
+    #1;
+    core_rst_n = 1;
+
+    // the reload ends with lane 0 still in reset
+    polls = 0;
+    do begin
+      apb_access(0, REG_STATUS, '0, 4'b0000, status, error);
+      polls++;
+    end while ((error || status[1]) && polls < 500);
+    if (error || status[1])
+      fail("the reload did not end while lane 0 was held in reset");
+    apb_expect(REG_STATUS, 32'h0000_fe00, 32'h0000_ff0f);
+    apb_expect(REG_LOADED0, 32'hffff_ff00, '1);
+    apb_expect(REG_LOADED1, 32'hffff_ffff, '1);
+
+    // With the stream off the model sees no sample, so it is told that the reload's weights are in place.
+    wait_ns(200.0);
+    for (int n = 1; n < 8; n++)
+      u_checker.model.restart_versions(n);
+
+    // two records from each of the other lanes are applied, and window accesses complete
+    records_before = u_checker.model.records;
+    set_records(1, 5);
+    for (int n = 1; n < 8; n++)
+      strobe_burst(n, 64 + 8 * n, 2);
+    for (int n = 1; n < 8; n++)
+      end_burst(n);
+    wait_ns(2000.0);
+    quiesce();
+    check_drops('0, '0);
+    for (int n = 1; n < 8; n++)
+      for (int s = 7; s >= 0; s--)
+        if (u_checker.model.records[n * 8 + s] > records_before[n * 8 + s]) begin
+          window_check(n, 16 * s + 15 - 3 * (n % 2));
+          break;
+        end
+    value = u_checker.model.accumulator[0 * 128 + 16 * 5 + 9] + (32'd211 << ACC_SHIFT);
+    window_write(0, 16 * 5 + 9, value);
+    window_check(0, 16 * 5 + 9);
+    apb_expect(REG_STATUS, 32'h0000_fe00, 32'h0000_ff0f);
+
+    // lane 0 leaves reset, and its clock stops now and then while its weights come in
+    stream_held = 0;
+    pauses = 0;
+    u_checker.model.restart_versions(0);
+    @(posedge apb_clk);
+    #1;
+    lane_rst_n[0] = 1;
+    first_access(REG_STATUS, data, error, completed);
+    if (error)
+      fail("STATUS read after the lane reset answered with pslverr");
+    // Pauses stop while two slices are still to come, so that the alignment after the last one sees every flush.
+    do begin
+      apb_read(REG_LOADED0, data);
+      if ($countones(data[7:0]) > 5)
+        break;
+      lane_hold[0] = 1;
+      wait_ns(30.0 * period_ns);
+      lane_hold[0] = 0;
+      pauses++;
+    end while (pauses < 40);
+    wait_stream(3000.0, taken_ns);
+    $display("lane 0 released: its clock paused %0d times, stream aligned %0.0f ns after the pauses", pauses, taken_ns);
+    if (pauses == 0)
+      fail("bench: lane 0 loaded its weights before its clock could be paused");
+    u_checker.model.expect_stream = 1;
+    apb_expect(REG_LOADED0, 32'hffff_ffff, '1);
+    apb_expect(REG_STATUS, 32'h0000_ff09, 32'h0000_ff0f);
+    apb_expect(REG_ERRORS, 32'h0000_ff00, 32'h0000_ff01);
+    window_check(0, 16 * 5 + 9);
+
+    // in test mode the reset synchronizers pass the raw reset, so the half-rate clocks run and stop at once
+    u_checker.model.expect_stream = 0;
+    u_checker.model.monitor_on = 0;
+    test_mode = 1;
+    wait_ns(20.0);
+    for (int n = 0; n < 8; n++) begin
+      count_edges(n, 50.0, edges);
+      if (edges < 20)
+        fail($sformatf("lane %0d: adc_half_clk gave %0d rising edges in 50 ns with test_mode set", n, edges));
+    end
+    lane_rst_n[2] = 0;
+    wait_ns(0.3);
+    if (adc_half_clk[2] !== 1'b0)
+      fail("lane 2: adc_half_clk is not low at once when the lane reset asserts with test_mode set");
+    count_edges(2, 20.0, edges);
+    if (edges != 0)
+      fail("lane 2: adc_half_clk rose while the lane reset was held with test_mode set");
+    lane_rst_n[2] = 1;
+    test_mode = 0;
+  endtask
+
+  // record FIFO runs: six records at once always fit (four entries and two credits); longer bursts during a SAVE
+  // keep the first records and drop every later one, because nothing leaves the FIFO while the engine is busy
+  task automatic test_record_full();
+    logic [31:0] data;
+    int burst_words [$];
+    int first_word;
+    int kept;
+    int dropped;
+    int first_kept;
+    int first_residue;
+    int singles;
+    for (int n = 0; n < 8; n++)
+      converter_mode[n] = MODE_RANDOM;
+    set_records(1, 5);
+
+    // six at once, at three spacings
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      strobe_burst(0, spacing, 6);
+      strobe_burst(7, spacing + 1, 6);
+      end_burst(0);
+      end_burst(7);
+      wait_ns(1800.0);
+      check_drops('0, '0);
+    end
+
+    // bursts of 16 every 8 words while a SAVE runs, placed so that the FIFO fills at each of its four entries
+    first_kept = 0;
+    first_residue = 0;
+    for (int burst = 0; burst < 4; burst++) begin
+      if (burst > 0) begin
+        singles = ((first_residue + burst - u_checker.model.total_records(7) - first_kept) % 4 + 8) % 4;
+        if (singles > 0) begin
+          strobe_burst(7, 64, singles);
+          end_burst(7);
+          wait_ns(600.0);
+        end
+      end
+      if (u_checker.model.records_pending())
+        fail("bench: records still pending before a burst");
+      u_checker.model.record_expect[7] = 0;
+      first_word = u_checker.model.word_count[7];
+      apb_write(REG_CMD, 32'h0000_0001);
+      u_checker.model.save();
+      strobe_burst(7, 8, 16);
+      end_burst(7);
+      wait_ns(40.0);
+      apb_read(REG_DROPS1, data);
+      dropped = data[31:24];
+      kept = 16 - dropped;
+      burst_words.delete();
+      for (int w = first_word; w < u_checker.model.word_count[7]; w++)
+        if (u_checker.model.hist_strobe[7 * u_checker.model.HISTORY + (w % u_checker.model.HISTORY)])
+          burst_words.push_back(w);
+      if (burst_words.size() != 16 || dropped == 0 || kept < 6)
+        fail($sformatf("bench: burst %0d made %0d strobes, %0d dropped", burst, burst_words.size(), dropped));
+      for (int k = 0; k < kept && k < burst_words.size(); k++) begin
+        u_checker.model.pending[7 * u_checker.model.QUEUE + (u_checker.model.pending_tail[7] % u_checker.model.QUEUE)] = burst_words[k];
+        u_checker.model.pending_tail[7]++;
+      end
+      if (burst == 0) begin
+        first_kept = kept;
+        first_residue = (u_checker.model.total_records(7) + kept) % 4;
+      end
+      $display("record burst %0d: %0d kept, %0d dropped, the FIFO filled at entry %0d", burst, kept, dropped,
+               (u_checker.model.total_records(7) + kept) % 4);
+      u_checker.model.process_records(7, 1);
+      apb_read(REG_STATUS, data);
+      if (!data[2])
+        fail("bench: the SAVE ended before the burst was modelled");
+      apb_write(REG_DROPS1, 32'h0);
+      u_checker.model.record_expect[7] = 1;
+      wait_ns(1800.0);
+    end
+    quiesce();
+    check_drops('0, '0);
+    for (int s = 0; s < 8; s++) begin
+      window_check(7, 16 * s + 15);
+      window_check(0, 16 * s + 15);
+    end
+    window_check(7, 16 * 3 + 12);
+    window_check(7, 128 + 16 * 3 + 12);
+  endtask
+
   // run
 
   initial begin
@@ -974,6 +1309,9 @@ module cal_top_tb;
       period_ns = 1.0;
     watchdog_ns = 40000.0;
     known_check = 0;
+    stream_held = 0;
+    was_valid = 0;
+    low_cycles = 0;
 
     // lane phases spread over the cycle, lane 6 late by 5 us
     if (test == "phase") begin
@@ -992,9 +1330,12 @@ module cal_top_tb;
         lane_start[n] = 0.5 * (n % 2);
     if (test == "reset_lane")
       lane_start[3] = 0.3;
-    if (test == "reset_apb")
+    if (test == "reset_apb" || test == "saturation" || test == "record_full")
       for (int n = 0; n < 8; n++)
         lane_start[n] = 0.0;
+    if (test == "lane_held")
+      for (int n = 0; n < 8; n++)
+        lane_start[n] = 0.25 * (n % 4);
     clocks_ready = 1;
     u_checker.model.power_up();
     u_checker.model.verbose = $test$plusargs("verbose");
@@ -1011,6 +1352,9 @@ module cal_top_tb;
       "phase": test_phase();
       "phase_near": test_phase();
       "registers": test_registers();
+      "saturation": test_saturation();
+      "lane_held": test_lane_held();
+      "record_full": test_record_full();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
