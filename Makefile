@@ -1,0 +1,86 @@
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at OpenROAD-flow-scripts' flow folder)
+endif
+
+ROOT := $(CURDIR)
+NUM_CORES ?= 4
+VARIANT ?= base
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can
+# extend it. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+# lane
+LANE_WORK = $(ROOT)/build/cal_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/cal_lane/$(VARIANT)
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/cal_lane/$(VARIANT)
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cal_lane/config.mk WORK_HOME=$(LANE_WORK)
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place cts route finish
+synth: lane-synth
+floorplan: lane-floorplan
+place: lane-place
+cts: lane-cts
+route: lane-route
+finish: lane-finish
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish
+lane-synth:
+	$(LANE_FLOW) synth
+	$(LANE_FLOW) do-synth-report >/dev/null
+	TMPDIR=/tmp SYNTH_ODB=$(LANE_RESULTS)/1_synth.odb $(OPENROAD) flow/common/report_units.tcl | tee $(LANE_REPORTS)/synth_units.txt
+
+$(LANE_RESULTS)/die_area.mk: $(LANE_RESULTS)/1_synth.odb flow/cal_lane/die_area.tcl
+	$(LANE_FLOW) run SYNTH_ODB=$< DIE_FILE=$@ RUN_SCRIPT=$(ROOT)/flow/cal_lane/die_area.tcl RUN_LOG_NAME_STEM=die_area
+
+lane-floorplan: lane-synth
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/die_area.mk
+	$(LANE_FLOW) floorplan
+
+# The flow through global placement, as CI runs it: its own checks read the
+# placed database in both modes and stop on an unconstrained endpoint, a name
+# that matches nothing, an illegal macro or an unconnected supply.
+.PHONY: lane-ci lane-gp lane-early
+lane-gp: lane-floorplan
+	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-ci: lane-gp
+	$(MAKE) --no-print-directory lane-check lane-early ODB=$(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-early:
+	signoff run signoff/cal_lane.toml --early $(ODB)
+
+.PHONY: lane-check lane-timing lane-picture
+ODB ?= $(LANE_RESULTS)/3_place.odb
+LANE_RUN = $(LANE_FLOW) run CHECK_ODB=$(ODB)
+lane-check:
+	for mode in func scan_shift; do \
+	  $(LANE_RUN) SIGNOFF_MODE=$$mode RUN_SCRIPT=$(ROOT)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_$$mode || exit 1; \
+	done
+	openroad -python -exit scripts/check_floorplan.py --settings flow/cal_lane/config.mk --start $(LANE_RESULTS)/2_floorplan.odb $(ODB)
+
+lane-timing:
+	$(LANE_RUN) SIGNOFF_MODE=func RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_func
+
+lane-picture:
+	$(LANE_FLOW) run PICTURE_ODB=$(ODB) PICTURE=$(LANE_REPORTS)/cal_lane_place.png RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture
+
+lane-place: lane-floorplan
+	$(LANE_FLOW) place
+	$(MAKE) --no-print-directory lane-check lane-timing lane-picture ODB=$(LANE_RESULTS)/3_place.odb
+
+lane-cts: lane-place
+	$(LANE_FLOW) cts
+
+lane-route: lane-cts
+	$(LANE_FLOW) route
+
+lane-finish: lane-route
+	$(LANE_FLOW) finish
+
+# top
+# The top's targets are kept with its flow.
+-include flow/cal_top/targets.mk

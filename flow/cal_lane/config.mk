@@ -1,0 +1,43 @@
+export DESIGN_NAME = cal_lane
+export DESIGN_NICKNAME = cal_lane
+
+LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_FLOW := $(LANE_ROOT)/flow/cal_lane
+
+include $(LANE_ROOT)/flow/common/settings.mk
+
+# synthesis
+export VERILOG_FILES = $(LANE_ROOT)/rtl/cal_pkg.sv $(filter-out %/cal_pkg.sv,$(sort $(wildcard $(LANE_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(LANE_ROOT)/constraints/cal_lane.sdc
+
+# floorplan
+# The die is derived from the synthesized cell area, scan flops counted, by
+# die_area.tcl, which writes DIE_AREA and CORE_AREA into the results folder.
+export LANE_UTILIZATION = 54
+-include $(WORK_HOME)/results/asap7/cal_lane/$(FLOW_VARIANT)/die_area.mk
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+
+# placement and routing
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/regions.tcl
+export CORE_BAND_HEIGHT = 5.4
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# scan: three chains on lane_clk, one on core_clk
+export SCAN_CHAINS = lane_clk 3 core_clk 1
+
+# picture: sum unit j with the weights of slices j and j+4 in one colour,
+# the output FIFO, the converter side and the core-clock flops (patterns are
+# globs, so ? stands for the brackets of a generate index)
+export PICTURE_GROUPS = 0 u_sum0/* 0 u_weights/g_slice?0?* 0 u_weights/g_slice?4?* \
+  1 u_sum1/* 1 u_weights/g_slice?1?* 1 u_weights/g_slice?5?* \
+  2 u_sum2/* 2 u_weights/g_slice?2?* 2 u_weights/g_slice?6?* \
+  3 u_sum3/* 3 u_weights/g_slice?3?* 3 u_weights/g_slice?7?* \
+  4 u_out_fifo/* 6 u_capture/* 6 u_regroup/* 6 u_reference/*
+export CORE_CLOCK_GROUP = 5
