@@ -21,7 +21,15 @@ create_clock -name lane_clk -period $period [get_ports lane_clk]
 # In func the divider's gate passes one pulse of lane_clk in two, so the
 # half-rate clock is high for 0.5 ns of its 2 ns. In scan_shift its test
 # enable passes every edge, so the half-rate flops shift on lane_clk itself.
-if {!$shift} {
+# The flow after the tree times the half-rate registers as lane_clk
+# registers behind their gate: with both corners loaded, OpenSTA gives a
+# generated clock the other corner's latency up to its gate, which put hold
+# 90 ps off at both corners. Their rising edges are lane_clk's, so only the
+# half-rate paths among themselves and from the converter are timed one
+# cycle short there. Sign-off loads one corner a session.
+set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set half_rate [expr {!$shift && !($mode eq "flow" && $built)}]
+if {$half_rate} {
   create_generated_clock -name lane_half_clk -source [get_ports lane_clk] -edges {1 2 5} [get_pins u_control/u_half_gate/u_cell/GCLK]
 }
 
@@ -32,8 +40,7 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # The converter takes the half-rate phase from adc_half_clk. The tree builder
 # stops on a second clock on the half-rate net (CTS-0114), so the port's clock
 # is created once the tree is built. Sign-off reads the file that way too.
-set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-if {$built && !$shift} {
+if {$built && $half_rate} {
   create_generated_clock -name adc_half_clk -source [get_pins u_control/u_half_gate/u_cell/GCLK] -divide_by 1 [get_ports adc_half_clk]
 } elseif {$built} {
   create_generated_clock -name adc_half_clk -source [get_ports lane_clk] -divide_by 1 [get_ports adc_half_clk]
@@ -62,15 +69,25 @@ if {$mode eq "func"} {
 }
 
 # ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views leave the clock ports undriven, because write_timing_model
+# would add the driver's delay to every arc and the top drives these pins
+# from its own tree.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {lane_clk core_clk}]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
 # converter
 set converter [get_ports {adc_decision[*] adc_reference[*] adc_strobe}]
-if {!$shift} {
+if {$half_rate} {
   set half [at_mean_arrival lane_half_clk]
+  set_input_delay {*}$half -max 800 $converter
+  set_input_delay {*}$half -min 0 $converter
+} elseif {!$shift} {
+  set half [at_mean_arrival lane_clk]
   set_input_delay {*}$half -max 800 $converter
   set_input_delay {*}$half -min 0 $converter
 } else {

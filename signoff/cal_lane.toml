@@ -2,11 +2,11 @@ include = "signoff/cal_lane.limits.toml"
 design = "designs/cal_lane.json"
 
 [vars]
-stage = "6_final"
+odb = "build/cal_lane/results/asap7/cal_lane/base/6_final.odb"
 
 [files]
 synth = "build/cal_lane/results/asap7/cal_lane/base/1_2_yosys.v"
-odb = "build/cal_lane/results/asap7/cal_lane/base/$stage.odb"
+odb = "$odb"
 gds = "build/cal_lane/results/asap7/cal_lane/base/6_final.gds"
 
 [[mode]]
@@ -64,6 +64,28 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
+
+# crossings between lane_clk (with lane_half_clk) and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.record_enable_in", "u_out_fifo.flush_in", "u_out_fifo.start_in", "u_out_fifo.overflow", "u_out_fifo.read_gray", "u_out_fifo.read_pointer[4]", "u_out_fifo.write_gray", "u_out_fifo.write_pointer[4]", "u_rec_fifo.drop_toggle", "u_rec_fifo.read_gray", "u_rec_fifo.read_pointer[2]", "u_rec_fifo.write_gray", "u_rec_fifo.write_pointer[2]", "u_staging.ack", "u_staging.request", "u_weights.valid"]
+reason = "Gray pointers of the output and record FIFOs (the pointer MSB is the Gray MSB, merged by synthesis), toggles of the weight handshake and drop events, and single control levels: alignment controls, record enable, overflow flag and slice valid bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.g_entry[*].stored", "u_rec_fifo.g_entry[*].stored"]
+reason = "FIFO entries are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_staging.g_entry[*].stored", "u_staging.load_slice"]
+reason = "the staged weights and their slice number are held until the lane has taken the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane_rst_n", "core_rst_n", "u_control.u_lane_reset.stage[1]"]
+reason = "the raw resets and the released lane reset, each into reset synchronizers of the domains that take them"
 
 # the SRAM is not in the lane; the top's bench, which tests the lane where it stands, needs its model
 [[macro]]
