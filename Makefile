@@ -72,15 +72,87 @@ lane-place: lane-floorplan
 	$(LANE_FLOW) place
 	$(MAKE) --no-print-directory lane-check lane-timing lane-picture ODB=$(LANE_RESULTS)/3_place.odb
 
-lane-cts: lane-place
-	$(LANE_FLOW) cts
+# Each later stage starts from the database of the stage before it as that
+# stands, because ORFS would otherwise rebuild from synthesis after any edit
+# of the constraints.
+$(LANE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory lane-place
 
-lane-route: lane-cts
-	$(LANE_FLOW) route
+$(LANE_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory lane-cts
 
-lane-finish: lane-route
-	$(LANE_FLOW) finish
+$(LANE_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory lane-route
+
+.PHONY: lane-clocks lane-views lane-signoff
+lane-cts: $(LANE_RESULTS)/3_place.odb
+	$(LANE_FLOW) do-cts
+	$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/4_cts.odb
+
+lane-route: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW) do-route
+
+lane-finish: $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) do-finish
+	$(LANE_FLOW) do-gds
+
+# clock arrivals by clock, unit and corner
+LANE_CLOCKS = $(LANE_RUN) RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl \
+  EXCHANGE="lane_clk u_regroup/* lane_half_clk u_capture/*" FORWARDED="adc_half_clk lane_half_clk u_capture/*"
+lane-clocks:
+	for corner in slow fast; do \
+	  $(LANE_CLOCKS) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_$$corner || exit 1; \
+	done
+
+# views for the top
+# The abstract and one timing model a corner, each in a session of its own.
+# VIEW_ODB=$(LANE_RESULTS)/4_cts.odb gives early views from the tree.
+VIEW_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_VIEWS = $(LANE_WORK)/views
+lane-views:
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast typical; do \
+	  $(LANE_FLOW) run CHECK_ODB=$(VIEW_ODB) VIEW_CORNER=$$corner VIEWS=$(LANE_VIEWS) \
+	    RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+lane-signoff:
+	signoff run signoff/cal_lane.toml --out build/signoff/cal_lane_full
 
 # top
 # The top's targets are kept with its flow.
 -include flow/cal_top/targets.mk
+
+# continuous integration
+# Function checks of both levels, the project's own checks and the lane's
+# flow through global placement run side by side. Each own check is also run
+# once on its bad input, which it must reject.
+.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
+ci:
+	$(MAKE) --no-print-directory -j4 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-lane-function:
+	signoff run signoff/cal_lane.toml --only $(CI_FUNCTION) --out build/signoff/ci_lane_function
+
+ci-top-function:
+	signoff run signoff/cal_top.toml --only $(CI_FUNCTION) --out build/signoff/ci_top_function
+
+ci-fourstate:
+	python3 scripts/fourstate.py
+
+ci-lane-flow:
+	$(MAKE) --no-print-directory lane-ci
+	signoff run signoff/cal_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_lane_early
+
+ci-top-early: top-synth
+	signoff run signoff/cal_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+
+ci-bad-inputs:
+	! openroad -python -exit scripts/check_floorplan.py --settings flow/cal_lane/config.mk tests/cases/lane_floorplan_bad.def
+	! python3 scripts/scan_shift.py tests/cases/scan_chain_broken.v
+	! python3 scripts/fourstate.py --patch tests/cases/fourstate_no_reset.patch
