@@ -10,7 +10,9 @@ VARIANT ?= base
 # extend it. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+# ORFS runs one step at a time, because its rules name the stage SDC files as side
+# products, so a parallel make asks for them before they exist.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 # lane
 LANE_WORK = $(ROOT)/build/cal_lane
