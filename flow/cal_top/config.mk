@@ -1,0 +1,57 @@
+export DESIGN_NAME = cal_top
+export DESIGN_NICKNAME = cal_top
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/cal_top
+
+# The top's flops, ties and trunk buffers are LVT. SLVT is left out, because
+# the top's short paths need no more speed and its share is capped.
+export ASAP7_USE_VT = LVT RVT
+
+include $(TOP_ROOT)/flow/common/settings.mk
+
+# synthesis
+# cal_lane.sv is left out, so that the lanes take the ports of their timing
+# view. The lane's own units are then unused and not elaborated.
+export VERILOG_FILES = $(TOP_ROOT)/rtl/cal_pkg.sv $(filter-out %/cal_pkg.sv %/cal_lane.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(TOP_ROOT)/constraints/cal_top.sdc
+
+# The lanes are hardened blocks, read from the views that lane_views.tcl
+# writes from the lane's database. The SRAM has one typical view, which
+# serves both corners.
+TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/cal_top/lane_views
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/cal_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow.lib
+LEVEL_SLOW_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow.lib
+LEVEL_FAST_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_fast.lib
+
+# floorplan
+# floorplan.tcl derives the L-shaped outline from the lane abstract, and
+# footprint.tcl places the lanes, the SRAMs and every pin.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# output register and lane bus registers, fixed before the first placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/registers.tcl
+
+# scan: chains 32 to 34 on core_clk, 35 on lms_clk, 36 on apb_clk
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 32
+export SCAN_CHAINS = u_clocks/u_core_gate 3 u_clocks/u_lms_gate 1 apb_clk 1
+
+# placement and routing
+# The global placer stops with up to a tenth of the cells in overfilled bins,
+# and near the notch edge some of those lie over the notch, up to 60 um from
+# the nearest row, so detailed placement may move a cell 100 um across and
+# 30 um up or down.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
+# The repair buffers of the resizer step join the supplies too.
+export POST_RESIZE_TCL = $(COMMON_FLOW)/post_global_place.tcl
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,67 @@
+# The lane's timing model at one corner, and its abstract, for the top.
+# With several corners in one session the fast model would take the slow
+# clock-to-output, so the make target runs one session a corner.
+
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+
+read_db $::env(LANE_DATABASE)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+  read_spef $::env(LANE_SPEF)
+}
+
+# The model is written in func, the main mode. In the flow mode the reset
+# bypass of test_mode would give core_rst_n and lane_rst_n arcs to every
+# flop of the lane, which the top would then have to meet. The model thus
+# keeps no shift arcs at scan_in, which the lane's own sign-off times.
+# The lane's constraints drive every input with a BUFx4, and the model would
+# count that buffer into every arc of the clock ports, so those are left
+# undriven here.
+set ::env(SIGNOFF_MODE) func
+rename set_driving_cell lane_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set driven {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend driven $port
+    }
+  }
+  lane_set_driving_cell {*}[lrange $args 0 end-1] $driven
+}
+read_sdc constraints/cal_lane.sdc
+rename set_driving_cell {}
+rename lane_set_driving_cell set_driving_cell
+
+# A model keeps no check against a clock generated inside the block, so the
+# converter inputs would lose theirs. Without the generated clocks the capture
+# flops are timed on lane_clk, whose edges include every half-rate edge: the
+# top then checks the converter inputs in one lane period instead of two, and
+# adc_half_clk becomes an edge arc from lane_clk.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+
+# a placed lane has ideal clocks, a lane with its tree propagated ones
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name cal_lane_$corner -cell_name cal_lane $views/cal_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/cal_lane.lef
+}
