@@ -53,7 +53,7 @@ lane-ci: lane-gp
 	$(MAKE) --no-print-directory lane-check lane-early ODB=$(LANE_RESULTS)/3_3_place_gp.odb
 
 lane-early:
-	signoff run signoff/cal_lane.toml --early $(ODB)
+	signoff run signoff/cal_lane.toml --early $(ODB) --out build/signoff/cal_lane_early
 
 .PHONY: lane-check lane-timing lane-picture
 ODB ?= $(LANE_RESULTS)/3_place.odb
@@ -119,7 +119,7 @@ lane-views:
 	done
 
 lane-signoff:
-	signoff run signoff/cal_lane.toml --out build/signoff/cal_lane_full
+	signoff run signoff/cal_lane.toml -j $(NUM_CORES) --out build/signoff/cal_lane_full
 
 # top
 # The top's targets are kept with its flow.
@@ -149,9 +149,10 @@ ci-fourstate:
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory lane-ci
-	signoff run signoff/cal_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_lane_early
 
-ci-top-early: top-synth
+# The top's synthesis takes the lane's views from the database that CI placed.
+ci-top-early: ci-lane-flow
+	$(MAKE) --no-print-directory top-synth LANE_VIEW_SOURCE=$(LANE_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/cal_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 ci-bad-inputs:
