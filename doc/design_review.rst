@@ -27,8 +27,9 @@ not exist yet.
        and ``out_enable`` follows after ``START_DELAY`` core cycles. The FIFO
        has 16 entries, and depth and delay are derived in the interface
        specification.
-     - Testbench run with lane phases spread over the cycle and one lane
-       clock started late, to be run.
+     - Bench runs ``phase`` and ``phase_near``: lane phases spread over the
+       cycle, one lane clock started 5 us (3 us) late, ``dout_valid`` held
+       once aligned. Pass.
    * - R2
      - With ``rec_valid`` and ``rec_pop`` registered at both ends, a lone
        requesting lane was granted again before its valid fell. One record
@@ -37,8 +38,9 @@ not exist yet.
      - serious
      - Records and weights cross with credits, a valid pulse forward and a
        credit pulse back.
-     - Testbench check that each record reaches the engine once and each
-       weight slice arrives once, to be run.
+     - Bench runs ``strobes`` (one lane alone, records applied equal
+       strobes made, drops counted) and ``record_full`` (bursts into a full
+       record FIFO, kept records applied exactly). Pass.
    * - R3
      - A reset of one side of a crossing corrupted the other. A core reset
        alone left output FIFO pointers 13 apart, a lane reset changed three
@@ -47,8 +49,9 @@ not exist yet.
      - Both halves of each crossing reset together through their own
        synchronizers. The near side refuses transfers while the far side is
        in reset.
-     - Testbench runs with each reset alone in mid-traffic and an access in
-       the first cycle after it ends, to be run.
+     - Bench runs ``reset_lane``, ``reset_core`` and ``reset_apb``, each
+       with an APB access in the first cycle after release, no replayed
+       command, pointers and records checked. Pass.
    * - R4
      - A synchronously reset divider gave ``lms_clk`` no edge during the core
        reset, so engine and SRAM wrapper flops left reset unknown, and a
@@ -57,8 +60,9 @@ not exist yet.
      - Divider enable registers reset asynchronously and release first. Each
        divided domain has its own reset synchronizer and is released before
        its source domain.
-     - Four-state simulation with no unknown control output after reset, to
-       be run.
+     - ``scripts/fourstate.py`` (Icarus, kit cell models): no unknown
+       control output from 50 ns on. Pass. It fails on
+       ``tests/cases/fourstate_no_reset.patch``.
    * - R5
      - At the first power-up the random last-good copy was reloaded as good
        weights, and a record from a slice without weights could make its
@@ -67,8 +71,8 @@ not exist yet.
      - Each last-good word has a check field. A failing copy is replaced by
        nominal weights and sets a sticky status bit. Slices without weights
        send no records.
-     - Testbench run from random SRAM contents, and a run that reloads a
-       saved copy, to be run.
+     - Bench run ``reset_core``: a damaged copy reloads nominal weights and
+       sets ``ERRORS.nominal``, a saved copy reloads exactly. Pass.
    * - R6
      - The converter runs before the lane leaves reset, so its rotation could
        be at slice 5 when the lane labels the first strobe slice 0, and every
@@ -77,8 +81,8 @@ not exist yet.
      - ``adc_half_clk`` is held low during the lane reset and the converter
        restarts at slice 0 on its first edge, as the integration notes and
        the testbench's converter model state.
-     - Testbench run with a lane reset in mid-traffic, records checked
-       against the model's slices, to be run.
+     - Bench run ``reset_lane``: records after the reset carry slices 1 to
+       7 and 0 in turn, as the converter model used them. Pass.
    * - R7
      - Weights were resent only after a core reset, so a lane reset alone
        left the lane uncalibrated for at least 16 us and the stream off, for
@@ -86,8 +90,9 @@ not exist yet.
      - serious
      - The top resends a lane's 128 weights when that lane leaves a reset of
        its own.
-     - Testbench run with a lane reset alone, weights compared with the
-       accumulators and realignment time bounded, to be run.
+     - Bench run ``reset_lane``: a weight written before the reset arrives
+       only with the resend, the stream realigns within 2 us (689 ns
+       measured). Pass.
    * - R8
      - A clock mux on both branches left the divider flop's clock-to-output
        delay (89 to 103 ps at SS) between source and divided clock, over the
@@ -117,7 +122,8 @@ not exist yet.
      - minor
      - Added to the unit table and to the sizing of strips, channels and
        left leg.
-     - Placed cell counts by unit in the first placement record, to be run.
+     - Cell counts by unit after synthesis in the placement records. The
+       top's own logic synthesized to about 16,900 cells.
    * - R12
      - Over 650 um an RVT core trunk takes over 300 ps, which puts lane 7's
        core flops more than 100 ps after top flops held to 350 ps.
@@ -150,7 +156,9 @@ not exist yet.
      - serious
      - Both are levels held for several cycles, as the interface
        specification states in section "Output FIFO and alignment".
-     - Testbench run with lane phases spread over the cycle, to be run.
+     - Bench run ``phase_near`` with lane edges 0 to 5 ps from the core
+       edges. Pass. The rule itself follows from the specification, since an
+       RTL simulation cannot miss a one-cycle pulse.
    * - R16
      - The ``out_start`` synchronizers of different lanes settle in 3 or 4
        cycles, so each realignment can change the delay between channels by
@@ -166,5 +174,6 @@ not exist yet.
      - serious
      - Weights for a lane in reset are discarded and taken as accepted. The
        resend after that lane's reset replaces them.
-     - Testbench run with a lane held in reset while the others run and APB
-       accesses the window, to be run.
+     - Bench run ``lane_held``: lane 0 held in reset through a core reset,
+       the reload ends, the other lanes load and record, a window write
+       completes, and the held lane's weights arrive after release. Pass.
