@@ -21,7 +21,11 @@ Units and size
 
 ``cal_lane`` is hardened once and placed eight times as ``u_lane0`` to
 ``u_lane7`` with no parameter override. ``WEIGHT_WIDTH`` in ``cal_pkg`` is
-14, and 12 to 15 are accepted. Cell counts are plan estimates.
+15, and 12 to 15 are accepted. The plan started at 14. The first synthesis
+gave about 14,600 cells a lane at 14 bits in a Yosys and ABC mapping, and
+17,708 at 15 bits in the flow's mapping, so 15 is the accepted width nearest
+the planned 22,000 cells. Cell counts in the table below are the plan's
+estimates. The synthesized counts by unit are in the runs.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +103,9 @@ Units and size
      - all
      - 4,500 to 5,000
 
-A lane has about 22,700 cells. The top has about 14,000 synthesized cells
-and 4,500 to 5,000 placed by the flow. With eight lanes the design has about
+By the plan a lane has about 22,700 cells and the top about 14,000
+synthesized cells and 4,500 to 5,000 placed by the flow. Synthesized, a lane
+has 17,708 cells and the top about 16,900 of its own. With eight lanes the design has about
 200,000 placed cells and eight ``fakeram7_256x32`` SRAMs.
 
 The lane's cell area is estimated from its flop count. The lane holds about
