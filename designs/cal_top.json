@@ -160,7 +160,8 @@
   "spec": "doc/interface.rst",
   "model": "model/cal_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cal_lane"
   ],
   "platform": "asap7",
   "flow": {
