@@ -133,7 +133,7 @@ lane-signoff:
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) --no-print-directory -j4 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs
+	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs
 
 ci-model:
 	python3 -m pytest -q model
