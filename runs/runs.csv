@@ -1,0 +1,8 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+cal_lane_cts_trial,2026-12-20,cal_lane,cts,,,-0.402,,,,half-rate flops unbalanced (CTS-0179); hold repair stopped at 4008 buffers (RSZ-0060)
+cal_lane_cts_unbalanced_hold,2026-12-20,cal_lane,cts,,,-0.040,,,,generated clocks removed for the tree; buffers only; stopped at 4016 buffers (RSZ-0060)
+cal_lane_cts_margin15,2026-12-20,cal_lane,cts,,,0.007,,,,delay cells freed; hold margin 15 ps; stopped at 4016 cells with every path met (RSZ-0060)
+cal_lane_cts,2026-12-20,cal_lane,cts,0.130,0.000,0.011,,,3749.7,hold margin 5 ps; 2904 delay cells; SS func with placement parasitics; FF func hold -0.010 in a one-corner check
+cal_lane_grt,2026-12-20,cal_lane,global route,0.003,0.000,,0,,3758.7,flow mode in the two-corner flow session; 123 more hold cells
+cal_lane_place,2026-12-20,cal_lane,placement,0.000,0.000,0.017,0,,2794.8,slack +202 ps at SS with placement RC; 17708 cells; 53.9% utilization
+cal_top_place,2026-12-20,cal_top,placement,0.000,0.000,0.037,,,,slack +21 ps at SS with placement RC; top's own logic 16949 cells; lanes from placed-lane views
