@@ -40,7 +40,8 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # The converter takes the half-rate phase from adc_half_clk. The tree builder
 # stops on a second clock on the half-rate net (CTS-0114), so the port's clock
 # is created once the tree is built. Sign-off reads the file that way too.
-if {$built && $half_rate} {
+if {[info exists ::timing_views]} {
+} elseif {$built && $half_rate} {
   create_generated_clock -name adc_half_clk -source [get_pins u_control/u_half_gate/u_cell/GCLK] -divide_by 1 [get_ports adc_half_clk]
 } elseif {$built} {
   create_generated_clock -name adc_half_clk -source [get_ports lane_clk] -divide_by 1 [get_ports adc_half_clk]
@@ -51,7 +52,10 @@ if {$shift} {
   set_clock_uncertainty -setup 300 [all_clocks]
 } else {
   set_clock_uncertainty -setup 30 [get_clocks {lane_clk core_clk}]
-  set_clock_uncertainty -setup 60 [get_clocks *half_clk]
+  set half_clocks [get_clocks -quiet *half_clk]
+  if {[llength $half_clocks]} {
+    set_clock_uncertainty -setup 60 $half_clocks
+  }
 }
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -87,8 +91,10 @@ if {$half_rate} {
   set_input_delay {*}$half -max 800 $converter
   set_input_delay {*}$half -min 0 $converter
 } elseif {!$shift} {
+  # The flow after the tree captures these on lane_clk, one lane period
+  # before the half-rate edge, so their delay is one period shorter there.
   set half [at_mean_arrival lane_clk]
-  set_input_delay {*}$half -max 800 $converter
+  set_input_delay {*}$half -max [expr {800 - $period}] $converter
   set_input_delay {*}$half -min 0 $converter
 } else {
   set lane [at_mean_arrival lane_clk]

@@ -29,6 +29,12 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
+# clock tree and repair
+# Over 4,000 shift paths between chain neighbours sit within 15 ps of hold,
+# and a margin of 15 ps stopped hold repair at the buffer limit with every
+# path already met. Global routing repairs hold again on its own parasitics.
+export HOLD_SLACK_MARGIN = 5
+
 # scan: three chains on lane_clk, one on core_clk
 export SCAN_CHAINS = lane_clk 3 core_clk 1
 
