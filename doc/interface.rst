@@ -352,6 +352,13 @@ Resets
      - clears the APB slave and its half of the APB crossing. Registers,
        which live in the core domain, keep their values
 
+The core clock keeps running through a core reset, so ``dout_valid`` is low
+and ``dout_data`` is zero from the first core edge after ``core_rst_n`` falls
+until the stream aligns again. The lane clocks stop while their lane is held
+in reset, which leaves the lane-side registers as they were until the
+release. The APB slave answers a transfer whose setup phase fell while its
+own reset was still being released, taking it in its access phase.
+
 Resets assert asynchronously and release synchronously. The half-rate clock
 starts before the lane domains leave reset, the half-rate domain is released
 before the lane domain, and the lms domain before the core domain. Both halves
