@@ -3,12 +3,13 @@ design = "designs/cal_top.json"
 patience = 4
 
 [vars]
+odb = "build/cal_top/results/asap7/cal_top/base/6_final.odb"
 lane_views = "build/cal_top/lane_views"
 lane_gds = "build/cal_lane/results/asap7/cal_lane/base/6_final.gds"
 
 [files]
 synth = "build/cal_top/results/asap7/cal_top/base/1_2_yosys.v"
-odb = "build/cal_top/results/asap7/cal_top/base/6_final.odb"
+odb = "$odb"
 gds = "build/cal_top/results/asap7/cal_top/base/6_final.gds"
 
 [[mode]]
@@ -38,6 +39,36 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
+
+# pprot is ignored, and the slave takes a transfer on psel in either phase,
+# as the interface specification states, so penable is not needed
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot"]
+reason = "the APB slave ignores pprot and takes a transfer on psel alone, so that a setup phase that falls inside its own reset release is not lost"
+
+# crossings between apb_clk and core_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.answer"]
+reason = "request and answer toggles of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_data", "u_apb.request_strobe", "u_apb.response_data", "u_apb.response_error"]
+reason = "held request and response words, taken only after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n", "u_clocks.u_core_reset.stage[1]"]
+to = ["u_lane*.lane_rst_n", "u_lane*.core_rst_n"]
+reason = "the lane's own reset synchronizers take these inside the hardened lane, where the lane's crossings check judges them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n", "u_clocks.u_apb_reset.stage[1]", "u_clocks.u_core_reset.stage[1]"]
+reason = "raw resets and the released domain resets, each into reset synchronizers of the domains that take them"
 
 [[macro]]
 name = "fakeram7_256x32"
