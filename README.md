@@ -51,8 +51,11 @@ about 2,900 delay cells, mostly on shift paths), routing and GDS of the lane,
 its views from the routed database, the top's clock tree, routing and GDS,
 whole `signoff` runs in both modes, flat timing across the hierarchy, and the
 project scripts for insertion and skew, SLVT share, latency and the clock
-matrix against the crossing report. Items that are open by decision are
-listed in `signoff/pending`: realignment can change the delay between
+matrix against the crossing report. A trial global route of the placed top
+overflows by about 37,000 over lanes 1 to 3, in the bus strip and into the
+notch, so the crossing of the bottom leg (review case R10) needs work before
+the top is routed. Items that are open by decision are listed in
+`signoff/pending`: realignment can change the delay between
 channels by one lane cycle (review case R16); lane scan chains hold about
 1,480 flops, above the plan's 1,000, with the four lane scan ports the plan
 gives; and the locked cell counts differ from the requirements' estimates.
