@@ -149,6 +149,8 @@ ci-fourstate:
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory lane-ci
+	python3 scripts/check_vt_share.py $(LANE_RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_latency.py $(LANE_RESULTS)/1_2_yosys.v
 
 # The top's synthesis takes the lane's views from the database that CI placed.
 ci-top-early: ci-lane-flow
@@ -159,3 +161,5 @@ ci-bad-inputs:
 	! openroad -python -exit scripts/check_floorplan.py --settings flow/cal_lane/config.mk tests/cases/lane_floorplan_bad.def
 	! python3 scripts/scan_shift.py tests/cases/scan_chain_broken.v
 	! python3 scripts/fourstate.py --patch tests/cases/fourstate_no_reset.patch
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt.v
+	! python3 scripts/check_latency.py tests/cases/latency_stages_bad.v
