@@ -30,8 +30,8 @@ earlier commits with the same RTL. Nothing is signed off yet: no whole
 | top cells of its own | about 14,000 | about 16,900 synthesized | [top record](runs/cal_top_place.rst) |
 | lane utilization at start | 54% | 54.1% (53.9% placed) | [lane record](runs/cal_lane_place.rst) |
 | placed setup slack at SS, 1 ns paths | no worse than -50 ps | lane +202 ps, top +21 ps | placement records |
-| SLVT share at each level | at most 25% | 0 (LVT and RVT cells only) | flow settings |
-| latency, capture to output FIFO | at most 8 lane cycles | 6 and 7 by construction | not measured by a script yet |
+| SLVT share at each level | at most 25% | 0% at both levels | `scripts/check_vt_share.py` on the placed lane and top |
+| latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` on the lane's synthesized netlist |
 | clock insertion and skew | 350, 420, 600 ps; 80 and 100 ps | open | lane clock tree in progress, [record](runs/cal_lane_cts.rst) |
 | setup and hold at SS and FF, routed | met | open | not routed yet |
 | static IR drop | lane 0.8%, top 2.2% | open | not run |
@@ -50,8 +50,8 @@ Open, in the order of the work: the lane's clock tree (its hold repair took
 about 2,900 delay cells, mostly on shift paths), routing and GDS of the lane,
 its views from the routed database, the top's clock tree, routing and GDS,
 whole `signoff` runs in both modes, flat timing across the hierarchy, and the
-project scripts for insertion and skew, SLVT share, latency and the clock
-matrix against the crossing report. A trial global route of the placed top
+project scripts for insertion and skew and the clock matrix against the
+crossing report. A trial global route of the placed top
 overflows by about 37,000 over lanes 1 to 3, in the bus strip and into the
 notch, so the crossing of the bottom leg (review case R10) needs work before
 the top is routed. Items that are open by decision are listed in
