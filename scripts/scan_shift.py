@@ -714,8 +714,14 @@ def cone_text(design, keep):
 
 
 def write_netlist(database, folder, seconds):
-    target = folder / (database.stem + ".v")
-    script = folder / (database.stem + "_write.tcl")
+    # a level and its blocks may all be called 3_place.odb, say
+    stem = database.stem
+    number = 1
+    while (folder / (stem + ".v")).exists():
+        number += 1
+        stem = f"{database.stem}_{number}"
+    target = folder / (stem + ".v")
+    script = folder / (stem + "_write.tcl")
     script.write_text(f"read_db {{{database.resolve()}}}\nwrite_verilog {{{target}}}\n")
     result = run(["openroad", "-no_init", "-exit", "-threads", "4", str(script)], seconds)
     if result.returncode != 0 or not target.is_file():
