@@ -24,7 +24,7 @@ earlier commits with the same RTL. Nothing is signed off yet: no whole
 | crossings, structure (lane) | every crossing listed and built as its scheme | pass | `signoff --only crossings,structure` on the placed lane |
 | constraints (early) | sdc, constrained, exceptions, taps | pass at both levels | `signoff --early`, placed lane and synthesized top |
 | no unknown control output after reset | none | none from 50 ns on | `scripts/fourstate.py` |
-| scan chains shift | every chain | 4 of 4 lane chains | `scripts/scan_shift.py` on the placed lane |
+| scan chains shift | every chain | 4 of 4 at the lane; 37 of 37 at the top (42,697 flops, lanes included) | `scripts/scan_shift.py` on the placed lane and the placed top with the lane's netlist |
 | weight width | 12 to 15 bits | 15 | first synthesis, [lane record](runs/cal_lane_place.rst) |
 | lane cells | about 22,000 | 17,708 synthesized | [lane record](runs/cal_lane_place.rst) |
 | top cells of its own | about 14,000 | about 16,900 synthesized | [top record](runs/cal_top_place.rst) |
