@@ -124,8 +124,11 @@ def main():
             fail("no kit cell instance found in the RTL")
         (work / "cells.v").write_text(cells_text)
 
+        # a hardened block of the project is simulated as its RTL
+        modules = set(re.findall(r"^\s*module\s+(\w+)", "\n".join(rtl_texts), re.M))
+        kit_macros = [name for name in design["macros"] if name not in modules]
         macro_files = []
-        for name in design["macros"]:
+        for name in kit_macros:
             path = Path(flow_home) / MACRO_MODELS / f"{name}.v"
             if not path.is_file():
                 fail(f"no model {name}.v under FLOW_HOME")
@@ -150,7 +153,7 @@ def main():
             fail("iverilog failed: " + " | ".join(errors or log.splitlines()[-5:]))
         if unknown_notes:
             fail("iverilog: " + " | ".join(unknown_notes[:5]))
-        print(f"fourstate: built with {', '.join(cells)} and {', '.join(design['macros'])}, {len(notes)} known Icarus notes")
+        print(f"fourstate: built with {', '.join(cells)} and {', '.join(kit_macros)}, {len(notes)} known Icarus notes")
 
         # simulate
         result = run(["vvp", "-n", str(image)], SIMULATION_SECONDS)
