@@ -32,8 +32,12 @@ earlier commits with the same RTL. Nothing is signed off yet: no whole
 | placed setup slack at SS, 1 ns paths | no worse than -50 ps | lane +202 ps, top +21 ps | placement records |
 | SLVT share at each level | at most 25% | 0% at both levels | `scripts/check_vt_share.py` on the placed lane and top |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` on the lane's synthesized netlist |
-| clock insertion and skew | 350, 420, 600 ps; 80 and 100 ps | open | lane clock tree in progress, [record](runs/cal_lane_cts.rst) |
-| setup and hold at SS and FF, routed | met | open | not routed yet |
+| lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 340 to 394 ps (mean 350; the ten divider and reset flops of `u_control` reach 394, over the limit), `lane_half_clk` 319 to 333 ps | `flow/common/report_clocks.tcl` (`make lane-clocks`) on the routed lane |
+| lane clock skew at SS, routed | 80 ps a domain, 80 ps between `lane_clk` and `lane_half_clk` at exchanging flops | 53.5, 13.2 and 37.8 ps | the same |
+| `adc_half_clk` port against the mean capture arrival | within a stated window | +12.1 ps at SS, -0.9 ps at FF | the same |
+| top clock insertion and skew | 350, 420, 600 ps; 80 and 100 ps | open | the top's tree is not built |
+| lane routing | no violation | 0 router violations after detailed route, GDS written | lane flow, `6_final` |
+| setup and hold at SS and FF, routed | met | open: whole sign-off run of the lane not finished at this commit; top not routed | |
 | static IR drop | lane 0.8%, top 2.2% | open | not run |
 | DRC, LVS, antennas | clean | open | not run |
 
