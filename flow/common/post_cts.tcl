@@ -59,6 +59,13 @@ foreach entry $::forwarded_buffers {
 
   set source [[[net_driver $nearest] findITerm A] getNet]
 
+  # The gate's output net keeps the port's name from synthesis, and a
+  # netlist would join it to the port as a second driver.
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[$gated getName] eq $name} {
+    $gated rename ${name}_gated
+  }
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block ${name}_buffered]
   $port disconnect
