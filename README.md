@@ -37,7 +37,9 @@ earlier commits with the same RTL. Nothing is signed off yet: no whole
 | `adc_half_clk` port against the mean capture arrival | within a stated window | +12.1 ps at SS, -0.9 ps at FF | the same |
 | top clock insertion and skew | 350, 420, 600 ps; 80 and 100 ps | open | the top's tree is not built |
 | lane routing | no violation | 0 router violations after detailed route, GDS written | lane flow, `6_final` |
-| setup and hold at SS and FF, routed | met | open: whole sign-off run of the lane not finished at this commit; top not routed | |
+| lane setup and hold, every mode and corner, routed | met | setup +130.7 ps; hold -4.2 ps at FF on 3 shift paths | whole `signoff run` of the lane, [record](runs/cal_lane_signoff.rst) |
+| lane DRC, LVS, routing, electrical, clocks | clean | pass | the same run |
+| lane equivalence, gate simulation, power | pass | fail: a loop on `adc_half_clk` made by the forwarding hook | the same run |
 | static IR drop | lane 0.8%, top 2.2% | open | not run |
 | DRC, LVS, antennas | clean | open | not run |
 
@@ -50,9 +52,14 @@ twelve runs; coverage and mutants at both levels; the lane's crossings and
 structure; constraints in both modes at both levels as far as `signoff --early`
 judges them; synthesis and placement of both levels within the period at SS.
 
-Open, in the order of the work: the lane's clock tree (its hold repair took
-about 2,900 delay cells, mostly on shift paths), routing and GDS of the lane,
-its views from the routed database, the top's clock tree, routing and GDS,
+The lane is routed and streamed to GDS, and its first whole `signoff run`
+fails on a loop that the `adc_half_clk` forwarding hook made at the port
+(which also fails equivalence, gate simulation and power) and on 4.2 ps of
+hold at FF; every other layout, deck and timing check passes there.
+
+Open, in the order of the work: the `adc_half_clk` loop and the lane's last
+hold misses, the lane's views from the routed database, the top's clock tree,
+routing and GDS,
 whole `signoff` runs in both modes, flat timing across the hierarchy, and the
 project scripts for insertion and skew and the clock matrix against the
 crossing report. A trial global route of the placed top
