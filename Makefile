@@ -93,9 +93,6 @@ lane-cts: $(LANE_RESULTS)/3_place.odb
 
 lane-route: $(LANE_RESULTS)/4_cts.odb
 	$(LANE_FLOW) do-route
-	$(LANE_FLOW) run VIEW_CORNER=fast HOLD_PINS=$(LANE_WORK)/shift_hold_pins.txt RUN_SCRIPT=$(ROOT)/flow/common/shift_hold_pins.tcl RUN_LOG_NAME_STEM=5_4_shift_hold_pins
-	$(LANE_FLOW) run VIEW_CORNER=fast HOLD_PINS=$(LANE_WORK)/shift_hold_pins.txt RUN_SCRIPT=$(ROOT)/flow/common/post_route_hold.tcl RUN_LOG_NAME_STEM=5_4_route_hold
-	cp $(LANE_RESULTS)/5_4_route_hold.odb $(LANE_RESULTS)/5_route.odb
 
 lane-finish: $(LANE_RESULTS)/5_route.odb
 	$(LANE_FLOW) do-finish

@@ -7,3 +7,4 @@ cal_lane_grt,2026-12-20,cal_lane,global route,0.003,0.000,,0,,3758.7,flow mode i
 cal_lane_place,2026-12-20,cal_lane,placement,0.000,0.000,0.017,0,,2794.8,slack +202 ps at SS with placement RC; 17708 cells; 53.9% utilization
 cal_top_place,2026-12-20,cal_top,placement,0.000,0.000,0.037,,,,slack +21 ps at SS with placement RC; top's own logic 16949 cells; lanes from placed-lane views
 cal_lane_route,2026-12-20,cal_lane,route and signoff,0.131,0.000,-0.004,0,0,3758.7,whole signoff run FAIL: adc_half_clk loop (structure equiv rtl gatesim power ir) and 4.2 ps FF hold; drc lvs routing clocks pass
+cal_lane_signoff_renamed,2026-12-20,cal_lane,signoff,0.131,0.000,-0.004,0,0,3758.7,half-rate gate net renamed; structure equiv rtl power ir pass; open: 3 shift paths 4.2 ps short of hold at FF; gatesim reset_apb

@@ -47,6 +47,3 @@ export PICTURE_GROUPS = 0 u_sum0/* 0 u_weights/g_slice?0?* 0 u_weights/g_slice?4
   3 u_sum3/* 3 u_weights/g_slice?3?* 3 u_weights/g_slice?7?* \
   4 u_out_fifo/* 6 u_capture/* 6 u_regroup/* 6 u_reference/*
 export CORE_CLOCK_GROUP = 5
-
-# post-route hold repair of shift paths
-export HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_L
