@@ -39,8 +39,9 @@ earlier commits with the same RTL. Nothing is signed off yet: no whole
 | lane routing | no violation | 0 router violations after detailed route, GDS written | lane flow, `6_final` |
 | lane setup and hold, every mode and corner, routed | met | setup +130.7 ps; hold -4.2 ps at FF on 3 shift paths | whole `signoff run` of the lane, [record](runs/cal_lane_signoff.rst) |
 | lane DRC, LVS, routing, electrical, clocks | clean | pass | the same run |
-| lane equivalence, gate simulation, power | pass | fail: a loop on `adc_half_clk` made by the forwarding hook | the same run |
-| static IR drop | lane 0.8%, top 2.2% | open | not run |
+| lane equivalence, RTL match, structure | pass | pass after the `adc_half_clk` net was renamed; gate simulation fails only the bench's `reset_apb` run, which assumes zeroed SRAMs | last whole `signoff run` of the lane, [record](runs/cal_lane_route.rst) |
+| lane power, static IR drop | 0.8% | 10.86 mW, 0.40% | the same run |
+| static IR drop at the top | 2.2% | open | not run |
 | DRC, LVS, antennas | clean | open | not run |
 
 ## Status
@@ -52,13 +53,15 @@ twelve runs; coverage and mutants at both levels; the lane's crossings and
 structure; constraints in both modes at both levels as far as `signoff --early`
 judges them; synthesis and placement of both levels within the period at SS.
 
-The lane is routed and streamed to GDS, and its first whole `signoff run`
-fails on a loop that the `adc_half_clk` forwarding hook made at the port
-(which also fails equivalence, gate simulation and power) and on 4.2 ps of
-hold at FF; every other layout, deck and timing check passes there.
+The lane is routed and streamed to GDS. Its last whole `signoff run` fails
+only on 4.2 ps of hold at FF on three shift paths and on the bench's
+`reset_apb` run in gate simulation, which assumes zeroed SRAMs; both are in
+`signoff/pending`. The first run's loop at `adc_half_clk` is fixed by a
+net rename in `post_cts.tcl`, applied by hand to that run's databases and
+not yet through a fresh build.
 
-Open, in the order of the work: the `adc_half_clk` loop and the lane's last
-hold misses, the lane's views from the routed database, the top's clock tree,
+Open, in the order of the work: the lane's last hold misses and the bench's
+zeroed-SRAM assumption, the lane's views from the routed database, the top's clock tree,
 routing and GDS,
 whole `signoff` runs in both modes, flat timing across the hierarchy, and the
 project scripts for insertion and skew and the clock matrix against the
