@@ -27,13 +27,17 @@ export CORE_BAND_HEIGHT = 5.4
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export CLOCK_RC_LAYERS = M4 M5
 export MAX_ROUTING_LAYER = M5
 
 # clock tree and repair
-# Over 4,000 shift paths between chain neighbours sit within 15 ps of hold,
-# and a margin of 15 ps stopped hold repair at the buffer limit with every
-# path already met. Global routing repairs hold again on its own parasitics.
-export HOLD_SLACK_MARGIN = 5
+# Over 4,000 shift paths between chain neighbours sit within 15 ps of hold.
+# A margin of 5 ps left 3 shift paths 4.2 ps short at FF after routing, and
+# flat timing at the top reads hold inside a block a few ps worse than the
+# block alone, so the repair aims 12 ps above zero. The kit's delay cells
+# are free for it and its buffer limit is raised in post_cts.tcl. Global
+# routing repairs hold again on its own parasitics.
+export HOLD_SLACK_MARGIN = 12
 
 # scan: three chains on lane_clk, one on core_clk
 export SCAN_CHAINS = lane_clk 3 core_clk 1

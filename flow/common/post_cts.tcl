@@ -91,7 +91,9 @@ estimate_parasitics -placement
 # buffers, -40 ps left), so the kit's delay cells, barred with the other
 # *xp* cells, are free for this repair.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper
+# At the stock limit (20% of the cells) the lane's repair stopped with hold
+# margin still to gain.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -36,7 +36,7 @@ foreach clock [get_clocks *] {
 }
 
 # The tree is estimated on the layers that clock nets are routed on (M4 and
-# M5 in the lane, 20 mohm/um), not at the platform's 51 mohm/um.
-if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
-  set_wire_rc -clock -layers [list $::env(MIN_CLK_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)]
-}
+# M5 in the lane, 20 mohm/um), not at the platform's 51 mohm/um. ORFS drops
+# the routing layer settings at this step, so each level names its clock
+# layers in CLOCK_RC_LAYERS.
+set_wire_rc -clock -layers $::env(CLOCK_RC_LAYERS)
