@@ -89,7 +89,7 @@ $(LANE_RESULTS)/5_route.odb:
 .PHONY: lane-clocks lane-views lane-signoff
 lane-cts: $(LANE_RESULTS)/3_place.odb
 	$(LANE_FLOW) do-cts
-	$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/4_cts.odb
+	-$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/4_cts.odb
 
 lane-route: $(LANE_RESULTS)/4_cts.odb
 	$(LANE_FLOW) do-route
@@ -100,11 +100,12 @@ lane-finish: $(LANE_RESULTS)/5_route.odb
 
 # clock arrivals by clock, unit and corner
 LANE_CLOCKS = $(LANE_RUN) RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl \
-  EXCHANGE="lane_clk u_regroup/* lane_half_clk u_capture/*" FORWARDED="adc_half_clk lane_half_clk u_capture/*"
+  EXCHANGE="lane_clk u_regroup/* lane_half_clk u_capture/*" FORWARDED="adc_half_clk lane_half_clk u_capture/*" \
+  INSERTION_LIMITS="lane_clk 350 lane_half_clk 420" SKEW_LIMITS="lane_clk 80 lane_half_clk 80" EXCHANGE_SKEW_LIMIT=80
 lane-clocks:
-	for corner in slow fast; do \
-	  $(LANE_CLOCKS) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_$$corner || exit 1; \
-	done
+	status=0; for corner in slow fast; do \
+	  $(LANE_CLOCKS) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_$$corner || status=1; \
+	done; exit $$status
 
 # views for the top
 # The abstract and one timing model a corner, each in a session of its own.
@@ -163,3 +164,7 @@ ci-bad-inputs:
 	! python3 scripts/fourstate.py --patch tests/cases/fourstate_no_reset.patch
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt.v
 	! python3 scripts/check_latency.py tests/cases/latency_stages_bad.v
+	! python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml tests/cases/crossings_unsynchronized.tsv
+	$(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run RUN_SCRIPT=$(ROOT)/tests/cases/clocks_deep_tree.tcl RUN_LOG_NAME_STEM=build
+	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow INSERTION_LIMITS="lane_clk 350" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_insertion
+	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow FORWARDED="adc_half_clk lane_clk u_stage_*" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_forwarded

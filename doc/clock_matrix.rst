@@ -1,21 +1,24 @@
 Clock relationship matrix
 =========================
 
-This is a draft, written from the design plan and the interface
-specification before the RTL. It will be reconciled with the crossing report
-of the sign-off run, and every difference will be settled in the design or
-here.
-
 The design has five clocks. At the top, ``lane_clk`` and ``lane_half_clk``
 stand for the eight pairs ``laneN_clk`` and ``laneN_half_clk``. The lanes'
 clocks are asynchronous to each other, and no path joins two lanes, because
-the top has no register on a lane clock.
+the top has no register on a lane clock. The forwarded clock
+``adc_half_clk`` (``laneN_adc_half_clk`` at the top) clocks no register and
+stands with ``lane_half_clk``, from which it is generated.
+
+The matrix below is compared with the crossing report of sign-off and with
+the exceptions of the constraints by ``scripts/check_clock_matrix.py``. The
+script reads the relations table of this file, so the table is the only
+copy of the matrix.
 
 Relations
 ---------
 
-Rows give the launching clock and columns the capturing clock. A cell names
-the relation and, where data crosses, the schemes used there.
+Rows give the launching clock and columns the capturing clock. The row
+``asynchronous`` stands for inputs that no clock times, which are the reset
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -29,45 +32,195 @@ the relation and, where data crosses, the schemes used there.
      - ``apb_clk``
    * - ``lane_clk``
      - sync
-     - generated-sync, no path planned
-     - async: Gray pointers, FIFO read, two-flop, toggle, reset
+     - generated
+     - async: synchroniser, qualified, reset
      - async, no path
      - async, no path
    * - ``lane_half_clk``
-     - generated-sync, timed at 1 ns
+     - generated
      - sync
-     - async, no path planned
+     - async, no path
      - async, no path
      - async, no path
    * - ``core_clk``
-     - async: Gray pointers, toggle with held data, two-flop, reset
-     - async, no path planned
+     - async: synchroniser, qualified, reset
+     - async, no path
      - sync
-     - generated-sync, timed at 1 ns
-     - async: toggle with held data, reset
+     - generated
+     - async: synchroniser, qualified, reset
    * - ``lms_clk``
      - async, no path
      - async, no path
-     - generated-sync, timed at 1 ns
+     - generated
      - sync
-     - async, no path planned
+     - async, no path
    * - ``apb_clk``
      - async, no path
      - async, no path
-     - async: toggle with held data, reset
-     - async, no path planned
+     - async: synchroniser, qualified, reset
+     - async, no path
      - sync
+   * - ``asynchronous``
+     - async: reset
+     - async: reset
+     - async: reset
+     - async: reset
+     - async: reset
 
-"Sync" is one clock. "Generated-sync" is a clock and the clock divided from
-it, which are timed both ways and are never grouped or cut. "Async" pairs
-have no phase relation, and data crosses them only through the schemes named
-in the cell. "No path planned" marks an asynchronous pair that no crossing
-should join. A path found there by the crossing report is an error of the
-design.
+The cells read as follows.
 
-The APB slave crosses only to ``core_clk``. Every register lives in the core
-domain, and a window access reaches the SRAMs from there through the
-synchronous core and LMS pair.
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - meaning
+   * - sync
+     - one clock
+   * - generated
+     - a clock and the clock divided from it, timed both ways and never
+       grouped or cut. A multicycle path between them is written
+       "generated, multicycle N" and is described under "Bounds".
+   * - async: schemes
+     - no phase relation. Data crosses only through the sign-off schemes
+       named in the cell.
+   * - async, no path
+     - no phase relation, and no crossing may join the pair. A crossing
+       found there is an error of the design.
+
+The schemes are those of sign-off's crossing check. A synchroniser is a
+two-flop synchronizer, used for Gray pointer bits, toggles and single
+levels. A qualified crossing is FIFO storage or data held behind a toggle,
+read only under a synchronized pointer or toggle. A reset crossing ends in
+a reset synchronizer.
+
+Checking the matrix
+-------------------
+
+The crossing report is written by sign-off and then compared::
+
+    signoff run signoff/cal_lane.toml --only crossings --out build/signoff/cal_lane_crossings
+    python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml build/signoff/cal_lane_crossings/crossings/crossings.tsv
+
+For a database other than the configuration's, such as the placed lane,
+``-D odb=FILE`` is added to the first command. The top is checked the same
+way with ``signoff/cal_top.toml`` once its database exists.
+
+The script fails on a crossing between clocks that the matrix gives no path,
+on a crossing between asynchronous clocks whose scheme the cell does not
+list or that has no sign-off entry, and on a crossing between synchronous or
+generated clocks. It reads the SDC of each mode that the configuration
+lists, and fails on a false path, multicycle path, maximum or minimum delay
+or clock group between synchronous or generated clocks, unless the cell
+lists that multicycle. It also fails when the report, the table or an SDC
+cannot be read, and on an exception whose clocks it cannot tell.
+``make ci-bad-inputs`` checks that it rejects
+``tests/cases/crossings_unsynchronized.tsv``, a report with a crossing that
+no sign-off entry takes.
+
+The report names the master of a generated clock, so the cells of
+``lane_half_clk`` and ``lms_clk`` are judged by those of ``lane_clk`` and
+``core_clk``. The pairs of ``lane_half_clk`` were checked once by timing
+paths on the placed lane (see "Crossing report"). Clocks of two different
+lanes are judged as a pair with no path.
+
+Crossing report
+---------------
+
+The lane's report comes from ``signoff run signoff/cal_lane.toml --only
+crossings`` on the placed lane (``3_place.odb``), which passed with every
+crossing listed. Counts are register pairs, as the report lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+     - crossings
+     - registers
+   * - ``asynchronous``
+     - ``lane_clk``
+     - reset
+     - 4
+     - ``core_rst_n`` into ``u_core_seen_reset``, ``lane_rst_n`` into
+       ``u_divider_reset``
+   * - ``asynchronous``
+     - ``lane_half_clk``
+     - reset
+     - 2
+     - ``lane_rst_n`` into ``u_half_reset``
+   * - ``asynchronous``
+     - ``core_clk``
+     - reset
+     - 2
+     - ``core_rst_n`` into ``u_core_reset``
+   * - ``lane_clk``
+     - ``core_clk``
+     - synchroniser
+     - 19
+     - write pointers of both FIFOs (8 bits), ``u_staging.ack``,
+       ``u_rec_fifo.drop_toggle``, the eight slice valid bits and the
+       overflow flag
+   * - ``lane_clk``
+     - ``core_clk``
+     - qualified
+     - 1,160
+     - output FIFO entries (1,024) and record FIFO entries (136) into the
+       read registers
+   * - ``lane_clk``
+     - ``core_clk``
+     - reset
+     - 2
+     - the released lane reset into ``u_lane_seen_reset``
+   * - ``core_clk``
+     - ``lane_clk``
+     - synchroniser
+     - 12
+     - read pointers of both FIFOs (8 bits), ``u_staging.request``,
+       ``out_flush``, ``out_start`` and ``cfg_record_enable``
+   * - ``core_clk``
+     - ``lane_clk``
+     - qualified
+     - 1,968
+     - the staged weights into the weight flops of every slice (1,920) and
+       the staged slice number into the valid bits and slice gates (48)
+
+The report names ``lane_clk`` for all of these. The split between
+``lane_clk`` and ``lane_half_clk`` comes from the registers of each clock
+and the timing paths between the clocks in ``func``, in an OpenSTA session
+on the same database with the lane's constraints. The half-rate registers
+are ``u_capture`` and ``u_control.u_half_reset``, 139 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - where
+   * - ``core_clk``
+     - ``lane_half_clk``
+     - 0
+     -
+   * - ``lane_half_clk``
+     - ``core_clk``
+     - 0
+     -
+   * - ``lane_half_clk``
+     - ``lane_clk``
+     - 150
+     - 80 data inputs of ``u_regroup``, 2 of the lane reset synchronizer,
+       and 68 shift paths to chain neighbours
+   * - ``lane_clk``
+     - ``lane_half_clk``
+     - 68
+     - scan inputs of ``u_capture``, all shift paths
+
+The shift paths exist because a chain holds flops of both clocks. ``func``
+holds them off by case analysis but still times them at 1 ns, as for any
+path of a generated pair.
+
+The top's report is not made yet, because the top has no database for it.
 
 Crossings
 ---------
@@ -82,51 +235,55 @@ Crossings
    * - ``lane_clk``
      - ``core_clk``
      - output FIFO and record FIFO write pointers
-     - Gray pointer, two-flop synchronizer
+     - Gray pointer, synchroniser
    * - ``lane_clk``
      - ``core_clk``
      - output FIFO and record FIFO entries
-     - FIFO storage, read after the pointer is seen
+     - qualified, read after the pointer is seen
    * - ``lane_clk``
      - ``core_clk``
      - weight staging return toggle
-     - toggle handshake
+     - toggle, synchroniser
    * - ``lane_clk``
      - ``core_clk``
-     - ``sts_loaded``, overflow flag
-     - two-flop synchronizer per bit
+     - slice valid bits (``sts_loaded``), overflow flag
+     - synchroniser per bit
    * - ``lane_clk``
      - ``core_clk``
      - dropped record
-     - toggle, two-flop synchronizer, edge detect
+     - toggle, synchroniser, edge detect
    * - ``lane_clk``
      - ``core_clk``
-     - lane reset (``sts_ready``, core side of the crossings)
+     - released lane reset (``sts_ready``, core side of the crossings)
      - reset synchronizer
    * - ``core_clk``
      - ``lane_clk``
      - output FIFO and record FIFO read pointers
-     - Gray pointer, two-flop synchronizer
+     - Gray pointer, synchroniser
    * - ``core_clk``
      - ``lane_clk``
-     - weight staging request toggle, slice and 16 weights
-     - toggle handshake with held data
+     - weight staging request toggle
+     - toggle, synchroniser
+   * - ``core_clk``
+     - ``lane_clk``
+     - staged slice number and 16 weights
+     - qualified, held until the lane returns the toggle
    * - ``core_clk``
      - ``lane_clk``
      - ``out_flush``, ``out_start``, ``cfg_record_enable``
-     - two-flop synchronizer per bit, levels
+     - synchroniser per bit, levels
    * - ``core_clk``
      - ``lane_clk``
-     - core reset (lane side of the crossings)
+     - the top's released core reset, at the lane's ``core_rst_n``
      - reset synchronizer
    * - ``apb_clk``
      - ``core_clk``
      - request toggle, address, write data, write flag
-     - toggle handshake with held data
+     - toggle with held data
    * - ``core_clk``
      - ``apb_clk``
      - response toggle, read data, error
-     - toggle handshake with held data
+     - toggle with held data
    * - ``apb_clk``
      - ``core_clk``
      - APB reset
@@ -137,8 +294,44 @@ Crossings
      - reset synchronizer
 
 Each domain also takes its own reset port through its own reset
-synchronizer, and each divided domain takes the released reset of its
-divider.
+synchronizer, which the raw reset clears and the released reset of the
+domain before it in the release order sets free. In the lane alone,
+``core_rst_n`` is a port, so the lane side of the core reset shows as an
+asynchronous input into ``u_core_seen_reset``. At the top that pin is driven
+by the top's released core reset, a ``core_clk`` register.
+
+Exceptions
+----------
+
+The constraints make these exceptions, in both modes. None is between
+synchronous or generated clocks, and no multicycle path is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - pair
+   * - lane
+     - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold``
+     - ``lane_clk`` to ``core_clk`` and ``core_clk`` to ``lane_clk``
+   * - lane
+     - the same from ``lane_rst_n`` and ``core_rst_n``
+     - asynchronous inputs
+   * - top
+     - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold``
+     - ``core_clk`` to each ``laneN_clk``, ``apb_clk`` to ``core_clk``
+   * - top
+     - ``set_max_delay -ignore_clock_latency`` of 10 ns and
+       ``set_false_path -hold``
+     - ``core_clk`` to ``apb_clk``
+   * - top
+     - ``set_max_delay`` of one period from ``core_rst_n`` and
+       ``laneN_rst_n``, of 10 ns from ``apb_rst_n``, and
+       ``set_false_path -hold`` from all of them
+     - asynchronous inputs
 
 Bounds
 ------
@@ -173,12 +366,26 @@ bound of ``set_max_delay -ignore_clock_latency`` with ``set_false_path
 
 Between ``lane_clk`` and ``lane_half_clk``, and between ``core_clk`` and
 ``lms_clk``, every path is timed at the closest edge pair, 1 ns, in both
-directions. No multicycle path is listed yet. A multicycle added later must
-be listed here with its hold adjustment, the enable that makes it true, its
-reason, and the proof or testbench assertion that covers it. The skew
-between each source and its divided clock at the flops that exchange data is
-held to 80 ps at SS and FF.
+directions. No multicycle path is listed. A multicycle added later must be
+written into its cell of the relations table and listed here with its hold
+adjustment, the enable that makes it true, its reason, and the proof or
+testbench assertion that covers it. The skew between each source and its
+divided clock at the flops that exchange data is held to 80 ps at SS and FF.
 
-In ``scan_shift`` every clock is 10 ns and every gate passes every edge. A
-chain holds flops of one clock only, so no shift path crosses a clock. The
-crossings above keep their bounds in this mode.
+The pair ``lane_half_clk`` and ``core_clk`` has no bound because no path
+joins it. Were one added, the lane's constraints would time it as a
+synchronous path, since their bounds name ``lane_clk`` alone.
+
+In ``scan_shift`` every clock is 10 ns and every gate passes every edge, so
+the lane's half-rate flops shift on ``lane_clk`` and no shift path crosses a
+clock. The crossings above keep their bounds in this mode.
+
+Open differences
+----------------
+
+- The top is not compared yet. Its crossing report needs the top's
+  database.
+- The script judges ``lane_half_clk`` and ``lms_clk`` by their master's
+  cell, because the report names the master. The lane's own pairs of
+  ``lane_half_clk`` were checked once by hand as described above, and
+  ``lms_clk`` has not been checked.

@@ -123,6 +123,25 @@ operation, and the first one comes at least 16 half-rate cycles after that
 edge. Faster strobes are handled correctly as long as the record FIFO has
 room; the others are dropped and counted.
 
+Converter timing
+~~~~~~~~~~~~~~~~
+
+The converter changes its word only from 0 to 800 ps after a rising edge of
+``adc_half_clk`` at the lane's pin. The lane's input budget counts the same
+0 to 800 ps from the mean clock arrival at its capture registers, and keeps
+the rest of the 2 ns half-rate cycle for its port buffers, wires, capture
+setup and uncertainty. An ``adc_half_clk`` that reaches its pin later than
+that mean moves the word later against the budget, and one that reaches it
+earlier moves the word into the capture registers' hold time.
+
+The arrival of ``adc_half_clk`` at the lane's pin therefore lies within
+30 ps of the mean arrival at the capture registers, early or late, at the
+slow and at the fast corner. The window is derived in the design plan from
+the port budget of the converter inputs (800 ps outside, 1,140 ps inside)
+and from the 30 ps that sign-off allows any port register around that mean
+in ASAP7. The lane's clock report (``make lane-clocks``) fails outside
+this window.
+
 Lane pipeline and latency
 -------------------------
 
