@@ -8,6 +8,9 @@ TOP_FLOW := $(TOP_ROOT)/flow/cal_top
 # the top's short paths need no more speed and its share is capped.
 export ASAP7_USE_VT = LVT RVT
 
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
 include $(TOP_ROOT)/flow/common/settings.mk
 
 # synthesis
@@ -54,4 +57,5 @@ export POST_RESIZE_TCL = $(COMMON_FLOW)/post_global_place.tcl
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export CLOCK_RC_LAYERS = M4 M7
 export MAX_ROUTING_LAYER = M7

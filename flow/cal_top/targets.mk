@@ -60,3 +60,60 @@ top-place: top-floorplan
 
 top-picture:
 	PICTURE_ODB=$(ODB) PICTURE=$(PICTURE) $(OPENROAD) flow/cal_top/picture.tcl
+
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory top-place
+
+$(TOP_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory top-cts
+
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory top-route
+
+.PHONY: top-cts top-grt top-route top-finish top-signoff
+top-cts: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts
+
+# global route alone, to judge congestion and timing before detailed routing
+top-grt: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-route
+
+top-finish: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
+top-signoff:
+	signoff run signoff/cal_top.toml -j $(NUM_CORES) --out build/signoff/cal_top_full
+
+# congestion of the placed top
+top-grt-trial:
+	$(TOP_FLOW) run CHECK_ODB=$(TOP_RESULTS)/3_place.odb RUN_SCRIPT=$(ROOT)/flow/common/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial
+
+# flat timing
+# The top with every lane as its netlist and parasitics, one session a corner,
+# after both levels are routed. The Liberty lists are the flow's, without the
+# lane's own views.
+LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
+TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_OUT ?= $(ROOT)/build/flat
+FLAT_CORNERS ?= slow fast
+FLAT_UNANNOTATED_LIMIT ?= 10
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  list=$$(echo $$corner | sed 's/slow/SLOW_LIB_FILES/; s/fast/FAST_LIB_FILES/'); \
+	  libs="$$({ $(LANE_FLOW) print-$$list; $(TOP_FLOW) print-$$list; } | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/cal_lane_[a-z]*\.lib$$')"; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
+	    FLAT_TOP_SPEF="$(TOP_SPEF)" FLAT_LANE_SPEF="$(LANE_SPEF)" FLAT_SDC=constraints/cal_top.sdc \
+	    FLAT_OUT=$(FLAT_OUT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	    sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
