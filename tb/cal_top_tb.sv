@@ -807,7 +807,10 @@ module cal_top_tb;
     ctrl = ctrl_value(1, 1, 6);
     set_records(1, 6);
     staggered_strobes(1024);
-    apb_write(REG_WIN_ADDR, window_address(5, 8'ha3));
+
+    // The last-good copy keeps its power-up contents until a SAVE, so the word under the cut-off read is written
+    // first and the model knows it.
+    window_write(5, 8'ha3, 32'h6e19_c0a5);
     u_checker.model.expect_stream = 0;
     apb_write(REG_CMD, 32'h0000_0002);
     wait_ns(50.0);
