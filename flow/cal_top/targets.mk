@@ -7,13 +7,20 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cal_top/config.mk WORK_HOME=$(TOP_
 # The abstract and the timing models are written from the lane's database,
 # each corner in a session of its own.
 LANE_VIEW_SOURCE ?= $(LANE_RESULTS)/3_place.odb
+LANE_VIEW_SPEF ?=
 TOP_LANE_VIEWS ?= $(TOP_WORK)/lane_views
 export TOP_LANE_VIEWS
 
 # the slow views of the top's macros, for the checks outside the flow
 TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_LANE_VIEWS)/cal_lane_slow.lib
 
-.PHONY: top-views top-synth top-floorplan top-gp top-place top-ci top-check top-picture
+# views of the routed lane, with its extracted parasitics, in place of the
+# placed lane's, ahead of the top's tree
+top-final-views:
+	rm -f $(TOP_LANE_VIEWS)/cal_lane.lef
+	$(MAKE) --no-print-directory top-views LANE_VIEW_SOURCE=$(LANE_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_RESULTS)/6_final.spef
+
+.PHONY: top-views top-final-views top-synth top-floorplan top-gp top-place top-ci top-check top-picture
 top-views: $(TOP_LANE_VIEWS)/cal_lane.lef
 
 $(TOP_LANE_VIEWS)/cal_lane.lef: $(LANE_VIEW_SOURCE) flow/cal_top/lane_views.tcl constraints/cal_lane.sdc
@@ -21,7 +28,7 @@ $(TOP_LANE_VIEWS)/cal_lane.lef: $(LANE_VIEW_SOURCE) flow/cal_top/lane_views.tcl 
 	for view in slow:SLOW_LIB_FILES typical:TC_NLDM_LIB_FILES fast:FAST_LIB_FILES; do \
 	  corner=$${view%%:*}; \
 	  libs="$$($(LANE_FLOW) print-$${view#*:} | sed -n 's/^[A-Z_]*: //p')"; \
-	  LANE_DATABASE=$(LANE_VIEW_SOURCE) VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(TOP_LANE_VIEWS) \
+	  LANE_DATABASE=$(LANE_VIEW_SOURCE) LANE_SPEF=$(LANE_VIEW_SPEF) VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(TOP_LANE_VIEWS) \
 	    $(OPENROAD) flow/cal_top/lane_views.tcl > $(TOP_LANE_VIEWS)/$$corner.log || exit 1; \
 	done
 
@@ -90,7 +97,7 @@ top-signoff:
 
 # congestion of the placed top
 top-grt-trial:
-	$(TOP_FLOW) run CHECK_ODB=$(TOP_RESULTS)/3_place.odb RUN_SCRIPT=$(ROOT)/flow/common/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial
+	$(TOP_FLOW) run CHECK_ODB=$(TOP_RESULTS)/3_place.odb TRIAL_ITERATIONS=$(or $(TRIAL_ITERATIONS),30) RUN_SCRIPT=$(ROOT)/flow/common/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial
 
 # flat timing
 # The top with every lane as its netlist and parasitics, one session a corner,
@@ -114,6 +121,6 @@ flat-timing:
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
 	    FLAT_TOP_SPEF="$(TOP_SPEF)" FLAT_LANE_SPEF="$(LANE_SPEF)" FLAT_SDC=constraints/cal_top.sdc \
 	    FLAT_OUT=$(FLAT_OUT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	    sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	    sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status

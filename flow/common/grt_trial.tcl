@@ -7,5 +7,5 @@ source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations $::env(TRIAL_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/grt_trial_congestion.rpt
