@@ -58,8 +58,8 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export CLOCK_RC_LAYERS = M4 M7
-# Over the lanes M6 alone could not take the lane buses (a trial global
-# route of the placed top overflowed by 106,000, over lanes 1 to 3 and into
-# the notch), so signals also run on M8 between the mesh straps.
-export MAX_ROUTING_LAYER = M8
+# The top routes up to M7, the specification's top layer. Over the lanes
+# only M6 and M7 are free, and fastroute.tcl derates them less than the
+# crowded lower layers.
+export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
