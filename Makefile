@@ -164,7 +164,13 @@ ci-bad-inputs:
 	! python3 scripts/fourstate.py --patch tests/cases/fourstate_no_reset.patch
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt.v
 	! python3 scripts/check_latency.py tests/cases/latency_stages_bad.v
+	! $(MAKE) --no-print-directory flat-timing LANE_NETLIST= TOP_NETLIST=tests/cases/flat_timing_missing_lane.v FLAT_CORNERS=slow FLAT_OUT=$(ROOT)/build/flat/bad_input
 	! python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml tests/cases/crossings_unsynchronized.tsv
 	$(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run RUN_SCRIPT=$(ROOT)/tests/cases/clocks_deep_tree.tcl RUN_LOG_NAME_STEM=build
 	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow INSERTION_LIMITS="lane_clk 350" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_insertion
 	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow FORWARDED="adc_half_clk lane_clk u_stage_*" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_forwarded
+	rm -rf build/bench_bad && mkdir -p build/bench_bad/tree
+	cp -r designs rtl tb signoff build/bench_bad/tree
+	patch -p1 --batch --forward -d build/bench_bad/tree -i $(ROOT)/tests/cases/bench_stale_window_read.patch
+	! (cd build/bench_bad/tree && signoff run signoff/cal_top.toml --only bench --out build/bench) > build/bench_bad/signoff.log
+	grep "fail run/test=reset_apb: BENCH FAIL" build/bench_bad/signoff.log
