@@ -37,6 +37,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/lane_blockages.tcl
 
 # output register and lane bus registers, fixed before the first placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/registers.tcl

@@ -64,4 +64,25 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cal_lane_$corner -cell_name cal_lane $views/cal_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/cal_lane.lef
+
+  # M5 obstruction over the pin rows only
+  # The global router halves the capacity of the layer above a macro's top
+  # obstruction layer wherever that obstruction lies, which would take half
+  # of M6 over the lanes. The abstract thus blocks M5 only in two bands along
+  # the pin edges, and lane_blockages.tcl blocks the body by a routing
+  # obstruction of the top.
+  set band 0.5
+  set file [open $views/cal_lane.lef]
+  set abstract [read $file]
+  close $file
+  set obs [string first "\n  OBS\n" $abstract]
+  set pattern {(LAYER M5 ;\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;}
+  if {$obs < 0 || ![regexp -start $obs $pattern $abstract -> head x0 y0 x1 y1]} {
+    error "no M5 obstruction in $views/cal_lane.lef"
+  }
+  set bands "${head}$x0 $y0 $x1 [expr {$y0 + $band}] ;\n     RECT  $x0 [expr {$y1 - $band}] $x1 $y1 ;"
+  regsub -start $obs $pattern $abstract $bands abstract
+  set file [open $views/cal_lane.lef w]
+  puts -nonewline $file $abstract
+  close $file
 }
