@@ -1,47 +1,62 @@
-Lane route and first whole sign-off run
-=======================================
+Lane rebuild from a clean checkout and whole sign-off run
+=========================================================
 
-The lane was routed from its clock-tree database with no router violation
-left after the detailed router's iterations (5,689, 545, 261, then 2 and 0
-violations), filled, and streamed to GDS. A whole ``signoff run`` of
-``signoff/cal_lane.toml`` was then made on that database and GDS.
+The lane was rebuilt from an empty build folder with ``make lane-finish
+NUM_CORES=8``, from synthesis to GDS, and a whole ``signoff run`` of
+``signoff/cal_lane.toml`` was made on the result. Two flow changes went into
+this build. The tree step named its clock wire layers itself, because ORFS
+drops ``MAX_ROUTING_LAYER`` at that step and the clean build stopped there.
+The hold repair after the tree aimed at 12 ps instead of 5 ps, with the
+buffer limit raised to 40% of the cells, because the first routed lane
+missed hold at FF by 4.2 ps on three shift paths.
 
-=====================  ==========================================
-figure                 value
-=====================  ==========================================
-placed cells           22,105 (16,995 logic), 3,758.7 um2
-utilization            64.6% of the core, fill and taps aside
-setup slack            +130.7 ps, worst mode and corner
-hold slack             -4.2 ps at FF, 3 of 7,797 endpoints
-clock latency, skew    350 ps mean, 74.4 ps
-port skew              29.0 ps
-clock slew (typical)   31.0 ps
-wire length            98.4 mm
-router violations      0
-=====================  ==========================================
+=========================  ==========================  ==========================
+figure                     first routed lane           this build
+=========================  ==========================  ==========================
+hold cells after the tree  2,904                       3,518
+hold left after global     +5 ps (flow, two corners)   +12.0 ps (flow, two
+route                                                  corners)
+router violations          0                           0 (5,808, 694, 311, 8,
+                                                       2, then 0)
+cell area                  3,758.7 um2                 3,816.4 um2
+wire length                98.4 mm                     99.5 mm
+setup slack (sign-off)     +130.7 ps                   +130.0 ps
+hold slack (sign-off)      -4.2 ps at FF               +5.5 ps
+power                      10.86 mW                    10.83 mW
+=========================  ==========================  ==========================
 
-Passed: lock, design, bench, coverage, mutants, size, crossings, placement,
-grid, routing, drc, lvs, corners, parasitics, clocks, electrical, sdc,
-constrained and exceptions. The tool's own line for the worst failure::
+Every check passed on its own figures: lock, placement, size, structure,
+design, grid, equivalence, LVS, crossings, RTL match, routing, parasitics,
+electrical, corners, slack, bench, power, IR, constrained, clocks,
+exceptions, sdc, coverage, DRC, gate simulation and mutants. The run still
+ended in ``SIGNOFF FAIL`` because the pending list held rows for the two
+misses of the first routed lane, and the tool fails a row under which
+nothing fails::
 
-    loop: 1 combinational loops not listed under [[allow]] what = "loop":
-    (adc_half_clk_buffer, clkbuf_0_adc_half_clk)
+    FAIL  slack        39 of 40 items passed, 788 s
+            fail pending/*: nothing fails under the pending row cal_lane:slack: remove the row
+    FAIL  gatesim      24 of 25 items passed, 2119 s
+            fail pending/*: nothing fails under the pending row cal_lane:gatesim: remove the row
 
-The post-tree hook that forwards ``adc_half_clk`` from the half-rate tree's
-leaf level connected the port buffer's output back into the tree, so the
-port net has two drivers and a loop. That one fault also fails equivalence
-and the RTL match (``adc_half_clk`` and the 139 capture registers' clocks
-differ), stops the final netlist from building for gate simulation, and
-stops the power workload, on which the IR analysis depends. The fix is to
-take the forwarded clock from a dedicated buffer on the tree's leaf net with
-nothing driven back, and to run the whole check again.
+Both rows were removed. Gate simulation of the final netlist passed all
+runs from every start, with the bench's ``reset_apb`` run now writing the
+last-good word that it checks. The run with ``--record`` that followed
+wrote ``runs/signoff.csv``.
 
-Hold at FF misses by 4.2 ps on three shift paths into ``u_capture``; a
-post-route hold stage at the fast corner was added to the flow for them and
-has not yet been through a whole run. Gate simulation of the synthesized
-netlist also showed that the bench's ``reset_apb`` run reads an SRAM word of
-the last-good area and expects 0, which holds only for zeroed memories; from
-random starts it fails. That is a fault of the bench, to be fixed there.
+Clock figures from ``make lane-clocks`` on the routed database (ps):
 
-Not run or not judged: the top's clock tree, route and GDS; flat timing
-across the hierarchy; ``runs/signoff.csv`` (no ``--record`` run yet).
+==================================  ===================  ===================
+figure                              SS                   FF
+==================================  ===================  ===================
+``lane_clk`` least, mean, most      339.2, 349.1, 393.3  190.8, 199.8, 238.0
+``lane_half_clk`` least, mean, most 319.2, 325.8, 332.7  191.3, 198.2, 205.2
+``core_clk`` (lane's own tree)      170.7, 175.2, 180.1  98.3, 103.0, 109.8
+spread ``lane_clk``, half, core     54.1, 13.5, 9.4      47.2, 13.9, 11.4
+exchanging flops, both clocks       35.9                 15.4
+``adc_half_clk`` against capture    +12.2                -0.7
+==================================  ===================  ===================
+
+The report fails on the ten ``u_control`` flops on the raw lane clock,
+which the tree reaches at up to 393.3 ps against the 350 ps limit. That miss
+is listed in ``signoff/pending`` as ``lane_clk_insertion``. The forwarded
+clock lies within the specification's 30 ps window at both corners.

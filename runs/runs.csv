@@ -8,3 +8,9 @@ cal_lane_place,2026-12-20,cal_lane,placement,0.000,0.000,0.017,0,,2794.8,slack +
 cal_top_place,2026-12-20,cal_top,placement,0.000,0.000,0.037,,,,slack +21 ps at SS with placement RC; top's own logic 16949 cells; lanes from placed-lane views
 cal_lane_route,2026-12-20,cal_lane,route and signoff,0.131,0.000,-0.004,0,0,3758.7,whole signoff run FAIL: adc_half_clk loop (structure equiv rtl gatesim power ir) and 4.2 ps FF hold; drc lvs routing clocks pass
 cal_lane_signoff_renamed,2026-12-20,cal_lane,signoff,0.131,0.000,-0.004,0,0,3758.7,half-rate gate net renamed; structure equiv rtl power ir pass; open: 3 shift paths 4.2 ps short of hold at FF; gatesim reset_apb
+cal_lane_rebuild_grt,2026-12-20,cal_lane,global route,0.002,0.000,0.012,0,,,clean rebuild; hold target 12 ps after the tree (3518 hold cells) and at global route (56 more); flow mode in the two-corner flow session
+cal_lane_rebuild_signoff,2026-12-20,cal_lane,route and signoff,0.130,0.000,0.0055,0,0,3816.4,whole signoff run: every check passes on its figures; FAIL only on the two stale pending rows (slack and gatesim) which were then removed
+cal_top_grt_trial_m7,2026-12-20,cal_top,placement trial route,,,,97118,,,two passes; M2 20702 M4 35881 M6 33604; lanes' M5 obstruction halves M6 over them in the router
+cal_top_grt_trial_m8,2026-12-20,cal_top,placement trial route,,,,7258,,,two passes with signals on M8 too; rejected because the specification's top routing layer is M7
+cal_top_grt_trial_bands,2026-12-20,cal_top,placement trial route,,,,266,,,ten passes on the placed top with the lane abstract's M5 obstruction cut to its pin bands and the lane bodies blocked on M5 by the top (22717 at ten passes before)
+cal_top_cts_stock,2026-12-20,cal_top,cts,-0.619,,-0.344,,,,stock tree: core registers 853 to 955 ps at SS and lane core_clk pins 674 to 811; clock gating check at u_core_gate ENA -619 ps; run stopped

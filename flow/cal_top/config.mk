@@ -56,6 +56,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
 # The repair buffers of the resizer step join the supplies too.
 export POST_RESIZE_TCL = $(COMMON_FLOW)/post_global_place.tcl
 export PLACE_DENSITY = 0.55
+# The notch has no routing resources, so the placer's routability mode counts
+# 45% of the die's tiles as overflowed whatever it does, never reaches its
+# target, and once diverged on reverting its inflation (HPWL from 0.5 to
+# 8.8 m). Congestion is judged by global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export CLOCK_RC_LAYERS = M4 M7
