@@ -126,6 +126,21 @@ lane-signoff:
 # The top's targets are kept with its flow.
 -include flow/cal_top/targets.mk
 
+# whole sign-off from a clean checkout
+# Both levels are built to GDS, and every check runs even after an earlier
+# one has failed, so that each miss is known. The target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lane-finish
+	status=0; \
+	$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory lane-signoff || status=1; \
+	$(MAKE) --no-print-directory top-final-views && \
+	$(MAKE) --no-print-directory top-finish || exit 1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	exit $$status
+
 # continuous integration
 # Function checks of both levels, the project's own checks and the lane's
 # flow through global placement run side by side. Each own check is also run
