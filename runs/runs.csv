@@ -14,3 +14,4 @@ cal_top_grt_trial_m7,2026-12-20,cal_top,placement trial route,,,,97118,,,two pas
 cal_top_grt_trial_m8,2026-12-20,cal_top,placement trial route,,,,7258,,,two passes with signals on M8 too; rejected because the specification's top routing layer is M7
 cal_top_grt_trial_bands,2026-12-20,cal_top,placement trial route,,,,266,,,ten passes on the placed top with the lane abstract's M5 obstruction cut to its pin bands and the lane bodies blocked on M5 by the top (22717 at ten passes before)
 cal_top_cts_stock,2026-12-20,cal_top,cts,-0.619,,-0.344,,,,stock tree: core registers 853 to 955 ps at SS and lane core_clk pins 674 to 811; clock gating check at u_core_gate ENA -619 ps; run stopped
+cal_top_grt_trial_rebuilt,2026-12-20,cal_top,placement trial route,,,,7,,,ten passes on the rebuilt placed top: abstract M5 bands, lane bodies blocked on M5, M6 and M7 derated 0.1, no routability mode in the placer
