@@ -40,8 +40,13 @@ nothing fails::
 
 Both rows were removed. Gate simulation of the final netlist passed all
 runs from every start, with the bench's ``reset_apb`` run now writing the
-last-good word that it checks. The run with ``--record`` that followed
-wrote ``runs/signoff.csv``.
+last-good word that it checks. The whole run with ``--record`` that
+followed, on the same databases, ended::
+
+    SIGNOFF PASS cal_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` (setup +129.96 ps, hold
++5.5 ps, 10.825 mW, 3,816.4 um2 of cells).
 
 Clock figures from ``make lane-clocks`` on the routed database (ps):
 

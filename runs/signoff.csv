@@ -1,15 +1,15 @@
 name,figure,value
 cal_lane,bench_samples_per_kcycle,32000
-cal_lane,cell_area_um2,3758.67
+cal_lane,cell_area_um2,3816.45
 cal_lane,core_area_um2,5863.26
 cal_lane,die_area_um2,6198.72
 cal_lane,excepted_endpoints,8774
 cal_lane,exceptions,8
-cal_lane,hold_slack_ns,-0.004171
+cal_lane,hold_slack_ns,0.005517
 cal_lane,max_delays_ns,11
 cal_lane,period_ns,1
-cal_lane,power_mw,10.8566
-cal_lane,setup_slack_ns,0.13073
+cal_lane,power_mw,10.8255
+cal_lane,setup_slack_ns,0.129962
 cal_lane,synth_cells,17708
 cal_lane,timed_endpoints,19698
-cal_lane,wire_length_um,98426.7
+cal_lane,wire_length_um,99472
