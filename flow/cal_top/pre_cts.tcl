@@ -11,3 +11,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 951 "[llength $::sram_clocks] SRAM clock pins held out of the tree"
+
+# lane core clock pins
+# Left on the gated net, the lanes 650 um away set the insertion of every
+# register. They are taken off here and driven by the trunk that
+# core_trunk.tcl builds after the register trees.
+set ::lane_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cal_lane"} continue
+  set pin [$inst findITerm core_clk]
+  lappend ::lane_clocks [$inst getName]
+  $pin disconnect
+}
+utl::info FLW 954 "[llength $::lane_clocks] lane core clock pins held out of the tree"
+
+# The wrapper's RVT ICGx1 passed the clock with a slew of 170 ps at SS and
+# took 90 ps. The gates at the clock's root are the LVT ICGx4, which has the
+# same pins.
+foreach name {u_clocks/u_core_gate/u_cell u_clocks/u_lms_gate/u_cell} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+}
