@@ -74,6 +74,16 @@ foreach n $lanes {
   set half [at_mean_arrival lane${n}_half_clk]
   set_input_delay {*}$half -max [expr {$shift ? 5000 : 800}] $converter
   set_input_delay {*}$half -min 0 $converter
+
+  # The lane's timing model times these inputs against lane_clk, because a
+  # model keeps no check against the lane's own half-rate clock. Its capture
+  # registers take the word on every second lane edge, so the setup check
+  # moves to that edge and hold stays at the launch edge. The lane's own
+  # sign-off times the same ports against the half-rate clock.
+  if {!$shift} {
+    set_multicycle_path -setup 2 -from $converter -to [get_clocks lane${n}_clk]
+    set_multicycle_path -hold 1 -from $converter -to [get_clocks lane${n}_clk]
+  }
 }
 
 # output stream

@@ -37,7 +37,7 @@ ports.
      - async, no path
      - async, no path
    * - ``lane_half_clk``
-     - generated
+     - generated, multicycle 2
      - sync
      - async, no path
      - async, no path
@@ -366,10 +366,28 @@ bound of ``set_max_delay -ignore_clock_latency`` with ``set_false_path
 
 Between ``lane_clk`` and ``lane_half_clk``, and between ``core_clk`` and
 ``lms_clk``, every path is timed at the closest edge pair, 1 ns, in both
-directions. No multicycle path is listed. A multicycle added later must be
-written into its cell of the relations table and listed here with its hold
+directions, with one exception at the top. A multicycle must be written
+into its cell of the relations table and listed here with its hold
 adjustment, the enable that makes it true, its reason, and the proof or
-testbench assertion that covers it. The skew between each source and its
+testbench assertion that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup, hold
+     - reason and cover
+   * - converter ports ``laneN_adc_*`` (launched by ``laneN_half_clk``) into
+       the lane's timing model, captured by ``laneN_clk`` (top only)
+     - 2, 1
+     - The lane's model keeps no check against its internal half-rate
+       clock, so it times the converter pins against ``lane_clk``. The
+       capture registers behind those pins are clocked by the half-rate
+       gate, which passes every second lane edge, so the word has two lane
+       periods. The lane's own sign-off times the same pins against
+       ``lane_half_clk`` at 2 ns, and flat timing across the hierarchy times
+       them against the half-rate clock at its gate, where this exception
+       does not apply. The skew between each source and its
 divided clock at the flops that exchange data is held to 80 ps at SS and FF.
 
 The pair ``lane_half_clk`` and ``core_clk`` has no bound because no path
