@@ -678,6 +678,25 @@ The SRAM clock pins are taken off the macro tree and hung on the ``lms_clk``
 register tree, so that they arrive with the flops that exchange data with
 them.
 
+The stock tree builder did not reach these figures. It put the lanes on a
+macro tree of weak wire buffers and padded every register to the lanes'
+flops, at 853 to 955 ps at SS, with the enable flops of the core gate so
+late that its gating check failed by 619 ps. The built trunk is a balanced
+tree of twelve ``BUFx16f`` along the upper strip (three repeaters to the
+middle of the bottom leg, then branches of 180, 90 and 45 um), so that each
+lane pin sees seven buffers and about 665 um of wire and all eight pins
+arrive within 2.5 ps of each other. The two gates at the root are the LVT
+``ICGx4``, swapped in by the flow for the wrapper's RVT ``ICGx1``, and the
+flops that drive their enables sit with them on the raw clock. The core
+and ``lms_clk`` register trees are padded at their roots to the lane pins'
+arrival plus the lane's own core insertion (143 to 162 ps at SS). On the
+placed top with placement parasitics this gave lane pins at 528 ps, top
+registers at 642 to 682 ps and ``lms_clk`` registers at 627 to 686 ps at SS.
+The trunk's stages take 53 to 59 ps each on the estimated wires, so the
+planned 230 to 260 ps for the trunk and 300 to 350 ps for the top flops are
+not met, and the insertion of about 680 ps is over the specification's
+600 ps.
+
 Port budgets
 ------------
 
@@ -729,7 +748,8 @@ The modes are ``func`` and ``scan_shift``. In ``scan_shift``, ``test_mode``
 and ``scan_enable`` are 1 by case analysis and every clock is 10 ns. Scan
 ports are declared in the RTL with their outputs tied low and are stitched
 by the flow. Clock gates are ``ICGx1`` with the test enable on
-``scan_enable``. A chain holds flops of one clock only. In ``scan_shift``
+``scan_enable``, except the two root gates of the top, which the flow makes
+``ICGx4``. A chain holds flops of one clock only. In ``scan_shift``
 the ``lane_clk`` and ``lane_half_clk`` branches pass every edge of
 ``lane_clk`` and count as one clock.
 
