@@ -99,15 +99,19 @@ not exist yet.
        80 ps limit before any tree skew.
      - serious
      - Clock-gate dividers with a twin gate on the source branch.
-     - Skew script on the routed design at SS and FF, both pairs at
-       exchanging flops, to be run.
+     - ``make lane-clocks`` on the routed lane: 35.9 ps at SS and 15.4 ps
+       at FF between ``lane_clk`` and ``lane_half_clk`` at the exchanging
+       flops. Pass. The top's pair ``core_clk`` and ``lms_clk`` is
+       measured after its tree (means 659 and 653 ps at SS, placement
+       parasitics), not yet on the routed top.
    * - R9
      - An even IR split left the top short. The SRAMs put 2.4 W/mm2 into the
        left leg, which drops about 2 to 4% at the top.
      - serious
      - 0.8% for the lane and 2.2% for the top, a denser mesh over the left
        leg and feed points at the chip's bump pitch.
-     - Sign-off IR analysis at both levels, to be run.
+     - Lane: whole sign-off run, static drop within 0.8%. Pass. Top: not
+       run yet.
    * - R10
      - The bottom-leg crossing was undercounted. With every wire counted it
        fills M6 over the lanes to about 94% after straps and derate.
@@ -115,7 +119,9 @@ not exist yet.
      - Every wire is counted in the plan (884 at the cut beside lane 1).
        Lane outputs take M6 over the lanes and lane inputs and scan take M4
        in the upper strip, with the M6 straps at 8.64 um.
-     - Global route of the top with no overflow, to be run.
+     - The flow's global route of the top after its tree: no overflow on
+       any layer, once the lane abstract stopped halving M6 over the lanes
+       (runs/cal_top_congestion.rst). Pass.
    * - R11
      - The top's cell estimate left out about 4,500 to 5,000 physical cells
        (port buffers, bus repeaters, SRAM hold buffers).
@@ -130,7 +136,11 @@ not exist yet.
      - minor
      - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
        350 ps, lane core flops at 330 to 400 ps.
-     - Insertion and skew script on the routed design, to be run.
+     - A built trunk of ``BUFx16f`` brings the eight lane pins within 2.5 ps
+       of each other, with top flops at 642 to 682 ps at SS and lane core
+       flops about 671 to 690 ps (placement parasitics). Skew through the
+       hierarchy is within 100 ps, but the insertion is over 600 ps. Flat
+       timing on the routed top is not run yet.
    * - R13
      - Taken from the ideal edge, the output budget left -28 ps after an RVT
        flop (1,000 - 500 - 30 ps).
@@ -149,7 +159,10 @@ not exist yet.
        buffer at the end of the capture tree. A project check holds its port
        arrival within 30 ps of the mean capture-register arrival at SS and
        FF, and the minimum input delay is -30 ps.
-     - Project timing check after the lane's clock tree, to be run.
+     - ``make lane-clocks`` on the routed lane: +12.2 ps at SS and -0.7 ps
+       at FF against the 30 ps window, and the report fails outside it (bad
+       input in CI). Pass. The -30 ps minimum input delay is not yet in the
+       lane's constraints.
    * - R15
      - A one-cycle ``out_flush`` or ``out_start`` pulse can fall between two
        edges of a lane clock of the same period and be missed.
