@@ -69,3 +69,8 @@ export CLOCK_RC_LAYERS = M4 M7
 # crowded lower layers.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# The repair after global routing ran in the flow's two-corner session and
+# looped for over 1,400 passes on hold at lane 0's weight pins (-36.9 ps,
+# no change made), so the top goes from global to detailed routing without
+# it. Sign-off judges each corner alone.
+export SKIP_INCREMENTAL_REPAIR = 1
