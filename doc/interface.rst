@@ -596,3 +596,12 @@ A window access is done by the engine between tasks, as given under engine
 order, so ``pready`` stays low until then. A write to an accumulator word
 changes that lane's weights only at the next record of that slice or the next
 resend. ``realign`` stops the stream and starts a new alignment.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``ac7cde9``, whose last change
+registered the output alignment's lane flags one cycle early without
+changing the behaviour at any port. Later changes to the design are made by
+ECO on the implemented databases, or by a new RTL release that names its
+commit here.
