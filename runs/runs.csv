@@ -15,3 +15,5 @@ cal_top_grt_trial_m8,2026-12-20,cal_top,placement trial route,,,,7258,,,two pass
 cal_top_grt_trial_bands,2026-12-20,cal_top,placement trial route,,,,266,,,ten passes on the placed top with the lane abstract's M5 obstruction cut to its pin bands and the lane bodies blocked on M5 by the top (22717 at ten passes before)
 cal_top_cts_stock,2026-12-20,cal_top,cts,-0.619,,-0.344,,,,stock tree: core registers 853 to 955 ps at SS and lane core_clk pins 674 to 811; clock gating check at u_core_gate ENA -619 ps; run stopped
 cal_top_grt_trial_rebuilt,2026-12-20,cal_top,placement trial route,,,,7,,,ten passes on the rebuilt placed top: abstract M5 bands, lane bodies blocked on M5, M6 and M7 derated 0.1, no routability mode in the placer
+cal_top_cts_trunk,2026-12-20,cal_top,cts,,,,,,,built core trunk: lane pins 527 to 530 ps at SS; core registers 642 to 682 and lms 627 to 686 ps (placement parasitics); 1184 hold buffers; one-corner setup met except converter inputs -0.080 in one lane period
+cal_top_grt,2026-12-20,cal_top,global route,,,,0,,,no overflow after the tree; 715 mm of wire; the flow's repair looped on hold at lane 0's weight pins and was stopped; rerun without repair
