@@ -98,6 +98,13 @@ module cal_tb_converter #(
       end
       if (mode == MODE_FIXED && strobe_now && s == rotation)
         bits = '1;
+      // Decisions 12 and 11 set the reference. Three of decisions 3 to 0 drive the saturation run's end-code
+      // weights the other way, so the sample lies at the opposite end of full scale and the error saturates. The
+      // fourth, weight 0 or 1 by decision 5, pulls against them, so the update pushes its accumulator past the end.
+      if (mode == MODE_EXTREME && strobe_now && s == rotation) begin
+        bits[11] = bits[12];
+        bits[3:0] = (bits[5] ? 4'b0111 : 4'b0100) ^ {4{bits[12]}};
+      end
       word[13 * s +: 13] = bits;
     end
 
@@ -107,7 +114,7 @@ module cal_tb_converter #(
       bits = word[13 * rotation +: 13];
       case (mode)
         MODE_PHYSICAL: reference = 16'(quantize(input_value[rotation]));
-        MODE_RANDOM: reference = 16'(sat16(8 * longint'(bits) - 32764 + longint'(int'($urandom % 129) - 64)));
+        MODE_RANDOM, MODE_EXTREME: reference = 16'(sat16(8 * longint'(bits) - 32764 + longint'(int'($urandom % 129) - 64)));
         default: reference = 16'h7fff;
       endcase
       rotation = (rotation + 1) % 8;

@@ -6,6 +6,7 @@ package cal_tb_pkg;
   localparam int MODE_PHYSICAL = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_FIXED = 2;
+  localparam int MODE_EXTREME = 3;
 
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -78,10 +79,11 @@ package cal_tb_pkg;
     return {accumulator[31:16], check_field(accumulator, word)};
   endfunction
 
-  function automatic logic [31:0] lms_step(input logic [31:0] accumulator, input bit sign, input int error, input int mu);
+  // an accumulator plus its update, before saturation
+  function automatic longint lms_sum(input logic [31:0] accumulator, input bit sign, input int error, input int mu);
     longint delta;
     delta = (longint'(error) <<< 16) >>> mu;
-    return sat32(longint'(signed'(accumulator)) + (sign ? delta : -delta));
+    return longint'(signed'(accumulator)) + (sign ? delta : -delta);
   endfunction
 
   // the specification's model of one calibrator: words as captured, weights, SRAM contents and the output check
@@ -140,6 +142,10 @@ package cal_tb_pkg;
 
     int strobes [8 * 8];
     int records [8 * 8];
+    int errors_saturated_high;
+    int errors_saturated_low;
+    int accumulators_saturated_high;
+    int accumulators_saturated_low;
 
     // delivered samples by sum unit (slices j and j+4) and by full-scale multiple of their sum, -16 to 15
     int scale_count [8 * 4 * 32];
@@ -171,6 +177,10 @@ package cal_tb_pkg;
       zero_reported = 0;
       valid_in_reset = 0;
       reset_cycles = 0;
+      errors_saturated_high = 0;
+      errors_saturated_low = 0;
+      accumulators_saturated_high = 0;
+      accumulators_saturated_low = 0;
       expected_nominal = '0;
       for (int n = 0; n < 8; n++) begin
         record_expect[n] = 0;
@@ -509,6 +519,8 @@ package cal_tb_pkg;
     function void apply_record(input int n, input int w, input int sample);
       int slot;
       int s;
+      longint difference;
+      longint sum;
       int error;
       logic [12:0] bits;
       logic [1:0] memory;
@@ -516,12 +528,22 @@ package cal_tb_pkg;
       s = hist_slice[n * HISTORY + slot];
       bits = decisions_of(n, w, s);
       memory = memory_of(n, w, s);
-      error = sat16(longint'(signed'(hist_reference[n * HISTORY + slot])) - sample);
+      difference = longint'(signed'(hist_reference[n * HISTORY + slot])) - sample;
+      error = sat16(difference);
+      if (difference > 32767)
+        errors_saturated_high++;
+      if (difference < -32768)
+        errors_saturated_low++;
       if (model_on[n]) begin
         for (int i = 0; i < 16; i++) begin
           bit sign;
           sign = i < 13 ? bits[i] : (i == 13 ? memory[0] : (i == 14 ? memory[1] : 1'b1));
-          accumulator[n * 128 + (16 * s + i)] = lms_step(accumulator[n * 128 + (16 * s + i)], sign, error, mu);
+          sum = lms_sum(accumulator[n * 128 + (16 * s + i)], sign, error, mu);
+          if (sum > 64'sd2147483647)
+            accumulators_saturated_high++;
+          if (sum < -64'sd2147483648)
+            accumulators_saturated_low++;
+          accumulator[n * 128 + (16 * s + i)] = sat32(sum);
         end
         push_accumulators(n, s);
       end

@@ -8,6 +8,8 @@ module cal_top_tb;
   real period_ns;
   real watchdog_ns;
   real lane_start [8];
+  int late_lane;
+  real late_ns;
   bit clocks_ready;
   int errors;
 
@@ -55,14 +57,20 @@ module cal_top_tb;
     core_clk = 0;
     apb_clk = 0;
     lane_clk = '0;
-    core_rst_n = 0;
-    apb_rst_n = 0;
-    lane_rst_n = '0;
+
+    // Resets start high and fall just after time zero, because simulators act on an asynchronous reset only at its
+    // falling edge.
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    lane_rst_n = '1;
+
     scan_enable = 0;
     test_mode = 0;
     scan_in = '0;
     clocks_ready = 0;
     errors = 0;
+    late_lane = -1;
+    late_ns = 0.0;
     for (int n = 0; n < 8; n++) begin
       converter_mode[n] = MODE_PHYSICAL;
       strobe_on[n] = 0;
@@ -477,9 +485,15 @@ module cal_top_tb;
     apb_expect(REG_DROPS1, expected1, '1);
   endtask
 
-  // resets low from time zero, released in the order APB, core, lanes
+  // resets asserted just after time zero, released in the order APB, core, lanes
   task automatic bring_up(input real bound_ns);
-    wait_ns(40.0);
+    wait_ns(0.1);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    lane_rst_n = '0;
+    if (late_lane >= 0)
+      late_clock();
+    wait_ns(39.9);
     apb_rst_n = 1;
     wait_ns(10.0);
     core_rst_n = 1;
@@ -489,6 +503,24 @@ module cal_top_tb;
     known_check = 1;
     u_checker.model.monitor_on = 1;
     stream_up(bound_ns);
+  endtask
+
+  // Flops start at random values in simulation, and the lane's reset synchronizer, whose reset input is the half-rate
+  // synchronizer's output, can start released while that input is already low. A chip's level-sensitive clear rules
+  // that state out, but a simulator clears the flop only on an edge or on a clock that runs. So the late lane is
+  // released once with its clock running and asserted again, before its clock stops for late_ns.
+  task automatic late_clock();
+    fork
+      begin
+        wait_ns(10.0);
+        lane_rst_n[late_lane] = 1;
+        wait_ns(20.0);
+        lane_rst_n[late_lane] = 0;
+        lane_hold[late_lane] = 1;
+        wait_ns(late_ns);
+        lane_hold[late_lane] = 0;
+      end
+    join_none
   endtask
 
   // the access that starts in the first APB cycle after a reset ends
@@ -894,6 +926,103 @@ module cal_top_tb;
     apb_expect(REG_ERRORS, 32'h0000_ff00, 32'h0000_ff01);
   endtask
 
+  // rising edges of dout_valid until the stream has run for 32 cycles
+  task automatic count_starts(input real bound_ns, output int starts);
+    realtime start;
+    bit last;
+    int run;
+    start = $realtime;
+    starts = 0;
+    last = 1;
+    run = 0;
+    while (run < 32 && $realtime - start < bound_ns) begin
+      @(negedge core_clk);
+      if (dout_valid && !last)
+        starts++;
+      run = dout_valid ? run + 1 : 0;
+      last = dout_valid;
+    end
+    if (run < 32)
+      fail($sformatf("the stream did not come up within %0.0f ns", bound_ns));
+  endtask
+
+  // A realign that lands while the alignment waits for its first output starts it again from the flush. Lane 3's
+  // clock is held for eight cycles, which stops the stream by a FIFO error, and the realign is written so that it
+  // lands from one cycle after to seven cycles before the stream would return. The two timings are measured first.
+  // The APB period is ten core cycles, so every attempt, started on a falling APB edge, meets the same clock phases.
+  task automatic realign_at_first_output();
+    realtime called;
+    real stop_ns;
+    real return_ns;
+    real lead_ns;
+    int starts;
+    int landed_before;
+    int landed_after;
+
+    // realign write to the stream stopping
+    @(negedge apb_clk);
+    called = $realtime;
+    fork
+      apb_write(REG_CMD, 32'h0000_0002);
+      begin
+        do
+          @(negedge core_clk);
+        while (dout_valid);
+        stop_ns = $realtime - called;
+      end
+    join
+    count_starts(2000.0, starts);
+
+    // held lane clock to the stream returning
+    @(negedge apb_clk);
+    called = $realtime;
+    lane_hold[3] = 1;
+    wait_ns(8.0 * period_ns);
+    lane_hold[3] = 0;
+    count_starts(2000.0, starts);
+    return_ns = $realtime - called - 31.0 * period_ns;
+    $display("realign: the stream stops %0.1f ns after the write is called and returns %0.1f ns after a held lane clock",
+             stop_ns, return_ns);
+
+    landed_before = 0;
+    landed_after = 0;
+    for (int early = -1; early < 8; early++) begin
+      lead_ns = period_ns * ($floor((return_ns - stop_ns) / period_ns + 0.5) - early);
+      @(negedge apb_clk);
+      fork
+        begin
+          wait_ns(10.0 * $ceil(lead_ns / 10.0) - lead_ns);
+          lane_hold[3] = 1;
+          wait_ns(8.0 * period_ns);
+          lane_hold[3] = 0;
+        end
+        begin
+          wait_ns(10.0 * $ceil(lead_ns / 10.0));
+          apb_write(REG_CMD, 32'h0000_0002);
+        end
+        begin
+          do
+            @(negedge core_clk);
+          while (dout_valid);
+          count_starts(2000.0, starts);
+        end
+      join
+      if (starts == 1)
+        landed_before++;
+      else
+        landed_after++;
+    end
+    if (landed_before == 0 || landed_after == 0)
+      fail($sformatf("bench: the realigns did not straddle the stream's return (%0d before it, %0d after)", landed_before,
+                     landed_after));
+
+    u_checker.model.expect_stream = 1;
+    apb_expect(REG_ERRORS, 32'h0000_0001, 32'h0000_0001);
+    apb_write(REG_ERRORS, 32'h0000_0001);
+    wait_ns(500.0);
+    apb_expect(REG_ERRORS, 32'h0000_0000, 32'h0000_0001);
+  endtask
+
   task automatic test_registers();
     real taken_ns;
     apb_expect(REG_ID, ID_VALUE, '1);
@@ -963,8 +1092,8 @@ module cal_top_tb;
     u_checker.model.expect_stream = 0;
     apb_write(REG_CMD, 32'h0000_0002);
     wait_stream(2000.0, taken_ns);
-    u_checker.model.expect_stream = 1;
     apb_expect(REG_CMD, 32'h0000_0000, '1);
+    realign_at_first_output();
 
     // SAVE writes the last-good copy with its check fields
     apb_write(REG_CMD, 32'h0000_0001);
@@ -1014,14 +1143,15 @@ module cal_top_tb;
   endtask
 
   // Weights set through the window reach the lanes by the resend after a lane reset. In every sum unit one slice
-  // has four weights at the end codes, so its sums run to five times full scale either way.
+  // has four weights at the end codes, so its sums run to five times full scale either way, and the strobes of
+  // those slices saturate their errors and push an accumulator past its end.
   task automatic test_saturation();
     int count;
     int missing;
     int positive;
     int negative;
     for (int n = 0; n < 8; n++)
-      converter_mode[n] = MODE_RANDOM;
+      converter_mode[n] = MODE_EXTREME;
     for (int n = 0; n < 8; n++)
       for (int j = 0; j < 4; j++) begin
         int primary;
@@ -1083,6 +1213,13 @@ module cal_top_tb;
           negative += u_checker.model.scale_count[(n * 4 + j) * 32 + k + 16];
       end
     $display("saturation: %0d samples saturated high, %0d low, %0d sum ranges missed", positive, negative, missing);
+    $display("saturation: %0d errors saturated high, %0d low; %0d accumulators saturated high, %0d low",
+             u_checker.model.errors_saturated_high, u_checker.model.errors_saturated_low,
+             u_checker.model.accumulators_saturated_high, u_checker.model.accumulators_saturated_low);
+    if (u_checker.model.errors_saturated_high == 0 || u_checker.model.errors_saturated_low == 0)
+      fail("bench: the records did not saturate their errors both ways");
+    if (u_checker.model.accumulators_saturated_high == 0 || u_checker.model.accumulators_saturated_low == 0)
+      fail("bench: the records did not saturate accumulators both ways");
   endtask
 
   // rising edges of a lane's half-rate clock, sampled every 0.1 ns
@@ -1320,12 +1457,14 @@ module cal_top_tb;
     if (test == "phase") begin
       for (int n = 0; n < 8; n++)
         lane_start[n] = 0.125 * ((3 * n) % 8) + 0.01;
-      lane_start[6] += 5000.0;
+      late_lane = 6;
+      late_ns = 5000.0;
     end
     // lane edges 5 ps either side of the core edges, lane 1 late by 3 us
     if (test == "phase_near") begin
       lane_start = '{0.005, 0.995, 0.0, 0.505, 0.495, 0.5, 0.001, 0.999};
-      lane_start[1] += 3000.0;
+      late_lane = 1;
+      late_ns = 3000.0;
     end
     // Lane edges on the core edges need fewer simulation steps. These runs do not depend on the phase.
     if (test == "lms" || test == "strobes" || test == "registers" || test == "reset_core" || test == "reset_lane")
