@@ -23,7 +23,7 @@ tree and a global route with no overflow, and has had no whole
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | whole `signoff run --record` of the rebuilt lane, [record](runs/cal_lane_signoff.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | `signoff --only bench`, workload run, both levels |
-| bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; top 98.2% and 98.0%, lane 99.1% and 98.9%; top 28/30 and 18/20, lane 28/30 and 17/20 | `make ci` function checks, lane sign-off run |
+| bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; top 99.1% and 98.5%, lane 99.1% and 98.9%; top 29/30 and 18/20, lane 28/30 and 17/20 | `make ci` function checks, lane sign-off run |
 | gate simulation | every run from every start | lane: pass on the final netlist | lane sign-off run |
 | lane setup and hold, every mode and corner, routed | met | setup +130.0 ps, hold +5.5 ps | the same |
 | lane DRC, LVS, routing, electrical, clocks, equivalence | clean | pass | the same |
@@ -80,10 +80,13 @@ figures):
 - The flow's timing repair after the top's global route looped on hold in
   its two-corner session and is skipped, so the top's timing after routing
   is not yet judged.
-- In RTL simulation from some random starts (`+verilator+seed+N`) the
-  bench's `phase` and `phase_near` runs fail on a lane whose clock starts
-  late, because the bench's resets can start low and then give no edge.
-  Gate simulation in sign-off uses starts that pass.
+- The bench's reset edges: from random starts, asynchronous clears whose
+  reset input started low saw no edge, and 76 of 240 run and seed pairs
+  failed in RTL simulation. The bench now drives every reset high at time
+  0, and all 240 pass. A lane reset synchronizer that took the raw
+  `lane_rst_n` as a second clear would remove the dependence on the start
+  state in simulation; the RTL is frozen and no clause of the
+  specification is broken.
 
 ## Use
 
