@@ -43,7 +43,7 @@ ports.
      - async, no path
      - async, no path
    * - ``core_clk``
-     - async: synchroniser, qualified, reset
+     - async: synchroniser, qualified, reset, other
      - async, no path
      - sync
      - generated
@@ -61,7 +61,7 @@ ports.
      - async, no path
      - sync
    * - ``asynchronous``
-     - async: reset
+     - async: reset, other
      - async: reset
      - async: reset
      - async: reset
@@ -91,7 +91,11 @@ The schemes are those of sign-off's crossing check. A synchroniser is a
 two-flop synchronizer, used for Gray pointer bits, toggles and single
 levels. A qualified crossing is FIFO storage or data held behind a toggle,
 read only under a synchronized pointer or toggle. A reset crossing ends in
-a reset synchronizer.
+a reset synchronizer. At the top, an other crossing is a reset that enters a
+hardened lane, whose reset synchronizers the lane's own crossing check
+judges. A lane pin that feeds registers of two clocks (``core_rst_n`` is
+read by ``core_clk`` and ``lane_clk`` registers) is judged against each of
+them except the launching clock.
 
 Checking the matrix
 -------------------
@@ -103,7 +107,8 @@ The crossing report is written by sign-off and then compared::
 
 For a database other than the configuration's, such as the placed lane,
 ``-D odb=FILE`` is added to the first command. The top is checked the same
-way with ``signoff/cal_top.toml`` once its database exists.
+way with ``signoff/cal_top.toml``. On the top's tree database the crossing
+check passes and the script finds every crossing in a listed cell.
 
 The script fails on a crossing between clocks that the matrix gives no path,
 on a crossing between asynchronous clocks whose scheme the cell does not

@@ -255,19 +255,27 @@ def judge_crossings(matrix, crossings):
         print(f"crossings {from_clock} -> {to_clock}: {scheme} {count}")
     for mode, source, from_clock, target, to_clock, scheme in crossings:
         where = f"{mode}: {source} ({from_clock}) to {target} ({to_clock})"
-        try:
-            kind, schemes = pair_relation(matrix, from_clock, to_clock)
-        except MatrixError as error:
-            failures.append(f"{where}: {error}")
+
+        # A hardened block's pin that feeds registers of several clocks is
+        # judged against each of them but the launching clock itself.
+        targets = [clock for clock in to_clock.split("+") if clock != from_clock]
+        if not targets:
+            failures.append(f"{where}: a crossing within one clock")
             continue
-        if kind == "none":
-            failures.append(f"{where}: the matrix has no path between these clocks")
-        elif kind in ("sync", "generated"):
-            failures.append(f"{where}: a crossing between clocks that the matrix calls {kind}")
-        elif scheme == "unlisted":
-            failures.append(f"{where}: no sign-off [[crossing]] entry takes it, so it has no scheme")
-        elif scheme not in schemes:
-            failures.append(f"{where}: scheme {scheme}, which the matrix does not list ({', '.join(sorted(schemes))})")
+        for to_one in targets:
+            try:
+                kind, schemes = pair_relation(matrix, from_clock, to_one)
+            except MatrixError as error:
+                failures.append(f"{where}: {error}")
+                continue
+            if kind == "none":
+                failures.append(f"{where}: the matrix has no path between {from_clock} and {to_one}")
+            elif kind in ("sync", "generated"):
+                failures.append(f"{where}: a crossing between clocks that the matrix calls {kind}")
+            elif scheme == "unlisted":
+                failures.append(f"{where}: no sign-off [[crossing]] entry takes it, so it has no scheme")
+            elif scheme not in schemes:
+                failures.append(f"{where}: scheme {scheme}, which the matrix does not list ({', '.join(sorted(schemes))})")
     return failures
 
 
