@@ -34,10 +34,10 @@ tree and a global route with no overflow, and has had no whole
 | top congestion (review case R10) | no overflow | 0 after the tree (97,118 in a trial route before the fix) | the flow's global route, [record](runs/cal_top_congestion.rst) |
 | top clock insertion and skew at SS | core 600 ps, 100 ps through the hierarchy, 80 ps a domain | core registers 642 to 682 ps, `lms_clk` 627 to 686 ps, lane pins 528 ps (lane flops about 671 to 690 ps); insertion over the limit | `flow/common/report_clocks.tcl` on the top's tree database, placement parasitics |
 | top setup at SS after the tree | met | every group met except the converter inputs, -80 ps when timed in one lane period (two since the listed multicycle) | `flow/common/report_timing.tcl` on the tree database |
-| crossings against the clock matrix | no unlisted crossing or exception | lane: pass, 3,169 crossings; top: exceptions pass, crossings not run | `scripts/check_clock_matrix.py` |
+| crossings against the clock matrix | no unlisted crossing or exception | pass at both levels (lane 3,169 crossings on its placed database, top 110 on its tree database) | `signoff --only crossings`, then `scripts/check_clock_matrix.py` |
 | constraints (early) | sdc, constrained, exceptions, taps | pass at both levels | `signoff --early` in CI |
 | no unknown control output after reset | none | none from 50 ns on | `scripts/fourstate.py` |
-| scan chains shift | every chain | 4 of 4 at the lane, 37 of 37 at the top (42,697 flops) | `scripts/scan_shift.py` on the previous placement of both levels |
+| scan chains shift | every chain | 4 of 4 at the lane; 37 of 37 at the top (42,686 flops, the routed lane's netlist in each lane) | `scripts/scan_shift.py` on the top's tree database |
 | lane cells | about 22,000 | 17,708 synthesized | lane sign-off run |
 | top cells of its own | about 14,000 | 16,759 synthesized | `make top-synth` |
 | SLVT share at each level | at most 25% | 0% at both levels | `scripts/check_vt_share.py` |
