@@ -17,3 +17,5 @@ cal_top_cts_stock,2026-12-20,cal_top,cts,-0.619,,-0.344,,,,stock tree: core regi
 cal_top_grt_trial_rebuilt,2026-12-20,cal_top,placement trial route,,,,7,,,ten passes on the rebuilt placed top: abstract M5 bands, lane bodies blocked on M5, M6 and M7 derated 0.1, no routability mode in the placer
 cal_top_cts_trunk,2026-12-20,cal_top,cts,,,,,,,built core trunk: lane pins 527 to 530 ps at SS; core registers 642 to 682 and lms 627 to 686 ps (placement parasitics); 1184 hold buffers; one-corner setup met except converter inputs -0.080 in one lane period
 cal_top_grt,2026-12-20,cal_top,global route,,,,0,,,no overflow after the tree; 715 mm of wire; the flow's repair looped on hold at lane 0's weight pins and was stopped; rerun without repair
+cal_top_flat_cts_slow,2026-12-20,cal_top,flat timing (tree database),-0.130,-4.681,0.025,,,,lanes' core flops 764 to 778 ps against top registers 642 to 682; lane-to-top bus hops -87 to -52 ps
+cal_top_flat_cts_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.000,-0.105,,,,lanes' core flops 556 to 571 ps against top registers about 390 to 433; 595 top-to-lane hold endpoints
