@@ -32,7 +32,7 @@ tree and a global route with no overflow, and has had no whole
 | lane clock skew, SS and FF | 80 ps a domain, 80 ps at exchanging flops | 54.1, 13.5 and 35.9 ps at SS; 47.2, 13.9 and 15.4 ps at FF | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +12.2 ps at SS, -0.7 ps at FF | the same |
 | top congestion (review case R10) | no overflow | 0 after the tree (97,118 in a trial route before the fix) | the flow's global route, [record](runs/cal_top_congestion.rst) |
-| top clock insertion and skew at SS | core 600 ps, 100 ps through the hierarchy, 80 ps a domain | core registers 642 to 682 ps, `lms_clk` 627 to 686 ps, lane pins 528 ps (lane flops about 671 to 690 ps); insertion over the limit | `flow/common/report_clocks.tcl` on the top's tree database, placement parasitics |
+| top clock insertion and skew | core 600 ps, 100 ps through the hierarchy, 80 ps a domain | SS: top registers 642 to 682 ps, lane core flops 764 to 778 ps, `lms_clk` 627 to 686 ps; FF: about 390 to 433 and 556 to 571 ps; insertion and hierarchy skew over the limits | `make flat-timing` on the top's tree database, [record](runs/cal_top_flat.rst) |
 | top setup at SS after the tree | met | every group met except the converter inputs, -80 ps when timed in one lane period (two since the listed multicycle) | `flow/common/report_timing.tcl` on the tree database |
 | crossings against the clock matrix | no unlisted crossing or exception | pass at both levels (lane 3,169 crossings on its placed database, top 110 on its tree database) | `signoff --only crossings`, then `scripts/check_clock_matrix.py` |
 | constraints (early) | sdc, constrained, exceptions, taps | pass at both levels | `signoff --early` in CI |
@@ -42,8 +42,8 @@ tree and a global route with no overflow, and has had no whole
 | top cells of its own | about 14,000 | 16,759 synthesized | `make top-synth` |
 | SLVT share at each level | at most 25% | 0% at both levels | `scripts/check_vt_share.py` |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
-| top routing, GDS, DRC, LVS, IR (2.2%) | clean | open | no routed top yet |
-| flat timing across the hierarchy | met at SS and FF | open | `make flat-timing` needs the routed top |
+| top routing, GDS, DRC, LVS, IR (2.2%) | clean | open: detailed routing started from the global route and had not converged when the work stopped | no routed top |
+| flat timing across the hierarchy | met at SS and FF | tree database: setup -130.1 ps at SS (bus hops -87 to -52 ps), hold -105.0 ps at FF on 595 top-to-lane endpoints | the same |
 
 ## Status
 
@@ -69,7 +69,11 @@ figures):
 - The lane's ten `u_control` flops on the raw lane clock are reached at
   393 ps at SS against 350 ps.
 - The top's core insertion is about 680 ps at SS against 600 ps, with the
-  trunk's stages at 53 to 59 ps on estimated wires.
+  trunk's stages at 53 to 59 ps on estimated wires. Flat timing puts the
+  lanes' core flops 90 ps (SS) to 140 ps (FF) after the top's registers,
+  because the padding took the lane view's insertion (162 ps) where the
+  flat run shows 236 to 250 ps; this gives setup -87 ps on the bus hops at
+  SS and hold -105 ps on 595 top-to-lane paths at FF.
 - The converter inputs' minimum input delay of -30 ps, which covers the
   early side of the `adc_half_clk` window, is not yet in the lane's
   constraints.
