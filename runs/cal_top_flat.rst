@@ -22,11 +22,12 @@ core, lane flops (3,568)       764, 771, 778          556, 563, 571
 The lanes' core flops come about 90 ps after the top's registers at SS and
 about 140 ps after them at FF. The top's register trees were padded to the
 lane pins' arrival plus the lane view's core insertion (162 ps at SS), but
-the flat run puts the lane flops 236 to 250 ps after the pin. The
-difference is in the last trunk stage, which in the flat netlist drives
-the lane's own pin net to its first clock buffer rather than the view's
-pin capacitance. Matching the padding at one corner also leaves it off at
-the other, because the delay buffers and the trunk scale differently.
+the flat run puts the lane flops 236 to 250 ps after the tree step's
+estimate of the pin arrival (528 ps). Where the 75 to 90 ps arise, in the
+trunk's last stage driving the lane's real pin net instead of the view's
+pin capacitance or inside the lane, was not traced. Matching the padding
+at one corner also leaves it off at the other, because the delay buffers
+and the trunk scale differently.
 
 =================  ========================  =========================
 figure             SS                        FF

@@ -70,10 +70,11 @@ figures):
   393 ps at SS against 350 ps.
 - The top's core insertion is about 680 ps at SS against 600 ps, with the
   trunk's stages at 53 to 59 ps on estimated wires. Flat timing puts the
-  lanes' core flops 90 ps (SS) to 140 ps (FF) after the top's registers,
-  because the padding took the lane view's insertion (162 ps) where the
-  flat run shows 236 to 250 ps; this gives setup -87 ps on the bus hops at
-  SS and hold -105 ps on 595 top-to-lane paths at FF.
+  lanes' core flops 90 ps (SS) to 140 ps (FF) after the top's registers.
+  The padding took the lane view's insertion (162 ps), and the flat run
+  shows 236 to 250 ps from the estimated pin arrival to the lane flops.
+  This gives setup -87 ps on the bus hops at SS and hold -105 ps on 595
+  top-to-lane paths at FF.
 - The converter inputs' minimum input delay of -30 ps, which covers the
   early side of the `adc_half_clk` window, is not yet in the lane's
   constraints.
