@@ -53,4 +53,8 @@ The flow's global route after the tree has no overflow on any layer (715 mm
 of wire). Its timing repair, in the two-corner session, looped for over
 1,400 passes on hold at lane 0's weight pins (-36.9 ps, no change made) and
 was stopped; the top now skips that repair. Detailed routing was started
-from this global route.
+from this global route at ten threads. Its first pass left 10,884
+violations over 637 mm of wire (shorts and spacing, most on M2 to M4), and
+the second pass had brought them to 8,567 at a fifth of the die when the
+run was stopped, about 40 minutes in, for lack of time. No routed top
+exists.

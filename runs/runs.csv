@@ -19,3 +19,4 @@ cal_top_cts_trunk,2026-12-20,cal_top,cts,,,,,,,built core trunk: lane pins 527 t
 cal_top_grt,2026-12-20,cal_top,global route,,,,0,,,no overflow after the tree; 715 mm of wire; the flow's repair looped on hold at lane 0's weight pins and was stopped; rerun without repair
 cal_top_flat_cts_slow,2026-12-20,cal_top,flat timing (tree database),-0.130,-4.681,0.025,,,,lanes' core flops 764 to 778 ps against top registers 642 to 682; lane-to-top bus hops -87 to -52 ps
 cal_top_flat_cts_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.000,-0.105,,,,lanes' core flops 556 to 571 ps against top registers about 390 to 433; 595 top-to-lane hold endpoints
+cal_top_drt,2026-12-20,cal_top,detailed route,,,,,8567,,stopped in the second pass (first pass 10884 violations over 637 mm); no routed top
