@@ -1,6 +1,62 @@
 Flat timing of the top's tree database
 ======================================
 
+Two runs of ``make flat-timing`` on the top's tree database are recorded
+here. The first is superseded: the SPEF written for it estimated the top's
+clock wires with the platform's own clock setting (about 51 ohm/um, 2.7
+times M5's resistance), where the tree step estimates them on M4 to M7. The
+second uses ``make top-cts-estimate``, which estimates as the tree step does.
+
+Second run: the tree step's clock wire estimate
+-----------------------------------------------
+
+``make top-cts-estimate`` wrote the netlist and SPEF of ``4_cts.odb``, and
+``make flat-timing`` with ``TOP_NETLIST`` and ``TOP_SPEF`` set to them ran
+one corner a session, with the routed lane's netlist and extracted SPEF on
+each of the eight lanes. Every net was annotated and every SPEF name
+matched.
+
+Clock arrivals at the registers (ps, least, mean and most):
+
+=============================  =====================  =====================
+registers                      SS                     FF
+=============================  =====================  =====================
+core, top (2,775)              34.0, 643.1, 658.0     20.6, 392.6, 404.3
+core, lane flops (3,568)       653.8, 659.7, 666.2    444.9, 450.9, 459.0
+``lms_clk`` (804)              629.0, 641.2, 661.5    379.7, 389.8, 405.3
+``laneN_clk`` (4,309 a lane)   342.2, 352.0, 396.2    not listed
+``laneN_half_clk`` (139)       322.1, 328.7, 335.6    not listed
+=============================  =====================  =====================
+
+The least top arrival is that of the ``u_clocks`` flops on the raw clock
+ahead of the root gates, which the script counts into the insertion and the
+hierarchy skew. The top registers' mean lies 16.6 ps before the lanes' mean
+at SS and 58.3 ps before it at FF: the register trees' delay chains of small
+buffers speed up more from SS to FF than the trunk's wires do. The core
+insertion is over the 600 ps limit at SS.
+
+=================  ========================  =========================
+figure             SS                        FF
+=================  ========================  =========================
+worst setup        -145.7 ps, 49 core_clk    +235.9 ps
+                   endpoints, TNS -2,397 ps
+worst hold         +25.1 ps                  -8.2 ps, 485 endpoints
+=================  ========================  =========================
+
+The setup misses at SS are the weight bus from ``u_writeback`` in the left
+leg to the far lanes (``wt_slice[2]`` into lane 7's staging register at
+-145.7 ps, into lane 6 at -106.2 ps, ``wt_data`` into lane 7 at -82 to
+-63 ps), ``u_align/out_start`` into lane 7's output FIFO at -67.6 ps, and
+the scan inputs of lanes 5 to 7 in func mode (-130.1 ps, against the
+nominal 100 ps kept outside). The worst weight path carries a hold buffer
+that the tree step's repair put at its driver (137 ps at SS), on a net that
+feeds all eight lanes, and the lane's own input hold buffer (173 ps). The worst hold paths at FF are the output stream's
+ports (``dout_data``, -8.2 to -7.5 ps): their budget is taken from the
+mean core arrival, which in a flat run includes the lanes' later flops.
+
+First run: the platform's clock wire estimate (superseded)
+----------------------------------------------------------
+
 ``make flat-timing`` was run on the top's clock-tree database (its netlist
 and placement-estimated SPEF written from ``4_cts.odb``) with the routed
 lane's netlist and extracted SPEF on each of the eight lane instances, one
@@ -23,11 +79,9 @@ The lanes' core flops come about 90 ps after the top's registers at SS and
 about 140 ps after them at FF. The top's register trees were padded to the
 lane pins' arrival plus the lane view's core insertion (162 ps at SS), but
 the flat run puts the lane flops 236 to 250 ps after the tree step's
-estimate of the pin arrival (528 ps). Where the 75 to 90 ps arise, in the
-trunk's last stage driving the lane's real pin net instead of the view's
-pin capacitance or inside the lane, was not traced. Matching the padding
-at one corner also leaves it off at the other, because the delay buffers
-and the trunk scale differently.
+estimate of the pin arrival (528 ps). Matching the padding at one corner
+also leaves it off at the other, because the delay buffers and the trunk
+scale differently.
 
 =================  ========================  =========================
 figure             SS                        FF
@@ -46,6 +100,8 @@ hold misses at FF are top-to-lane paths, which launch at the top's early
 registers and capture at the lanes' late flops, and the core reset's
 release into the lanes' reset synchronizers.
 
-The fix is to pad the top's register trees to the lane flops' arrival as
-flat timing measures it, at both corners, or to take the lanes off the
-common padding by giving the trunk its own early start. Neither was run.
+The 75 to 90 ps arose from that estimate of the top's clock wires, as the
+second run shows: this SPEF put the lane pins at about 650 ps at SS with
+the 5% late derate, not 528. A probe of the same data put the lanes' flops
+168 to 187 ps after their pins, against the view's 162 to 177 ps without
+the derate.

@@ -20,3 +20,5 @@ cal_top_grt,2026-12-20,cal_top,global route,,,,0,,,no overflow after the tree; 7
 cal_top_flat_cts_slow,2026-12-20,cal_top,flat timing (tree database),-0.130,-4.681,0.025,,,,lanes' core flops 764 to 778 ps against top registers 642 to 682; lane-to-top bus hops -87 to -52 ps
 cal_top_flat_cts_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.000,-0.105,,,,lanes' core flops 556 to 571 ps against top registers about 390 to 433; 595 top-to-lane hold endpoints
 cal_top_drt,2026-12-20,cal_top,detailed route,,,,,8567,,stopped in the second pass (first pass 10884 violations over 637 mm); no routed top
+cal_top_flat_cts2_slow,2026-12-20,cal_top,flat timing (tree database),-0.146,-2.397,0.025,,,,top-cts-estimate SPEF (tree step's clock wire estimate); lane core flops 654 to 666 ps against top registers' mean 643; weight bus to lanes 6 and 7 -146 to -63 ps
+cal_top_flat_cts2_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.000,-0.008,,,,the same SPEF; lane core flops 445 to 459 ps against top registers' mean 393; worst hold on the dout_data ports

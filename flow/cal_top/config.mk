@@ -74,3 +74,6 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # no change made), so the top goes from global to detailed routing without
 # it. Sign-off judges each corner alone.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

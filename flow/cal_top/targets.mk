@@ -99,6 +99,12 @@ top-signoff:
 top-grt-trial:
 	$(TOP_FLOW) run CHECK_ODB=$(TOP_RESULTS)/3_place.odb TRIAL_ITERATIONS=$(or $(TRIAL_ITERATIONS),30) RUN_SCRIPT=$(ROOT)/flow/common/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial
 
+# netlist and estimated parasitics of the top's tree database, for flat
+# timing before the top is routed
+top-cts-estimate: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) run CHECK_ODB=$< EXPORT_SPEF=$(TOP_RESULTS)/4_cts.spef EXPORT_NETLIST=$(TOP_RESULTS)/4_cts.v \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/estimate_export.tcl RUN_LOG_NAME_STEM=cts_estimate
+
 # flat timing
 # The top with every lane as its netlist and parasitics, one session a corner,
 # after both levels are routed. The Liberty lists are the flow's, without the
@@ -111,7 +117,7 @@ FLAT_OUT ?= $(ROOT)/build/flat
 FLAT_CORNERS ?= slow fast
 FLAT_UNANNOTATED_LIMIT ?= 10
 
-.PHONY: flat-timing
+.PHONY: flat-timing top-cts-estimate
 flat-timing:
 	mkdir -p $(FLAT_OUT)
 	status=0; \

@@ -32,7 +32,7 @@ tree and a global route with no overflow, and has had no whole
 | lane clock skew, SS and FF | 80 ps a domain, 80 ps at exchanging flops | 54.1, 13.5 and 35.9 ps at SS; 47.2, 13.9 and 15.4 ps at FF | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +12.2 ps at SS, -0.7 ps at FF | the same |
 | top congestion (review case R10) | no overflow | 0 after the tree (97,118 in a trial route before the fix) | the flow's global route, [record](runs/cal_top_congestion.rst) |
-| top clock insertion and skew | core 600 ps, 100 ps through the hierarchy, 80 ps a domain | SS: top registers 642 to 682 ps, lane core flops 764 to 778 ps, `lms_clk` 627 to 686 ps; FF: about 390 to 433 and 556 to 571 ps; insertion and hierarchy skew over the limits | `make flat-timing` on the top's tree database, [record](runs/cal_top_flat.rst) |
+| top clock insertion and skew | core 600 ps, 100 ps through the hierarchy, 80 ps a domain | SS: top registers' mean 643 ps, lane core flops 654 to 666 ps, `lms_clk` 629 to 662 ps; FF: 393 and 445 to 459 ps; insertion over the limit at SS | `make top-cts-estimate`, then `make flat-timing` on the top's tree database, [record](runs/cal_top_flat.rst) |
 | top setup at SS after the tree | met | every group met except the converter inputs, -80 ps when timed in one lane period (two since the listed multicycle) | `flow/common/report_timing.tcl` on the tree database |
 | crossings against the clock matrix | no unlisted crossing or exception | pass at both levels (lane 3,169 crossings on its placed database, top 110 on its tree database) | `signoff --only crossings`, then `scripts/check_clock_matrix.py` |
 | constraints (early) | sdc, constrained, exceptions, taps | pass at both levels | `signoff --early` in CI |
@@ -43,7 +43,7 @@ tree and a global route with no overflow, and has had no whole
 | SLVT share at each level | at most 25% | 0% at both levels | `scripts/check_vt_share.py` |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
 | top routing, GDS, DRC, LVS, IR (2.2%) | clean | open: detailed routing started from the global route and had not converged when the work stopped | no routed top |
-| flat timing across the hierarchy | met at SS and FF | tree database: setup -130.1 ps at SS (bus hops -87 to -52 ps), hold -105.0 ps at FF on 595 top-to-lane endpoints | the same |
+| flat timing across the hierarchy | met at SS and FF | tree database: setup -145.7 ps at SS (weight bus into lanes 6 and 7), hold -8.2 ps at FF (output ports worst); an earlier run with the platform's clock wire estimate, which read -130.1 and -105.0 ps, is superseded | the same |
 
 ## Status
 
