@@ -50,7 +50,17 @@ leg to the far lanes (``wt_slice[2]`` into lane 7's staging register at
 the scan inputs of lanes 5 to 7 in func mode (-130.1 ps, against the
 nominal 100 ps kept outside). The worst weight path carries a hold buffer
 that the tree step's repair put at its driver (137 ps at SS), on a net that
-feeds all eight lanes, and the lane's own input hold buffer (173 ps). The worst hold paths at FF are the output stream's
+feeds all eight lanes, and the lane's own input hold buffer (173 ps). The
+view does not see the second one's delay: the top's repeater before lane 7
+(``place10748``) leaves a transition of 291 ps at the lane's pin, and the
+lane's hold buffer, 7.5 um inside the pin, takes 173 ps with that input. The
+lane's view gives ``wt_slice[2]`` scalar setup and hold constraints
+(-5.7 ps and 33.2 ps at SS), written with the lane's input driver of the
+lane's constraints, and no dependence on the transition at the pin, so the
+top's own timing after the tree, which uses the view, kept these paths met.
+Holding the top's nets into lane pins to the transition that the views
+assume, for instance by a maximum transition on the views' input pins for
+the top's repair, is the next step; it was not run. The worst hold paths at FF are the output stream's
 ports (``dout_data``, -8.2 to -7.5 ps): their budget is taken from the
 mean core arrival, which in a flat run includes the lanes' later flops.
 
