@@ -64,6 +64,32 @@ the top's repair, is the next step; it was not run. The worst hold paths at FF a
 ports (``dout_data``, -8.2 to -7.5 ps): their budget is taken from the
 mean core arrival, which in a flat run includes the lanes' later flops.
 
+Third run: a transition limit at the lanes' data inputs (experiment)
+--------------------------------------------------------------------
+
+The lane's views were given a 60 ps ``max_transition`` on each of their 160
+data inputs, and the tree step ran again from the same placed database with
+those views and a ``repair_design`` before its timing repair. The repair
+found 218 nets over the limits and put 343 buffers on them; the hold repair
+that followed put 1,176 hold buffers, against 1,184 before. The tree and its
+arrivals are those of the second run. Flat timing as in the second run:
+
+=================  =============================  ======================
+figure             SS                             FF
+=================  =============================  ======================
+core_clk setup     -35.4 ps, 5 endpoints, TNS     +327.3 ps
+                   -47.7 ps (-145.7 before)
+lane clocks setup  -78.2 ps at lane 7 (-130.1)    met
+worst hold         +25.1 ps                       -8.2 ps, 485 endpoints
+=================  =============================  ======================
+
+The core misses left are the weight data into lane 7's staging register
+(-35.4 to -2.5 ps) and one scan input; the lane-clock misses are the scan
+inputs of lanes 6 and 7 in func mode, whose flops' scan data pin is not
+selected there. In this experiment the placement had been made with the
+earlier views; ``lane_views.tcl`` now writes the limit into every view, so
+that the placement's repair meets it too.
+
 First run: the platform's clock wire estimate (superseded)
 ----------------------------------------------------------
 

@@ -22,3 +22,6 @@ cal_top_flat_cts_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.000
 cal_top_drt,2026-12-20,cal_top,detailed route,,,,,8567,,stopped in the second pass (first pass 10884 violations over 637 mm); no routed top
 cal_top_flat_cts2_slow,2026-12-20,cal_top,flat timing (tree database),-0.146,-2.397,0.025,,,,top-cts-estimate SPEF (tree step's clock wire estimate); lane core flops 654 to 666 ps against top registers' mean 643; weight bus to lanes 6 and 7 -146 to -63 ps
 cal_top_flat_cts2_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.000,-0.008,,,,the same SPEF; lane core flops 445 to 459 ps against top registers' mean 393; worst hold on the dout_data ports
+cal_top_cts_input_transition,2026-12-20,cal_top,cts,,,,,,,experiment: lane views with a 60 ps limit on data inputs and repair_design after the tree; 343 buffers on 218 nets; 1176 hold buffers
+cal_top_flat_input_transition_slow,2026-12-20,cal_top,flat timing (tree database),-0.078,-0.163,0.025,,,,the experiment's tree database; core_clk -35.4 ps (5 endpoints; -145.7 before); lanes 6 and 7 scan inputs in func mode -78.2 ps
+cal_top_flat_input_transition_fast,2026-12-20,cal_top,flat timing (tree database),0.294,0.000,-0.008,,,,the experiment's tree database; worst hold on the dout_data ports
