@@ -236,8 +236,9 @@ the clock ports, so that the port's driver is not counted into every arc.
 Their checks and arcs are scalars, taken with the input driver of the
 lane's constraints, so the lane's views limit the transition at each data
 input to 60 ps, and the top's repair holds its nets into the lanes to that.
-Without the limit, a 291 ps transition at a lane's weight input slowed the
-lane's input hold buffer by enough to miss setup by 145.7 ps in flat timing
-while the top's own timing, with the views, was met.
+Without the limit, a 291 ps transition at a lane's weight input made the
+lane's input hold buffer take 173 ps at SS, and flat timing missed setup
+there by 145.7 ps (35.4 ps with the limit) while the top's own timing, with
+the views, was met.
 The design is signed off only when the sign-off run passes at every level,
 and the README states the status of the views handed off.
