@@ -22,12 +22,17 @@ export SDC_FILE = $(TOP_ROOT)/constraints/cal_top.sdc
 # The lanes are hardened blocks, read from the views that lane_views.tcl
 # writes from the lane's database. The SRAM has one typical view, which
 # serves both corners.
+# From the tree step on, LANE_VIEW_SET = _limited selects the views whose
+# data inputs carry a transition limit (lane_views.tcl), and the tree step
+# repairs transitions against them.
 TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/cal_top/lane_views
+LANE_VIEW_SET ?=
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/cal_lane.lef
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow.lib
-LEVEL_SLOW_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow.lib
-LEVEL_FAST_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_fast.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow$(LANE_VIEW_SET).lib
+LEVEL_SLOW_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow$(LANE_VIEW_SET).lib
+LEVEL_FAST_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_fast$(LANE_VIEW_SET).lib
+export CTS_REPAIR_TRANSITIONS = $(if $(LANE_VIEW_SET),1,0)
 
 # floorplan
 # floorplan.tcl derives the L-shaped outline from the lane abstract, and

@@ -206,7 +206,7 @@ report_arrivals "trunk built"
 # The top registers of both gated trees are padded to the late arrival at
 # the lanes' core flops: the late arrival at the lane pins and the lane's
 # late clock tree path (max_clock_tree_path of its slow view, in ps).
-set view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *cal_lane_slow.lib]
+set view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *cal_lane_slow*.lib]
 set stream [open $view]
 set text [read $stream]
 close $stream

@@ -68,25 +68,26 @@ write_timing_model -library_name cal_lane_$corner -cell_name cal_lane $views/cal
 # lane's constraints, so they don't grow with the transition that the top
 # brings to a pin. A top repeater that left 291 ps at lane 7's weight pins
 # made the lane's input hold buffer 173 ps slow there, and flat timing missed
-# setup by 145.7 ps where the top's own timing, with the model, was met. Each
-# data input of the model therefore gets a transition limit, which the top's
-# repair meets. 60 ps took that miss to -35.4 ps in flat timing of the top's
-# tree database.
+# setup by 145.7 ps where the top's own timing, with the model, was met. A
+# second model, cal_lane_CORNER_limited.lib, therefore gives each data input
+# a transition limit, which the top's tree step meets. 60 ps took that miss
+# to -35.4 ps in flat timing of the top's tree database. The top's placement
+# keeps the model without limits: with them, the timing-driven placer's
+# buffering stopped on a scan input net (RSZ-2008).
 set input_transition 60
 set file [open $views/cal_lane_$corner.lib]
 set model [read $file]
 close $file
-set limited 0
 set pattern {(\n    pin\("[^"]+"\) \{\n      direction : input;\n)(?!      clock : true;)}
 set model [regsub -all $pattern $model "\\1      max_transition : $input_transition;\n"]
 set limited [regexp -all {max_transition : } $model]
 if {!$limited} {
   error "no data input found in $views/cal_lane_$corner.lib"
 }
-set file [open $views/cal_lane_$corner.lib w]
+set file [open $views/cal_lane_${corner}_limited.lib w]
 puts -nonewline $file $model
 close $file
-puts "lane_views: $limited data inputs limited to $input_transition ps in cal_lane_$corner.lib"
+puts "lane_views: $limited data inputs limited to $input_transition ps in cal_lane_${corner}_limited.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/cal_lane.lef
 

@@ -79,7 +79,7 @@ $(TOP_RESULTS)/5_route.odb:
 
 .PHONY: top-cts top-grt top-route top-finish top-signoff
 top-cts: $(TOP_RESULTS)/3_place.odb
-	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) LANE_VIEW_SET=_limited do-cts
 
 # global route alone, to judge congestion and timing before detailed routing
 top-grt: $(TOP_RESULTS)/4_cts.odb
@@ -123,7 +123,7 @@ flat-timing:
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  list=$$(echo $$corner | sed 's/slow/SLOW_LIB_FILES/; s/fast/FAST_LIB_FILES/'); \
-	  libs="$$({ $(LANE_FLOW) print-$$list; $(TOP_FLOW) print-$$list; } | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/cal_lane_[a-z]*\.lib$$')"; \
+	  libs="$$({ $(LANE_FLOW) print-$$list; $(TOP_FLOW) print-$$list; } | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/cal_lane_[a-z_]*\.lib$$')"; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
 	    FLAT_TOP_SPEF="$(TOP_SPEF)" FLAT_LANE_SPEF="$(LANE_SPEF)" FLAT_SDC=constraints/cal_top.sdc \
 	    FLAT_OUT=$(FLAT_OUT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \

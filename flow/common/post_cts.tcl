@@ -85,6 +85,16 @@ set ::clock_tree_built 1
 read_sdc $::env(CAL_SDC_FILE)
 estimate_parasitics -placement
 
+# transition repair
+# A level whose macro views limit the transition at their inputs, as the
+# lane's views do at the top (see lane_views.tcl), sets
+# CTS_REPAIR_TRANSITIONS, and the limits are met ahead of hold repair.
+if {[info exists ::env(CTS_REPAIR_TRANSITIONS)] && $::env(CTS_REPAIR_TRANSITIONS)} {
+  repair_design -verbose
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # hold repair
 # Most of it is on shift paths between chain neighbours under different
 # gates. With buffers alone it stopped at the buffer limit (RSZ-0060, 4,016
