@@ -234,8 +234,9 @@ The Makefile builds these views from the routed database of each level.
 The Liberty views are written from constraints without a driving cell on
 the clock ports, so that the port's driver is not counted into every arc.
 Their checks and arcs are scalars, taken with the input driver of the
-lane's constraints, so the lane's views limit the transition at each data
-input to 60 ps, and the top's repair holds its nets into the lanes to that.
+lane's constraints, so a second set of the lane's views limits the
+transition at each data input to 60 ps, and the top's tree step, which reads
+that set, holds its nets into the lanes to it.
 Without the limit, a 291 ps transition at a lane's weight input made the
 lane's input hold buffer take 173 ps at SS, and flat timing missed setup
 there by 145.7 ps (35.4 ps with the limit) while the top's own timing, with

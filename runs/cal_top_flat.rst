@@ -64,8 +64,8 @@ the top's repair, is the next step; it was not run. The worst hold paths at FF a
 ports (``dout_data``, -8.2 to -7.5 ps): their budget is taken from the
 mean core arrival, which in a flat run includes the lanes' later flops.
 
-Third run: a transition limit at the lanes' data inputs (experiment)
---------------------------------------------------------------------
+Third run: a transition limit at the lanes' data inputs
+-------------------------------------------------------
 
 The lane's views were given a 60 ps ``max_transition`` on each of their 160
 data inputs, and the tree step ran again from the same placed database with
@@ -86,9 +86,11 @@ worst hold         +25.1 ps                       -8.2 ps, 485 endpoints
 The core misses left are the weight data into lane 7's staging register
 (-35.4 to -2.5 ps) and one scan input; the lane-clock misses are the scan
 inputs of lanes 6 and 7 in func mode, whose flops' scan data pin is not
-selected there. In this experiment the placement had been made with the
-earlier views; ``lane_views.tcl`` now writes the limit into every view, so
-that the placement's repair meets it too.
+selected there. ``lane_views.tcl`` now writes the limited views as a second
+set, which ``make top-cts`` reads, and the flow's tree step rebuilt this
+database exactly (the same checksum at four threads). The placement keeps
+the views without limits: a placement with the limited views stopped in the
+timing-driven placer's buffering of a scan input net (RSZ-2008).
 
 First run: the platform's clock wire estimate (superseded)
 ----------------------------------------------------------
