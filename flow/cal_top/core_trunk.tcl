@@ -111,8 +111,11 @@ set gate_x [expr {$gate_x / double($units)}]
 set middle [expr {([pin_x [lindex $lane_pins 0]] + [pin_x [lindex $lane_pins end]]) / 2}]
 set trunk_root [trunk_buffer $::trunk_master core_trunk_0 $gate_x $::trunk_y $core_root]
 trunk_branch $lane_pins $middle [trunk_leg $gate_x $middle $trunk_root]
-# The trunk takes double width and spacing, as the tree's root nets do.
-create_ndr -name core_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# The trunk takes double spacing from M4 to M7, as the tree's root nets do,
+# and double width on M6 and M7, as the plan states. Double width on M4 and
+# M5 as well left 84 Rect Only violations at the trunk's vias that the
+# router could not clear in ten passes.
+create_ndr -name core_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
 foreach net [$block getNets] {
   if {[string match core_trunk_*_clk [$net getName]]} {
     assign_ndr -ndr core_trunk -net [$net getName]
