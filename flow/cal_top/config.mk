@@ -80,9 +80,8 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # it. Sign-off judges each corner alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The router stops after 20 passes, so that violations it can't clear end
-# in a routed database and a sign-off run that shows them; the first clean
-# top route needs fewer.
+# The router stops after 20 passes, so that violations it can't clear still
+# end in a routed database and a sign-off run that shows them.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # finishing
