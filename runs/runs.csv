@@ -25,3 +25,4 @@ cal_top_flat_cts2_fast,2026-12-20,cal_top,flat timing (tree database),0.236,0.00
 cal_top_cts_input_transition,2026-12-20,cal_top,cts,,,,,,,experiment: lane views with a 60 ps limit on data inputs and repair_design after the tree; 343 buffers on 218 nets; 1176 hold buffers
 cal_top_flat_input_transition_slow,2026-12-20,cal_top,flat timing (tree database),-0.078,-0.163,0.025,,,,the experiment's tree database; core_clk -35.4 ps (5 endpoints; -145.7 before); lanes 6 and 7 scan inputs in func mode -78.2 ps
 cal_top_flat_input_transition_fast,2026-12-20,cal_top,flat timing (tree database),0.294,0.000,-0.008,,,,the experiment's tree database; worst hold on the dout_data ports
+cal_top_drt_trunk_width,2026-12-20,cal_top,detailed route,,,,,84,,stopped in pass 11: 84 Rect Only violations on M4 and M5 at the core trunk's vias (double width on M4 to M7) left unchanged for three passes
