@@ -2,15 +2,17 @@ include = "signoff/cal_top.limits.toml"
 design = "designs/cal_top.json"
 patience = 4
 
+# variant: the top's flow variant (make's VARIANT), which keeps its
+# synthesis in base when it starts from base's placement
 [vars]
-odb = "build/cal_top/results/asap7/cal_top/base/6_final.odb"
+variant = "base"
 lane_views = "build/cal_top/lane_views"
 lane_gds = "build/cal_lane/results/asap7/cal_lane/base/6_final.gds"
 
 [files]
 synth = "build/cal_top/results/asap7/cal_top/base/1_2_yosys.v"
-odb = "$odb"
-gds = "build/cal_top/results/asap7/cal_top/base/6_final.gds"
+odb = "build/cal_top/results/asap7/cal_top/$variant/6_final.odb"
+gds = "build/cal_top/results/asap7/cal_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -93,7 +93,7 @@ top-finish: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-gds
 
 top-signoff:
-	signoff run signoff/cal_top.toml -j $(NUM_CORES) --out build/signoff/cal_top_full
+	signoff run signoff/cal_top.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/cal_top_full
 
 # congestion of the placed top
 top-grt-trial:
