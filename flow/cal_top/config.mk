@@ -29,6 +29,9 @@ TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/cal_top/lane_views
 LANE_VIEW_SET ?=
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/cal_lane.lef
+# The lanes' layout is the routed lane's GDS, merged into the top's.
+LANE_GDS ?= $(TOP_ROOT)/build/cal_lane/results/asap7/cal_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow$(LANE_VIEW_SET).lib
 LEVEL_SLOW_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_slow$(LANE_VIEW_SET).lib
 LEVEL_FAST_LIBS = $(SRAM_LIB) $(TOP_LANE_VIEWS)/cal_lane_fast$(LANE_VIEW_SET).lib
