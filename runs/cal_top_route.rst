@@ -33,3 +33,36 @@ kit's width tables have no double width on any of these layers (M4 and M5
 allow 24 nm, then 120 nm; M6 and M7 32 nm, then 160 nm). The trunk now takes
 double spacing on M4 to M7 and double width on M6 and M7, and the router
 stops after 20 passes.
+
+Second route: the flow with limited views and the trunk's rule
+--------------------------------------------------------------
+
+``make top-cts`` (four threads) from the top's placed database, with the
+lane views' input transition limits and the trunk's double width on M6 and
+M7 only, then ``make top-grt`` and the route at 14 threads (variant v5).
+The global route had no overflow (1.12 m of capacity used on 18.5%). The
+detailed route:
+
+====  ==========  =======
+pass  violations  minutes
+====  ==========  =======
+0     10,184      15.6
+1     1,419       19.7
+2     909         6.9
+3     37          3.3
+4     7           0.9
+5     7           0.5
+6     2           1.8
+7-20  2           under 1 each
+====  ==========  =======
+
+50.7 minutes in all, 637 mm of wire and 345,190 vias. The two violations
+left are metal spacing on M2 and M4 between the nets of ``u_merge/data_in``
+bits 228 and 178 and the notch's outline at x = 91.15 um, where the L-shaped
+die gives every layer a system-reserved obstruction. The stock final report
+then stopped trying to delete those obstructions (ODB-1111), which the
+top's final-report hook now leaves alone, and the GDS merge lacked the
+lane's layout, which the top's configuration now names. The final report's
+drop analysis read 0.36% on VDD and 0.73% on VSS.
+
+.. image:: pictures/cal_top_route.png

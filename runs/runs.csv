@@ -26,3 +26,4 @@ cal_top_cts_input_transition,2026-12-20,cal_top,cts,,,,,,,experiment: lane views
 cal_top_flat_input_transition_slow,2026-12-20,cal_top,flat timing (tree database),-0.078,-0.163,0.025,,,,the experiment's tree database; core_clk -35.4 ps (5 endpoints; -145.7 before); lanes 6 and 7 scan inputs in func mode -78.2 ps
 cal_top_flat_input_transition_fast,2026-12-20,cal_top,flat timing (tree database),0.294,0.000,-0.008,,,,the experiment's tree database; worst hold on the dout_data ports
 cal_top_drt_trunk_width,2026-12-20,cal_top,detailed route,,,,,84,,stopped in pass 11: 84 Rect Only violations on M4 and M5 at the core trunk's vias (double width on M4 to M7) left unchanged for three passes
+cal_top_route,2026-12-20,cal_top,detailed route,,,,0,2,,limited views and M6-M7 trunk width; 20 passes in 50.7 min at 14 threads; two M2/M4 spacing violations to the notch's outline; 637 mm of wire
