@@ -92,6 +92,46 @@ database exactly (the same checksum at four threads). The placement keeps
 the views without limits: a placement with the limited views stopped in the
 timing-driven placer's buffering of a scan input net (RSZ-2008).
 
+Fourth run: the routed top
+--------------------------
+
+``make flat-timing VARIANT=v5`` on the routed top (its ``6_final.v`` and
+extracted ``6_final.spef``), with the routed lane on each lane instance, one
+corner a session. Every net was annotated and every SPEF name matched.
+
+=============================  =====================  =====================
+registers (ps)                 SS                     FF
+=============================  =====================  =====================
+core, top (2,775)              31.6, 647.2, 670.4     19.0, 397.5, 419.1
+core, lanes 0 to 3 (mean)      798, 827, 816, 804     578, 604, 594, 584
+core, lanes 4 to 7 (mean)      672, 670, 667, 667     469, 467, 464, 464
+``lms_clk`` (804)              633.7, 650.3, 671.2    382.3, 398.0, 420.2
+=============================  =====================  =====================
+
+After routing, the trunk's left half is slow: lanes 0 to 3 come 130 to
+160 ps after lanes 4 to 7 at SS. The router took the left branch's nets
+down between the lanes and along M6 over them, about 60 um below the strip
+(``core_trunk_5_clk`` has 43.6 fF against 24.4 fF on its mirror
+``core_trunk_9_clk``, and the lane pins' nets 26 to 28 fF against 9 to
+14 fF). The trunk's balance after the tree held only on estimated wires.
+
+=================  ==============================  ===============================
+figure             SS                              FF
+=================  ==============================  ===============================
+core_clk setup     -306.6 ps, 223 endpoints,       +130.5 ps
+                   TNS -16,955 ps
+core_clk hold      -27.2 ps, 1 endpoint            -159.4 ps, 585 endpoints,
+                                                   TNS -19,369 ps
+lane clocks setup  -174.5 ps (scan inputs, func)   met
+reset removal      met                             -59.0 ps, 2 endpoints
+=================  ==============================  ===============================
+
+The worst setup paths are the weight bus into the lanes. After routing,
+326 pins carry transitions over the 320 ps limit at SS, up to 591 ps
+(sign-off's electrical check), since the repair after global routing is
+skipped at the top. The worst hold paths at FF end in lanes 0 and 1, whose
+flops now come late.
+
 First run: the platform's clock wire estimate (superseded)
 ----------------------------------------------------------
 

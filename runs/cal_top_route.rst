@@ -40,7 +40,7 @@ Second route: the flow with limited views and the trunk's rule
 ``make top-cts`` (four threads) from the top's placed database, with the
 lane views' input transition limits and the trunk's double width on M6 and
 M7 only, then ``make top-grt`` and the route at 14 threads (variant v5).
-The global route had no overflow (1.12 m of capacity used on 18.5%). The
+The global route had no overflow and used 18.5% of its capacity. The
 detailed route:
 
 ====  ==========  =======

@@ -27,3 +27,5 @@ cal_top_flat_input_transition_slow,2026-12-20,cal_top,flat timing (tree database
 cal_top_flat_input_transition_fast,2026-12-20,cal_top,flat timing (tree database),0.294,0.000,-0.008,,,,the experiment's tree database; worst hold on the dout_data ports
 cal_top_drt_trunk_width,2026-12-20,cal_top,detailed route,,,,,84,,stopped in pass 11: 84 Rect Only violations on M4 and M5 at the core trunk's vias (double width on M4 to M7) left unchanged for three passes
 cal_top_route,2026-12-20,cal_top,detailed route,,,,0,2,,limited views and M6-M7 trunk width; 20 passes in 50.7 min at 14 threads; two M2/M4 spacing violations to the notch's outline; 637 mm of wire
+cal_top_flat_route_slow,2026-12-20,cal_top,flat timing (routed),-0.307,-17.578,-0.027,,,,v5 routed; lanes 0-3 core flops 798-827 ps mean against lanes 4-7 667-672 (left trunk branch detoured over the lanes); weight bus setup
+cal_top_flat_route_fast,2026-12-20,cal_top,flat timing (routed),0.131,0.000,-0.159,,,,v5 routed; 585 hold endpoints, into lanes 0-3; reset removal -59.0 ps
