@@ -29,3 +29,5 @@ cal_top_drt_trunk_width,2026-12-20,cal_top,detailed route,,,,,84,,stopped in pas
 cal_top_route,2026-12-20,cal_top,detailed route,,,,0,2,,limited views and M6-M7 trunk width; 20 passes in 50.7 min at 14 threads; two M2/M4 spacing violations to the notch's outline; 637 mm of wire
 cal_top_flat_route_slow,2026-12-20,cal_top,flat timing (routed),-0.307,-17.578,-0.027,,,,v5 routed; lanes 0-3 core flops 798-827 ps mean against lanes 4-7 667-672 (left trunk branch detoured over the lanes); weight bus setup
 cal_top_flat_route_fast,2026-12-20,cal_top,flat timing (routed),0.131,0.000,-0.159,,,,v5 routed; 585 hold endpoints, into lanes 0-3; reset removal -59.0 ps
+cal_top_scan_shift_route,2026-12-20,cal_top,scan shift (routed),,,,,,,v5 6_final.v with the routed lane's netlist: 37 chains, 42686 flops pass (546 s of simulation at three jobs; one job ran past 900 s)
+cal_top_signoff,2026-12-20,cal_top,sign-off (whole),-0.298,-14.63,-0.135,,16,3306.5,v5: SIGNOFF FAIL; 24 checks pass; fail routing (2), drc (16 M6/M7.W.3 on the trunk), slack, clocks (slew 71.4 ps), electrical (326 pins over 320 ps), record (no row yet)
