@@ -35,7 +35,7 @@ both modes, which fails on the misses listed below and in `signoff/pending`.
 | top congestion (review case R10) | no overflow | 0 after the tree (97,118 in a trial route before the fix); the detailed route ends with 2 violations | the flow's global route, [record](runs/cal_top_congestion.rst), [route](runs/cal_top_route.rst) |
 | top clock insertion and skew | core 600 ps, 100 ps through the hierarchy, 80 ps a domain | routed, SS: top registers' mean 647 ps, lanes 4 to 7's core flops 667 to 672 ps, lanes 0 to 3's 798 to 827 ps (the trunk's left branch detoured), `lms_clk` 634 to 671 ps; FF: 398, 464 to 469 and 578 to 604 ps; insertion and hierarchy skew over the limits | `make flat-timing VARIANT=v5` on the routed top, [record](runs/cal_top_flat.rst) |
 | top timing, sign-off (lane views) | met | setup -297.7 ps at SS (weight bus into lane 7, 202 endpoints); hold -134.8 ps at FF (65 endpoints, into lane 1); transition over 320 ps on 326 pins at SS; clock transition 71.4 ps at TT against 60 | whole `signoff run` of the routed top, [record](runs/cal_top_signoff.rst) |
-| crossings against the clock matrix | no unlisted crossing or exception | pass at both levels (lane 3,169 crossings on its placed database, top 110 on its tree database) | `signoff --only crossings`, then `scripts/check_clock_matrix.py` |
+| crossings against the clock matrix | no unlisted crossing or exception | pass at both levels (lane 3,169 crossings on its placed database; top 110 on its routed database, v5) | `signoff --only crossings` or the whole run, then `scripts/check_clock_matrix.py` |
 | constraints (early) | sdc, constrained, exceptions, taps | pass at both levels | `signoff --early` in CI |
 | no unknown control output after reset | none | none from 50 ns on | `scripts/fourstate.py` |
 | scan chains shift | every chain | 4 of 4 at the lane; 37 of 37 at the top (42,686 flops, the routed lane's netlist in each lane) | `scripts/scan_shift.py` on the routed top's final netlist (v5) |
@@ -61,8 +61,9 @@ of twelve `BUFx16f` to the eight lane pins. It is routed (20 router passes,
 two spacing violations left against the notch's outline), has a GDS with the
 lanes' layout merged, and has had a whole `signoff run` in both modes. That
 run fails on timing, transitions, clock transitions, routing and DRC, and
-passes every other check (LVS, IR, power, gate simulation, bench, coverage,
-mutants, crossings, equivalence, constraints). Each miss is a row of
+passes 24 others (LVS, IR, power, gate simulation, bench, coverage,
+mutants, crossings, equivalence, constraints among them). Its record check
+asked for a first row in `runs/signoff.csv`. Each miss is a row of
 `signoff/pending` with its figure.
 
 Open items and known weaknesses (misses are in `signoff/pending` with their
@@ -120,8 +121,13 @@ and `signoff run --early` at both levels, the four-state reset check, the lane's
 flow through global placement with its own checks, and the floorplan check.
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 clock report, flat timing and the whole sign-off at each level; it fails if
-any of them fails. `make flat-timing` and `make lane-clocks` run those
-checks alone.
+any of them fails; it has not been run end to end since the top's tree step
+took the limited views, and the top's routed figures above come from the
+same targets run one by one (`top-cts` at four threads, `top-grt`, the
+route at 14 threads, `top-finish`, `top-signoff VARIANT=v5`). `make
+flat-timing` and `make lane-clocks` run those checks alone, and `make
+top-cts-estimate` writes the tree database's netlist and SPEF for flat
+timing before the top is routed.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
