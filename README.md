@@ -123,8 +123,9 @@ flow through global placement with its own checks, and the floorplan check.
 clock report, flat timing and the whole sign-off at each level; it fails if
 any of them fails; it has not been run end to end since the top's tree step
 took the limited views, and the top's routed figures above come from the
-same targets run one by one (`top-cts` at four threads, `top-grt`, the
-route at 14 threads, `top-finish`, `top-signoff VARIANT=v5`). `make
+same steps run one by one: `make top-cts` at four threads and `make
+top-grt` with `VARIANT=v5`, the flow's detailed route, finish and GDS steps
+at 14 threads, and `signoff run signoff/cal_top.toml -D variant=v5`. `make
 flat-timing` and `make lane-clocks` run those checks alone, and `make
 top-cts-estimate` writes the tree database's netlist and SPEF for flat
 timing before the top is routed.
