@@ -60,3 +60,14 @@ lane 1; the repair after global routing is skipped at the top, which leaves
 the transitions and the weight bus's setup. The clock transition miss is at
 12 clock pins of ``u_engine``, whose cause was not traced. None was repaired
 in this run.
+
+Recorded figures
+----------------
+
+``signoff run signoff/cal_top.toml -D variant=v5 --only
+design,bench,size,placement,parasitics,power,slack,constrained,exceptions,routing
+--record`` on the same databases, with the pending rows above in place,
+ended ``SIGNOFF PARTIAL`` (8 passed; slack and routing open under their
+rows) and wrote 15 figures to ``runs/signoff.csv``: setup -297.7 ps, hold
+-134.8 ps, 129.8 mW (each lane counted at its own 10.83 mW), 3,306.5 um2 of
+the top's own cells, 637 mm of wire, 18,981 timed endpoints.

@@ -63,7 +63,8 @@ lanes' layout merged, and has had a whole `signoff run` in both modes. That
 run fails on timing, transitions, clock transitions, routing and DRC, and
 passes 24 others (LVS, IR, power, gate simulation, bench, coverage,
 mutants, crossings, equivalence, constraints among them). Its record check
-asked for a first row in `runs/signoff.csv`. Each miss is a row of
+asked for a first row in `runs/signoff.csv`, which a run with `--only` and
+`--record` on the same databases then wrote. Each miss is a row of
 `signoff/pending` with its figure.
 
 Open items and known weaknesses (misses are in `signoff/pending` with their
