@@ -669,7 +669,12 @@ double-width rule on M6 and M7. About 650 um of trunk to lane 7 costs 230 to
 260 ps at SS in those flavours, and over 300 ps in RVT. Inside the lane the
 core branch to the top band is estimated at 80 to 120 ps. The trunk is
 balanced so that every lane pin sees the same arrival, and the nearer lanes'
-taps are padded to lane 7's. Lane core flops then arrive at 330 to 400 ps
+taps are padded to lane 7's. The kit's deck forbids a width that is an even
+multiple of the minimum on M6 and M7 (M6.W.3, M7.W.3), and its width tables
+allow 1, 5 or 9 times the minimum, so the double-width rule cannot stand as
+written: the first routed top broke it at 16 places. Single width with
+double spacing, or five times the width, replaces it; neither has been
+routed yet. Lane core flops then arrive at 330 to 400 ps
 and top flops at 300 to 350 ps, so exchanging flops stay within 100 ps. The
 flow aims at the middle of both ranges (325 and 365 ps) to leave room for
 the derate. Short paths between the top and lane 0 then need hold buffers.
