@@ -25,7 +25,7 @@ both modes, which fails on the misses listed below and in `signoff/pending`.
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | whole `signoff run --record` of the rebuilt lane, [record](runs/cal_lane_signoff.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | `signoff --only bench`, workload run, both levels |
 | bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; top 99.1% and 98.5%, lane 99.1% and 98.9%; top 29/30 and 18/20, lane 28/30 and 17/20 | `make ci` function checks, lane sign-off run |
-| gate simulation | every run from every start | lane: pass on the final netlist | lane sign-off run |
+| gate simulation | every run from every start | lane: pass on the final netlist; top: 24 of 24 on the routed netlist | lane sign-off run; the top's whole `signoff run` |
 | lane setup and hold, every mode and corner, routed | met | setup +130.0 ps, hold +5.5 ps | the same |
 | lane DRC, LVS, routing, electrical, clocks, equivalence | clean | pass | the same |
 | lane power, static IR drop | 0.8% | 10.83 mW, pass | the same |
@@ -43,7 +43,7 @@ both modes, which fails on the misses listed below and in `signoff/pending`.
 | top cells of its own | about 14,000 | 16,759 synthesized | `make top-synth` |
 | SLVT share at each level | at most 25% | 0% at both levels | `scripts/check_vt_share.py` |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
-| top routing, GDS, DRC, LVS, IR (2.2%) | clean | routing: 2 spacing violations at the notch's outline; LVS, IR, power, gate simulation, bench, crossings and equivalence pass; DRC: 16 violations of M6.W.3 and M7.W.3 on the trunk's double-width wires (182,088 markers of rules that stock blocks break too are not judged) | the same |
+| top routing, GDS, DRC, LVS, IR (2.2%) | clean | routing: 2 spacing violations at the notch's outline; LVS, IR, power, gate simulation, bench, crossings and equivalence pass; DRC: 16 violations of M6.W.3 and M7.W.3 on the trunk's double-width wires (182,088 markers of rules that stock blocks break too are not judged) | whole `signoff run` of the routed top, [record](runs/cal_top_signoff.rst) |
 | flat timing across the hierarchy | met at SS and FF | routed top: setup -306.6 ps at SS (weight bus), hold -159.4 ps at FF (585 endpoints); the tree database with the lane views' transition limits read -35.4 ps and -8.2 ps | `make flat-timing`, [record](runs/cal_top_flat.rst) |
 
 ## Status
