@@ -46,3 +46,8 @@ input_ns = [0.0, 0.8]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[goal]]
+figure = "die_area_um2"
+min = 6100
+max = 6300

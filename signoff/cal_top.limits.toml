@@ -75,3 +75,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 32000
+
+[[goal]]
+figure = "die_area_um2"
+max = 146000
