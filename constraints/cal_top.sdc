@@ -104,18 +104,23 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # scan ports
 # Lane N's chains 4N to 4N+2 shift on its lane clock and 4N+3 on core_clk.
 # The top's chains 32 to 34 shift on core_clk, 35 on lms_clk and 36 on apb_clk.
-# Outside scan_shift the chain ports carry no data, and the chain ends of the
-# far lanes are 700 um from the left edge, so only 100 ps are kept outside.
+# Outside scan_shift the chain ports carry no data, and scan_enable gates
+# every scan_out port low, so the func budget of 100 ps is nominal. The flow
+# mode leaves scan_enable free, where the gates would pass the far lanes'
+# chain ends to the ports at 1 GHz, so it gives scan_out a hold budget only.
 proc scan_budget {clock chains budget} {
   set ins [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
   set outs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -max $budget $ins
   set_input_delay {*}$outside -min 0 $ins
-  set_output_delay {*}$outside -max $budget $outs
+  if {$::scan_out_setup} {
+    set_output_delay {*}$outside -max $budget $outs
+  }
   set_output_delay {*}$outside -min 0 $outs
 }
 set scan_outside [expr {$shift ? 5000 : 100}]
+set scan_out_setup [expr {$mode ne "flow"}]
 set core_chains {32 33 34}
 foreach n $lanes {
   scan_budget lane${n}_clk [list [expr {4 * $n}] [expr {4 * $n + 1}] [expr {4 * $n + 2}]] $scan_outside

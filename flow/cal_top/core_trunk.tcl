@@ -112,10 +112,11 @@ set middle [expr {([pin_x [lindex $lane_pins 0]] + [pin_x [lindex $lane_pins end
 set trunk_root [trunk_buffer $::trunk_master core_trunk_0 $gate_x $::trunk_y $core_root]
 trunk_branch $lane_pins $middle [trunk_leg $gate_x $middle $trunk_root]
 # The trunk takes double spacing from M4 to M7, as the tree's root nets do,
-# and double width on M6 and M7, as the plan states. Double width on M4 and
-# M5 as well left 84 Rect Only violations at the trunk's vias that the
-# router could not clear in ten passes.
-create_ndr -name core_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+# and five times the minimum width on M6 and M7, the first wide width of the
+# layers' width table. The deck forbids even multiples there (M6.W.3,
+# M7.W.3), and double width on M4 and M5 left Rect Only violations at the
+# trunk's vias.
+create_ndr -name core_trunk -spacing {M4:M7 *2} -width {M6:M7 *5}
 foreach net [$block getNets] {
   if {[string match core_trunk_*_clk [$net getName]]} {
     assign_ndr -ndr core_trunk -net [$net getName]
@@ -217,7 +218,24 @@ if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\
   utl::error FLW 960 "no max_clock_tree_path on core_clk in $view"
 }
 utl::info FLW 961 "lane core flops [format %.1f $lane_insertion] ps after the lane pin"
+# The placement estimate knows no wire width, and the trunk's width takes
+# most of its wire delay away. From here to the end of the tree step, the
+# clock nets are therefore estimated on M6 and M7 at a fifth of their
+# resistance. The register trees' nets are short, and moved by a few ps.
+proc layer_rc {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set scene [lindex [sta::scenes] 0]
+  set length [sta::distance_ui_sta 1.0]
+  list [expr {[sta::resistance_sta_ui [est::layer_resistance $layer $scene]] * $length}] \
+    [expr {[sta::capacitance_sta_ui [est::layer_capacitance $layer $scene]] * $length}]
+}
+lassign [layer_rc M6] m6_resistance m6_capacitance
+lassign [layer_rc M7] m7_resistance m7_capacitance
+set_wire_rc -clock -h_resistance [expr {$m6_resistance / 5}] -h_capacitance $m6_capacitance \
+  -v_resistance [expr {$m7_resistance / 5}] -v_capacitance $m7_capacitance
+estimate_parasitics -placement
 set lane_mean [lindex [spread $lane_pins] 1]
+report_arrivals "trunk width"
 set target [expr {max($lane_mean + $lane_insertion, [lindex [spread $::lms_sinks] 1])}]
 foreach {root sinks} [list $core_root $::core_sinks $lms_root $::lms_sinks] {
   set mean [lindex [spread $sinks] 1]

@@ -1,4 +1,5 @@
 source $::env(COMMON_FLOW)/pre_cts.tcl
+source [file join [file dirname [info script]] scan_outputs.tcl]
 
 # The tree builder puts SRAMs on the macro tree with the lanes, which clocks
 # them well ahead of the engine's flops. Their clock pins are taken off here

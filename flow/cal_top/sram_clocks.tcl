@@ -22,6 +22,8 @@ proc register_leaves {net} {
 }
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set ::sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $::sram_clocks {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -46,7 +48,29 @@ foreach entry $::sram_clocks {
   if {$nearest eq ""} {
     utl::error FLW 952 "no register leaf of $root for $name"
   }
-  $pin connect $nearest
-  utl::info FLW 953 "$name clocked from [$nearest getName], [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um away"
+
+  # Each SRAM clock pin takes 25 fF. Two of them on one leaf slowed its
+  # flops' clock edges to 71 ps at TT, so each pin gets a buffer of its own
+  # beside it, fed from the leaf buffer's input, which stands in for the
+  # leaf buffer's delay.
+  set leaf_buffer ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set source [[$leaf_buffer findITerm A] getNet]
+  set label [string map {/ _} $name]
+  set buffer [odb::dbInst_create $block $::sram_clock_master ${label}_clock_buffer]
+  set output [odb::dbNet_create $block ${label}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $pin connect $output
+  $buffer setLocation [expr {[$inst getOrient] in {MY R180} ? [$box xMax] + $units : [$box xMin] - 3 * $units}] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 "$name clocked by its own buffer from [$source getName], the input of [$nearest getName]'s buffer, [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um away"
 }
 
