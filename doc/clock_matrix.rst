@@ -107,8 +107,16 @@ The crossing report is written by sign-off and then compared::
 
 For a database other than the configuration's, such as the placed lane,
 ``-D odb=FILE`` is added to the first command. The top is checked the same
-way with ``signoff/cal_top.toml``. On the top's tree database the crossing
-check passes and the script finds every crossing in a listed cell.
+way with ``signoff/cal_top.toml``. ``make signoff`` runs the script on the
+reports of both whole sign-off runs, ``build/signoff/cal_lane_full`` and
+``build/signoff/cal_top_full`` (``crossings/crossings.tsv`` in each), and
+fails when either comparison fails.
+
+On the reports of the last whole runs, of the routed lane and of the routed
+top (variant v5), the script passes. The lane's 3,169 crossings and the
+top's 110 each fall in a listed cell, and the top's only exceptions between
+generated clocks are the multicycles of the converter inputs, setup 2 and
+hold 1 for each lane, which the cell lists.
 
 The script fails on a crossing between clocks that the matrix gives no path,
 on a crossing between asynchronous clocks whose scheme the cell does not
@@ -117,10 +125,13 @@ generated clocks. It reads the SDC of each mode that the configuration
 lists, and fails on a false path, multicycle path, maximum or minimum delay
 or clock group between synchronous or generated clocks, unless the cell
 lists that multicycle. It also fails when the report, the table or an SDC
-cannot be read, and on an exception whose clocks it cannot tell.
-``make ci-bad-inputs`` checks that it rejects
+cannot be read, on a report that lists no crossing, and on an exception
+whose clocks it cannot tell. ``make ci-bad-inputs`` checks that it rejects
 ``tests/cases/crossings_unsynchronized.tsv``, a report with a crossing that
-no sign-off entry takes.
+no sign-off entry takes, and ``tests/cases/clock_matrix_multicycle_unlisted.sdc``,
+a multicycle of three lane periods on a converter input, read for ``func``
+with the one-crossing report ``tests/cases/crossings_apb_reset.tsv``, which
+passes alone.
 
 The report names the master of a generated clock, so the cells of
 ``lane_half_clk`` and ``lms_clk`` are judged by those of ``lane_clk`` and
@@ -225,7 +236,70 @@ The shift paths exist because a chain holds flops of both clocks. ``func``
 holds them off by case analysis but still times them at 1 ns, as for any
 path of a generated pair.
 
-The top's report is not made yet, because the top has no database for it.
+The whole sign-off run of the routed lane gave the same counts.
+
+The top's report comes from the whole sign-off run of the routed top
+(variant v5). It sees no crossing inside the lanes, which the lane's own
+report covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+     - crossings
+     - registers
+   * - ``asynchronous``
+     - ``core_clk``
+     - reset
+     - 4
+     - ``core_rst_n`` into the divider and LMS reset synchronizers
+   * - ``asynchronous``
+     - ``apb_clk``
+     - reset
+     - 2
+     - ``apb_rst_n`` into ``u_apb_reset``
+   * - ``asynchronous``
+     - ``laneN_clk``
+     - other
+     - 8
+     - ``laneN_rst_n`` into each lane's ``lane_rst_n`` pin
+   * - ``core_clk``
+     - ``laneN_clk``
+     - other
+     - 8
+     - the released core reset into each lane's ``core_rst_n`` pin
+   * - ``apb_clk``
+     - ``core_clk``
+     - synchroniser
+     - 1
+     - ``u_apb.request``
+   * - ``apb_clk``
+     - ``core_clk``
+     - qualified
+     - 49
+     - the held request address, data, strobe and write flag
+   * - ``apb_clk``
+     - ``core_clk``
+     - reset
+     - 2
+     - the released APB reset into ``u_apb_seen_reset``
+   * - ``core_clk``
+     - ``apb_clk``
+     - synchroniser
+     - 1
+     - ``u_apb.answer``
+   * - ``core_clk``
+     - ``apb_clk``
+     - qualified
+     - 33
+     - the held response data and error into the read registers
+   * - ``core_clk``
+     - ``apb_clk``
+     - reset
+     - 2
+     - the released core reset into ``u_core_seen_reset``
 
 Crossings
 ---------
@@ -308,8 +382,9 @@ by the top's released core reset, a ``core_clk`` register.
 Exceptions
 ----------
 
-The constraints make these exceptions, in both modes. None is between
-synchronous or generated clocks, and no multicycle path is listed.
+The constraints make these exceptions, in both modes unless the table says
+otherwise. Only the top's multicycle on the converter inputs lies between
+generated clocks. It is described with its cover under "Bounds".
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +412,10 @@ synchronous or generated clocks, and no multicycle path is listed.
        ``laneN_rst_n``, of 10 ns from ``apb_rst_n``, and
        ``set_false_path -hold`` from all of them
      - asynchronous inputs
+   * - top, ``func`` only
+     - ``set_multicycle_path -setup 2`` and ``set_multicycle_path -hold 1``
+     - converter inputs ``laneN_adc_*``, with input delays on
+       ``laneN_half_clk``, to ``laneN_clk``
 
 Bounds
 ------
@@ -381,19 +460,46 @@ testbench assertion that covers it.
 
    * - path
      - setup, hold
-     - reason and cover
-   * - converter ports ``laneN_adc_*`` (launched by ``laneN_half_clk``) into
-       the lane's timing model, captured by ``laneN_clk`` (top only)
-     - 2, 1
+     - enable
+     - reason
+     - cover
+   * - converter inputs ``laneN_adc_decision``, ``laneN_adc_reference``
+       and ``laneN_adc_strobe``, with input delays on ``laneN_half_clk``,
+       into the lane's timing model, captured by ``laneN_clk`` (top,
+       ``func`` only)
+     - Setup 2. Hold 1, which moves the hold check from the first lane edge
+       after the launch back to the launch edge.
+     - ``u_control.half_enable`` of each lane. It toggles at every lane edge
+       once the divider is released, so that ``u_control.u_half_gate``
+       passes every second lane edge as ``lane_half_clk``. ``scan_enable``,
+       the gate's test enable, is 0 in ``func``.
      - The lane's model keeps no check against its internal half-rate
        clock, so it times the converter pins against ``lane_clk``. The
-       capture registers behind those pins are clocked by the half-rate
-       gate, which passes every second lane edge, so the word has two lane
-       periods. The lane's own sign-off times the same pins against
-       ``lane_half_clk`` at 2 ns, and flat timing across the hierarchy times
-       them against the half-rate clock at its gate, where this exception
-       does not apply. The skew between each source and its
-divided clock at the flops that exchange data is held to 80 ps at SS and FF.
+       converter inputs reach no lane register but the decision, reference
+       and strobe registers of ``u_capture`` (121 flops), which
+       ``lane_half_clk`` clocks with the unit's 16 memory bits. A word
+       launched at a
+       half-rate edge is therefore taken at the next one, two lane periods
+       later, and the capture at the launch edge itself takes the word
+       before it. The lane's own sign-off times the same pins against
+       ``lane_half_clk`` at 2 ns, and flat timing across the hierarchy
+       times them against the half-rate clock at its gate, where this
+       exception does not apply.
+     - Bench assertions in ``cal_tb_checker`` at the lane pins, active in
+       all twelve runs of the bench at both levels and in gate simulation.
+       For each lane they check that ``adc_half_clk``, the capture clock
+       forwarded from the divider gate, rises only at a ``lane_clk`` rising
+       edge and never at two successive ones, and that the converter word
+       stands unchanged from the lane edge between two half-rate edges to
+       the next half-rate edge. The output check then holds every sample
+       to the word taken at a half-rate edge. A failure ends the run in
+       ``BENCH FAIL``, and ``make ci-bad-inputs`` requires the failure on
+       ``tests/cases/bench_half_clock_every_edge.patch``, whose divider
+       passes every lane edge. The capture registers themselves are not
+       visible at the pins (see "Open differences").
+
+The skew between each source and its divided clock at the flops that
+exchange data is held to 80 ps at SS and FF.
 
 The pair ``lane_half_clk`` and ``core_clk`` has no bound because no path
 joins it. Were one added, the lane's constraints would time it as a
@@ -406,9 +512,17 @@ clock. The crossings above keep their bounds in this mode.
 Open differences
 ----------------
 
-- The top is not compared yet. Its crossing report needs the top's
-  database.
 - The script judges ``lane_half_clk`` and ``lms_clk`` by their master's
   cell, because the report names the master. The lane's own pairs of
   ``lane_half_clk`` were checked once by hand as described above, and
   ``lms_clk`` has not been checked.
+- The converter multicycle's cover checks the half-rate clock and the
+  word at the lane pins, not the capture registers. A register of
+  ``u_capture`` clocked by the ``lane_clk`` branch would pass it when it
+  holds one of decisions 0 to 10 of slices 0 to 3, which the regroup reads
+  only at the lane edge between two half-rate edges and no memory bit
+  takes. ``tb/cal_tb_capture_check.sv``
+  checks the registers themselves, bound to ``cal_capture``, and fails on
+  ``tests/cases/bench_capture_on_lane_clk.patch``. Sign-off's design check
+  rejects a bound module in the bench, which must not reach inside the
+  design, so the file is not in the bench's file list.

@@ -103,10 +103,26 @@ estimates. The synthesized counts by unit are in the runs.
      - all
      - 4,500 to 5,000
 
-By the plan a lane has about 22,700 cells and the top about 14,000
-synthesized cells and 4,500 to 5,000 placed by the flow. Synthesized, a lane
-has 17,708 cells and the top about 16,900 of its own. With eight lanes the design has about
-200,000 placed cells and eight ``fakeram7_256x32`` SRAMs.
+By the table a lane has about 22,700 cells, against the requirements'
+estimate of about 22,000, and the top about 14,000 synthesized cells and
+4,500 to 5,000 placed by the flow.
+
+The planned size is now the measured one. The lane misses its estimate of
+about 22,000 cells by about 20%: synthesis gives 17,708 cells before scan
+insertion and timing repair (the size check of the lane's whole sign-off
+run). ``WEIGHT_WIDTH`` is at its limit of 15, so no accepted width brings the
+lane closer, and the lane is neither padded nor cut to meet the estimate.
+The routed lane of the same run has 22,652 cells besides 22,403 fill and
+997 tap cells, 46,052 instances in all, in the flow's final report. Scan,
+the clock trees and timing repair make the difference, among them 4,217
+repair buffers and 966 clock buffers and inverters. The first routed lane,
+since rebuilt, had 22,105 cells (its run record, "Lane routing and the
+first sign-off"). The top has 16,743 synthesized cells of its own, 16,759
+with its sixteen macros (the size check of the top's whole sign-off run and
+``make top-synth``). The locked cell limits are ceilings of twice the
+requirements' estimates, 44,000 a lane and 28,000 for the top, which both
+levels meet. With eight lanes the design has about 200,000 placed cells
+and eight ``fakeram7_256x32`` SRAMs.
 
 The lane's cell area is estimated from its flop count. The lane holds about
 4,300 flops: 1,800 in the weight bank, 1,050 in the output FIFO, about 700
@@ -763,13 +779,13 @@ the ``lane_clk`` and ``lane_half_clk`` branches pass every edge of
 
    * - chains
      - clock
-     - flops (estimate)
+     - flops
    * - lane chains 0 to 2
      - ``lane_clk`` and ``lane_half_clk``
-     - about 3,900, 1,300 each
+     - about 4,440, 1,500 each
    * - lane chain 3
      - ``core_clk``
-     - about 400
+     - about 440
    * - top chains 32 to 34
      - ``core_clk``
      - about 3,500
@@ -780,9 +796,12 @@ the ``lane_clk`` and ``lane_half_clk`` branches pass every edge of
      - ``apb_clk``
      - about 300
 
-The flop counts are estimates. The split is set again from the scan netlist
-so that no chain exceeds about 1,300 flops. A chain never ends on the first
-stage of a synchronizer.
+The top's flop counts are estimates. The lane's come from its placed scan
+netlist (run record "Lane synthesis and placement"), whose chains hold
+1,479, 1,479 and 1,480 flops on ``lane_clk`` and 442 on ``core_clk``. With
+the three ``lane_clk`` scan ports of the plan a lane chain is therefore
+about 1,500 flops long. A chain never ends on the first stage of a
+synchronizer.
 
 Open items
 ----------
@@ -797,7 +816,8 @@ its own pop control, so that the top aligns the lanes on the marked entries.
 The rule is not yet adopted, and the interface specification does not yet
 contain it.
 
-Figures that depend on runs not yet made are the cell counts and areas, the
-utilization, the power and IR drops, the per-stage delays, the repeater
-delay, the clock insertion and the chain lengths. Each is replaced by its
-measured value in the run records.
+The cell counts and the lane's chain lengths above are measured. Figures
+that still rest on planning numbers are the areas, the utilization, the
+power and IR drops, the per-stage delays, the repeater delay, the clock
+insertion and the top's chain lengths. Each is replaced by its measured
+value in the run records.

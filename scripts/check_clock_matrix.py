@@ -245,6 +245,8 @@ def read_report(path):
         if scheme != "unlisted" and (scheme not in SCHEMES or "/" not in entry):
             raise MatrixError(f"{path}:{number}: unknown entry '{entry}'")
         crossings.append((mode, source, from_clock, target, to_clock, scheme))
+    if not crossings:
+        raise MatrixError(f"{path} lists no crossing; every level has reset crossings at least")
     return crossings
 
 

@@ -80,3 +80,13 @@ name = "cal_lane"
 lef = "$lane_views/cal_lane.lef"
 gds = "$lane_gds"
 lib = { slow = "$lane_views/cal_lane_slow.lib", typical = "$lane_views/cal_lane_typical.lib", fast = "$lane_views/cal_lane_fast.lib" }
+
+# The top's converter multicycle rests on the lane's capture registers
+# loading only at the lane edges where lane_half_clk rises. A bound check
+# asserts that on the registers themselves through the workload run. Sign-off
+# runs it with the coverage and mutant checks; the bench's own checker
+# watches the same property at the lane pins in every run.
+[[extra_bench]]
+top = "cal_top_tb"
+files = ["tb/cal_tb_pkg.sv", "tb/cal_tb_apb_master.sv", "tb/cal_tb_converter.sv", "tb/cal_tb_checker.sv", "tb/cal_top_tb.sv", "tb/cal_tb_capture_check.sv"]
+plusargs = ["+test=workload"]

@@ -86,6 +86,18 @@ package cal_tb_pkg;
     return longint'(signed'(accumulator)) + (sign ? delta : -delta);
   endfunction
 
+  // failures of the checks bound into the design, counted in the run's result
+  int bound_errors = 0;
+  int bound_printed = 0;
+  int capture_edges = 0;
+
+  function automatic void bound_fail(input string message);
+    bound_errors++;
+    if (bound_printed < 30)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    bound_printed++;
+  endfunction
+
   // the specification's model of one calibrator: words as captured, weights, SRAM contents and the output check
   class cal_tb_model;
 

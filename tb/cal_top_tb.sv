@@ -226,6 +226,7 @@ module cal_top_tb;
     .core_rst_n (core_rst_n),
     .dout_valid (dout_valid),
     .dout_data  (dout_data),
+    .lane_clk   (lane_clk),
     .half_clk   (adc_half_clk),
     .lane_rst_n (lane_rst_n),
     .decision   (adc_decision),
@@ -242,13 +243,16 @@ module cal_top_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + u_checker.model.errors;
+    total = errors + u_checker.model.errors + bound_errors;
     $display("summary: test %s, %0d samples checked, %0d valid cycles, %0d errors", test, u_checker.model.samples_checked,
              u_checker.model.valid_cycles, total);
     for (int n = 0; n < 8; n++)
       $display("summary: lane %0d strobes %0d records %0d alignments %0d latency %0.3f ns", n, u_checker.model.total_strobes(n),
                u_checker.model.total_records(n), u_checker.model.alignments[n], u_checker.model.latency[n]);
     $display("summary: longest APB wait %0d cycles", u_apb.longest_wait);
+    $display("summary: %0d adc_half_clk edges checked at the lane pins", u_checker.half_edges);
+    if (capture_edges > 0)
+      $display("summary: capture registers checked at %0d lane edges", capture_edges);
     if (total == 0)
       $display("BENCH PASS");
     else
