@@ -120,7 +120,52 @@ lane-views:
 	done
 
 lane-signoff:
-	signoff run signoff/cal_lane.toml -j $(NUM_CORES) --out build/signoff/cal_lane_full
+	signoff run signoff/cal_lane.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/cal_lane_full
+
+# hand-off views
+# GDS, abstract, timing models at SS, TT and FF, final netlist, parasitics
+# and the constraints of each mode, from each level's routed database, with
+# a manifest. LANE_VARIANT names the lane's variant, VARIANT the top's. The
+# lane's timing models are the limited ones that the top's flow reads.
+LANE_VARIANT ?= base
+PYTHON_EXE ?= python3
+HANDOFF = $(ROOT)/build/views
+HANDOFF_LANE_RESULTS = $(LANE_WORK)/results/asap7/cal_lane/$(LANE_VARIANT)
+HANDOFF_CORNERS = slow:SLOW_LIB_FILES typical:TC_NLDM_LIB_FILES fast:FAST_LIB_FILES
+
+.PHONY: views lane-views-handoff size
+views: lane-views-handoff
+	$(MAKE) --no-print-directory top-views-handoff
+
+lane-views-handoff:
+	rm -rf $(HANDOFF)/cal_lane
+	mkdir -p $(HANDOFF)/cal_lane/models
+	cp $(HANDOFF_LANE_RESULTS)/6_final.gds $(HANDOFF)/cal_lane/cal_lane.gds
+	cp $(HANDOFF_LANE_RESULTS)/6_final.v $(HANDOFF)/cal_lane/cal_lane.v
+	cp $(HANDOFF_LANE_RESULTS)/6_final.spef $(HANDOFF)/cal_lane/cal_lane.spef
+	VIEW_DATABASE=$(HANDOFF_LANE_RESULTS)/6_final.odb VIEW_ABSTRACT=$(HANDOFF)/cal_lane/cal_lane.lef \
+	  $(OPENROAD) flow/common/handoff_views.tcl > $(HANDOFF)/cal_lane/models/abstract.log
+	for view in $(HANDOFF_CORNERS); do \
+	  corner=$${view%%:*}; \
+	  libs="$$($(LANE_FLOW) print-$${view#*:} | sed -n 's/^[A-Z_]*: //p')"; \
+	  LANE_DATABASE=$(HANDOFF_LANE_RESULTS)/6_final.odb LANE_SPEF=$(HANDOFF_LANE_RESULTS)/6_final.spef VIEW_LIBS="$$libs" \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/cal_lane/models \
+	    $(OPENROAD) flow/cal_top/lane_views.tcl > $(HANDOFF)/cal_lane/models/$$corner.log || exit 1; \
+	  cp $(HANDOFF)/cal_lane/models/cal_lane_$${corner}_limited.lib $(HANDOFF)/cal_lane/cal_lane_$$corner.lib; \
+	done
+	cp constraints/cal_lane.sdc $(HANDOFF)/cal_lane/cal_lane.sdc
+	for mode in func scan_shift; do \
+	  printf 'set ::SIGNOFF_MODE %s\nset ::clock_tree_built 1\nsource [file join [file dirname [info script]] cal_lane.sdc]\n' $$mode \
+	    > $(HANDOFF)/cal_lane/cal_lane_$$mode.sdc; \
+	done
+	$(PYTHON_EXE) scripts/handoff_manifest.py --level cal_lane --results $(HANDOFF_LANE_RESULTS) --views $(HANDOFF)/cal_lane
+
+# placed cells of the whole design, eight lanes and the top
+SIZE_OUT = $(ROOT)/build/size
+size:
+	mkdir -p $(SIZE_OUT)
+	openroad -python -no_splash -exit scripts/count_cells.py --lane $(HANDOFF_LANE_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb \
+	  > $(SIZE_OUT)/cells.txt; status=$$?; cat $(SIZE_OUT)/cells.txt; exit $$status
 
 # top
 # The top's targets are kept with its flow.
@@ -135,10 +180,12 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory lane-signoff || status=1; \
+	python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml build/signoff/cal_lane_full/crossings/crossings.tsv || status=1; \
 	$(MAKE) --no-print-directory top-final-views && \
 	$(MAKE) --no-print-directory top-finish || exit 1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
+	python3 scripts/check_clock_matrix.py --config signoff/cal_top.toml build/signoff/cal_top_full/crossings/crossings.tsv || status=1; \
 	exit $$status
 
 # continuous integration
@@ -179,6 +226,7 @@ ci-bad-inputs:
 	! python3 scripts/fourstate.py --patch tests/cases/fourstate_no_reset.patch
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt.v
 	! python3 scripts/check_latency.py tests/cases/latency_stages_bad.v
+	! openroad -python -no_splash -exit scripts/count_cells.py --lane tests/cases/size_lane.def --top tests/cases/size_top_no_lanes.def
 	! $(MAKE) --no-print-directory flat-timing LANE_NETLIST= TOP_NETLIST=tests/cases/flat_timing_missing_lane.v FLAT_CORNERS=slow FLAT_OUT=$(ROOT)/build/flat/bad_input
 	! python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml tests/cases/crossings_unsynchronized.tsv
 	$(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run RUN_SCRIPT=$(ROOT)/tests/cases/clocks_deep_tree.tcl RUN_LOG_NAME_STEM=build
@@ -189,3 +237,15 @@ ci-bad-inputs:
 	patch -p1 --batch --forward -d build/bench_bad/tree -i $(ROOT)/tests/cases/bench_stale_window_read.patch
 	! (cd build/bench_bad/tree && signoff run signoff/cal_top.toml --only bench --out build/bench) > build/bench_bad/signoff.log
 	grep "fail run/test=reset_apb: BENCH FAIL" build/bench_bad/signoff.log
+	rm -rf build/bench_half_bad && mkdir -p build/bench_half_bad/tree build/matrix
+	cp -r designs rtl tb signoff build/bench_half_bad/tree
+	patch -p1 --batch --forward -d build/bench_half_bad/tree -i $(ROOT)/tests/cases/bench_half_clock_every_edge.patch
+	! (cd build/bench_half_bad/tree && signoff run signoff/cal_top.toml --only bench --out build/bench) > build/bench_half_bad/signoff.log
+	grep "fail run/test=workload: BENCH FAIL, after: ERROR [0-9.]* ns: lane [0-7]: adc_half_clk rose" build/bench_half_bad/signoff.log
+	! python3 scripts/check_clock_matrix.py --config signoff/cal_top.toml --sdc func=tests/cases/clock_matrix_multicycle_unlisted.sdc tests/cases/crossings_apb_reset.tsv > build/matrix/multicycle_unlisted.log
+	grep "lists no such multicycle" build/matrix/multicycle_unlisted.log
+	rm -rf build/bench_capture_bad && mkdir -p build/bench_capture_bad/tree
+	cp -r designs rtl tb signoff build/bench_capture_bad/tree
+	patch -p1 --batch --forward -d build/bench_capture_bad/tree -i $(ROOT)/tests/cases/bench_capture_on_lane_clk.patch
+	! (cd build/bench_capture_bad/tree && signoff run signoff/cal_top.toml --only coverage --out build/cov) > build/bench_capture_bad/signoff.log
+	grep "capture registers changed at a lane_clk edge without a lane_half_clk edge" "build/bench_capture_bad/tree/build/cov/coverage/line1/test=workload.log"

@@ -31,3 +31,6 @@ cal_top_flat_route_slow,2026-12-20,cal_top,flat timing (routed),-0.307,-17.578,-
 cal_top_flat_route_fast,2026-12-20,cal_top,flat timing (routed),0.131,0.000,-0.159,,,,v5 routed; 585 hold endpoints, into lanes 0-3; reset removal -59.0 ps
 cal_top_scan_shift_route,2026-12-20,cal_top,scan shift (routed),,,,,,,v5 6_final.v with the routed lane's netlist: 37 chains, 42686 flops pass (546 s of simulation at three jobs; one job ran past 900 s)
 cal_top_signoff,2026-12-20,cal_top,sign-off (whole),-0.298,-14.63,-0.135,,16,3306.5,v5: SIGNOFF FAIL; 24 checks pass; fail routing (2), drc (16 M6/M7.W.3 on the trunk), slack, clocks (slew 71.4 ps), electrical (326 pins over 320 ps), record (no row yet)
+cal_top_eco_corners,2026-12-21,cal_top,eco (corner check),-0.298,,-0.135,,,,v5 6_final with its SPEF in func: a session of SS and FF gives the one-corner figures (FF hold -134.77 against -134.78 ps); lms_clk arrival at FF from FF delays; repair in one two-corner session
+cal_top_eco_repair,2026-12-21,cal_top,eco (repair session),-0.057,-1.414,0.0027,,,,flow mode with extraction on routed nets and placement estimates on changed ones; 335 to 5 pins over slew; 468 cells new and 449 resized; weight bus into lane 7 -56.8 ps after hold repair
+cal_top_eco_route,2026-12-21,cal_top,eco (route),,,,,,,incremental global route of 728 nets without capacity limits (31.2 mm); detailed route with the flow's guides rerouted the whole top and was stopped; with the changed nets' guides only 10% of the first pass took 13.8 min at 4 threads and it was stopped; no signoff run

@@ -1,13 +1,16 @@
 include = "signoff/cal_lane.limits.toml"
 design = "designs/cal_lane.json"
 
+# variant: the lane's flow variant (make's VARIANT); odb: a database other
+# than the variant's final one
 [vars]
-odb = "build/cal_lane/results/asap7/cal_lane/base/6_final.odb"
+variant = "base"
+odb = "build/cal_lane/results/asap7/cal_lane/$variant/6_final.odb"
 
 [files]
-synth = "build/cal_lane/results/asap7/cal_lane/base/1_2_yosys.v"
+synth = "build/cal_lane/results/asap7/cal_lane/$variant/1_2_yosys.v"
 odb = "$odb"
-gds = "build/cal_lane/results/asap7/cal_lane/base/6_final.gds"
+gds = "build/cal_lane/results/asap7/cal_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

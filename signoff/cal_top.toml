@@ -79,7 +79,9 @@ name = "fakeram7_256x32"
 name = "cal_lane"
 lef = "$lane_views/cal_lane.lef"
 gds = "$lane_gds"
-lib = { slow = "$lane_views/cal_lane_slow.lib", typical = "$lane_views/cal_lane_typical.lib", fast = "$lane_views/cal_lane_fast.lib" }
+# the lane's models with the transition limit at its data inputs, which the
+# top's flow reads from the tree step on and which are handed off
+lib = { slow = "$lane_views/cal_lane_slow_limited.lib", typical = "$lane_views/cal_lane_typical_limited.lib", fast = "$lane_views/cal_lane_fast_limited.lib" }
 
 # The top's converter multicycle rests on the lane's capture registers
 # loading only at the lane edges where lane_half_clk rises. A bound check

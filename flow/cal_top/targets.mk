@@ -77,7 +77,7 @@ $(TOP_RESULTS)/4_cts.odb:
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory top-route
 
-.PHONY: top-cts top-grt top-route top-finish top-signoff
+.PHONY: top-cts top-grt top-drt top-route top-finish top-signoff
 top-cts: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) LANE_VIEW_SET=_limited do-cts
 
@@ -87,6 +87,10 @@ top-grt: $(TOP_RESULTS)/4_cts.odb
 
 top-route: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-route
+
+# detailed route from the global route as it stands
+top-drt:
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish
@@ -130,3 +134,60 @@ flat-timing:
 	    sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status
+
+# hand-off views of the routed top
+# The timing models read the lanes' hand-off models of the same corner, which
+# the lane's part of make views writes first, and the SRAM's one view.
+.PHONY: top-views-handoff
+top-views-handoff:
+	rm -rf $(HANDOFF)/cal_top
+	mkdir -p $(HANDOFF)/cal_top/models
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cal_top/cal_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cal_top/cal_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cal_top/cal_top.spef
+	for view in $(HANDOFF_CORNERS); do \
+	  corner=$${view%%:*}; \
+	  test -s $(HANDOFF)/cal_lane/cal_lane_$$corner.lib || { echo "no lane model $(HANDOFF)/cal_lane/cal_lane_$$corner.lib"; exit 1; }; \
+	  libs="$$($(TOP_FLOW) print-$${view#*:} | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v -e '/cal_lane_[a-z_]*\.lib$$' -e '/fakeram7_256x32\.lib$$')"; \
+	  abstract=$$(test $$corner = slow && echo $(HANDOFF)/cal_top/cal_top.lef); \
+	  VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=constraints/cal_top.sdc \
+	    VIEW_LIBS="$$libs $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(HANDOFF)/cal_lane/cal_lane_$$corner.lib" \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/cal_top VIEW_ABSTRACT=$$abstract \
+	    $(OPENROAD) flow/common/handoff_views.tcl > $(HANDOFF)/cal_top/models/$$corner.log || exit 1; \
+	done
+	cp constraints/cal_top.sdc $(HANDOFF)/cal_top/cal_top.sdc
+	for mode in func scan_shift; do \
+	  printf 'set cal_top_mode %s\nsource [file join [file dirname [info script]] cal_top.sdc]\n' $$mode \
+	    > $(HANDOFF)/cal_top/cal_top_$$mode.sdc; \
+	done
+	$(PYTHON_EXE) scripts/handoff_manifest.py --level cal_top --results $(TOP_RESULTS) --views $(HANDOFF)/cal_top
+
+# ECO on the routed top
+# Transitions, setup and hold are repaired on the filled database of VARIANT,
+# the changed nets are routed again, and the result is finished as flow
+# variant VARIANT_eco, which sign-off reads with -D variant=VARIANT_eco.
+ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(ECO_VARIANT)
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) LANE_VIEW_SET=_limited
+
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) run ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_PASSES=200 \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+
+# picture of the routed top's GDS with the lanes' layout merged, the SRAMs'
+# outlines and the core trunk drawn over it from the final DEF
+PICTURE_OUT = $(ROOT)/build/picture
+.PHONY: top-picture-gds
+top-picture-gds:
+	mkdir -p $(PICTURE_OUT)
+	$(PYTHON_EXE) flow/cal_top/picture_gds.py --gds $(TOP_RESULTS)/6_final.gds --def $(TOP_RESULTS)/6_final.def \
+	  --png $(PICTURE_OUT)/cal_top_routed.png
