@@ -85,21 +85,26 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # converter
+# The converter launches on adc_half_clk at the lane's pin, which may reach
+# it up to 30 ps before the capture registers' mean arrival. The minimum
+# input delay of -30 ps covers that early side of the window, as the design
+# plan states in section "Converter timing and adc_half_clk".
 set converter [get_ports {adc_decision[*] adc_reference[*] adc_strobe}]
+set converter_early -30
 if {$half_rate} {
   set half [at_mean_arrival lane_half_clk]
   set_input_delay {*}$half -max 800 $converter
-  set_input_delay {*}$half -min 0 $converter
+  set_input_delay {*}$half -min $converter_early $converter
 } elseif {!$shift} {
   # The flow after the tree captures these on lane_clk, one lane period
   # before the half-rate edge, so their delay is one period shorter there.
   set half [at_mean_arrival lane_clk]
   set_input_delay {*}$half -max [expr {800 - $period}] $converter
-  set_input_delay {*}$half -min 0 $converter
+  set_input_delay {*}$half -min $converter_early $converter
 } else {
   set lane [at_mean_arrival lane_clk]
   set_input_delay {*}$lane -max 5000 $converter
-  set_input_delay {*}$lane -min 0 $converter
+  set_input_delay {*}$lane -min $converter_early $converter
 }
 
 # core side

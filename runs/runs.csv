@@ -34,3 +34,6 @@ cal_top_signoff,2026-12-20,cal_top,sign-off (whole),-0.298,-14.63,-0.135,,16,330
 cal_top_eco_corners,2026-12-21,cal_top,eco (corner check),-0.298,,-0.135,,,,v5 6_final with its SPEF in func: a session of SS and FF gives the one-corner figures (FF hold -134.77 against -134.78 ps); lms_clk arrival at FF from FF delays; repair in one two-corner session
 cal_top_eco_repair,2026-12-21,cal_top,eco (repair session),-0.057,-1.414,0.0027,,,,flow mode with extraction on routed nets and placement estimates on changed ones; 335 to 5 pins over slew; 468 cells new and 449 resized; weight bus into lane 7 -56.8 ps after hold repair
 cal_top_eco_route,2026-12-21,cal_top,eco (route),,,,,,,incremental global route of 728 nets without capacity limits (31.2 mm); detailed route with the flow's guides rerouted the whole top and was stopped; with the changed nets' guides only 10% of the first pass took 13.8 min at 4 threads and it was stopped; no signoff run
+cal_lane_r2_cts,2026-12-21,cal_lane,cts,,,0.012,,,,r2 from base's placement; every lane-clock gate LVT ICGx4; 1 of 13 delay buffers taken off the raw-clock chain; 3598 hold cells; lane_clk 298.7-322.9 ps at SS (make lane-clocks); converter hold at FF +32.1 ps with the -30 ps minimum input delay
+cal_lane_r2_route,2026-12-21,cal_lane,route,,,0.012,0,0,,r2: 41 hold cells at global route; detailed route 103.3 min at 4 threads on a loaded machine; lane_clk 280.3-299.1 ps at SS and 168.5-183.7 ps at FF (make lane-clocks); 23707 cells without fill; 65.7% utilization
+cal_lane_r2_signoff,2026-12-21,cal_lane,sign-off (whole),0.129,0.000,0.0087,0,0,3822.6,r2: SIGNOFF PASS 28 checks; 10.838 mW; least hold a converter input at FF in scan_shift with the -30 ps minimum input delay; 41 min at -j 4; not recorded

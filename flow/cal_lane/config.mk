@@ -4,6 +4,9 @@ export DESIGN_NICKNAME = cal_lane
 LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LANE_FLOW := $(LANE_ROOT)/flow/cal_lane
 
+export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+
 include $(LANE_ROOT)/flow/common/settings.mk
 
 # synthesis
