@@ -159,10 +159,11 @@ not exist yet.
        buffer at the end of the capture tree. A project check holds its port
        arrival within 30 ps of the mean capture-register arrival at SS and
        FF, and the minimum input delay is -30 ps.
-     - ``make lane-clocks`` on the routed lane: +12.2 ps at SS and -0.7 ps
-       at FF against the 30 ps window, and the report fails outside it (bad
-       input in CI). Pass. The -30 ps minimum input delay is not yet in the
-       lane's constraints.
+     - ``make lane-clocks`` on the routed lane (variant r2): +11.7 ps at SS
+       and -1.1 ps at FF against the 30 ps window, and the report fails
+       outside it (bad input in CI). The lane's constraints carry the -30 ps
+       minimum input delay, and the lane's whole sign-off run meets hold on
+       the converter inputs at FF with +30.5 ps. Pass.
    * - R15
      - A one-cycle ``out_flush`` or ``out_start`` pulse can fall between two
        edges of a lane clock of the same period and be missed.

@@ -200,7 +200,9 @@ Scan
      - chains 4N to 4N+3 in lane N, chains 32 to 36 in the top
 
 Both controls must be 0 in functional operation. The chains are stitched by
-the flow, and ``scan_out`` is 0 in the RTL. Chains 4N to 4N+2 run on
+the flow, and ``scan_out`` is 0 in the RTL. In the layout every ``scan_out``
+port is driven through an AND with ``scan_enable``, so that it stays 0
+outside shift as in the RTL and carries no timing in functional operation. Chains 4N to 4N+2 run on
 ``laneN_clk``, 4N+3 and 32 to 34 on ``core_clk``, 35 on the LMS clock and 36
 on ``apb_clk``. Shift is timed at 100 MHz. Capture at speed is not a mode of
 the block and is not timed.
@@ -208,7 +210,9 @@ the block and is not timed.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of each level.
+``make views`` builds these views from the routed database of each level
+into ``build/views/cal_lane`` and ``build/views/cal_top``, with a manifest
+that names each file's source database and corner.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +220,38 @@ The Makefile builds these views from the routed database of each level.
    * - view
      - content
    * - GDS
-     - layout of ``cal_top`` with the eight lanes
+     - layout of ``cal_top`` with the eight lanes' layout merged, and of
+       ``cal_lane``
    * - LEF
-     - abstract of ``cal_top`` (and of ``cal_lane``)
+     - abstract of ``cal_top`` and of ``cal_lane``
    * - Liberty
-     - timing model at SS and at FF, each written in a session with only its
-       corner loaded
+     - timing model at SS, TT and FF, each written in a session with only
+       its corner loaded
    * - netlist
      - Verilog netlist with scan stitched
    * - SPEF
-     - parasitics of each level
+     - parasitics of each level, from the platform's extraction rules, which
+       have one process corner, so the same file serves every corner
    * - SDC
      - constraints for ``func`` and ``scan_shift``
    * - clock matrix
      - the relationship matrix of the five clocks
 
+The SRAM has a typical view only, which serves every corner, so the top's
+models and every figure that times the SRAMs are estimates. The constraints
+source the sign-off tool's ``sdc.tcl`` for the procedure that gives port
+budgets from the mean clock arrival at the port registers, so a user of the
+SDC needs that file or an equal procedure.
+
 The Liberty views are written from constraints without a driving cell on
 the clock ports, so that the port's driver is not counted into every arc.
 Their checks and arcs are scalars, taken with the input driver of the
-lane's constraints, so a second set of the lane's views limits the
-transition at each data input to 60 ps, and the top's tree step, which reads
-that set, holds its nets into the lanes to it.
+lane's constraints, so the lane's handed-off models limit the transition
+at each data input to 60 ps. The top's flow from its tree step on and the
+top's sign-off read these models, and the top holds its nets into the lanes
+to the limit. The top's placement reads models without the limit, because
+the placer's rebuffering found no solution for the 21.5 fF of the lanes'
+``test_mode`` pin with the buffers it keeps after pruning (RSZ-2008).
 Without the limit, a 291 ps transition at a lane's weight input made the
 lane's input hold buffer take 173 ps at SS, and flat timing missed setup
 there by 145.7 ps (35.4 ps with the limit) while the top's own timing, with

@@ -531,7 +531,7 @@ channel between lanes 0 and 1, which every wire of lanes 1 to 7 crosses.
      -
      - 1
      - 1
-     - M6 and M7, double width
+     - M6 and M7, five times the minimum width
    * - total
      -
      -
@@ -680,20 +680,16 @@ the ``lane_clk`` tree at the regroup and capture flops. Both branches start
 at one gate each, so the divider adds nothing to the difference.
 
 The core clock enters at the left edge and runs as a trunk through the
-upper strip to each lane's ``core_clk`` pin, in LVT or SLVT buffers with a
-double-width rule on M6 and M7. About 650 um of trunk to lane 7 costs 230 to
-260 ps at SS in those flavours, and over 300 ps in RVT. Inside the lane the
-core branch to the top band is estimated at 80 to 120 ps. The trunk is
-balanced so that every lane pin sees the same arrival, and the nearer lanes'
-taps are padded to lane 7's. The kit's deck forbids a width that is an even
-multiple of the minimum on M6 and M7 (M6.W.3, M7.W.3), and its width tables
-allow 1, 5 or 9 times the minimum, so the double-width rule cannot stand as
-written: the first routed top broke it at 16 places. Single width with
-double spacing, or five times the width, replaces it; neither has been
-routed yet. Lane core flops then arrive at 330 to 400 ps
-and top flops at 300 to 350 ps, so exchanging flops stay within 100 ps. The
-flow aims at the middle of both ranges (325 and 365 ps) to leave room for
-the derate. Short paths between the top and lane 0 then need hold buffers.
+upper strip to each lane's ``core_clk`` pin, in LVT buffers. On M6 and M7
+the trunk is five times the minimum width (0.16 um), the first wide width
+of the layers' width table, at double spacing from M4 to M7. The kit's deck
+forbids a width that is an even multiple of the minimum on M6 and M7
+(M6.W.3, M7.W.3), so the double width first planned broke it at 16 places
+in the first routed top. Inside the lane the core branch to the top band is
+estimated at 80 to 120 ps. The trunk is balanced so that every lane pin
+sees the same arrival, and the nearer lanes' taps are padded to lane 7's.
+Exchanging flops must stay within 100 ps, so the top's registers are padded
+to the lane flops' arrival.
 
 The SRAM clock pins are taken off the macro tree and hung on the ``lms_clk``
 register tree, so that they arrive with the flops that exchange data with
@@ -703,20 +699,40 @@ The stock tree builder did not reach these figures. It put the lanes on a
 macro tree of weak wire buffers and padded every register to the lanes'
 flops, at 853 to 955 ps at SS, with the enable flops of the core gate so
 late that its gating check failed by 619 ps. The built trunk is a balanced
-tree of twelve ``BUFx16f`` along the upper strip (three repeaters to the
-middle of the bottom leg, then branches of 180, 90 and 45 um), so that each
-lane pin sees seven buffers and about 665 um of wire and all eight pins
-arrive within 2.5 ps of each other. The two gates at the root are the LVT
+tree of twelve ``BUFx16f`` (three repeaters to the middle of the bottom leg,
+then branches of 180, 90 and 45 um), so that each lane pin sees seven
+buffers and about 665 um of wire. The two gates at the root are the LVT
 ``ICGx4``, swapped in by the flow for the wrapper's RVT ``ICGx1``, and the
-flops that drive their enables sit with them on the raw clock. The core
-and ``lms_clk`` register trees are padded at their roots to the lane pins'
-arrival plus the lane's own core insertion (143 to 162 ps at SS). On the
-placed top with placement parasitics this gave lane pins at 528 ps, top
-registers at 642 to 682 ps and ``lms_clk`` registers at 627 to 686 ps at SS.
-The trunk's stages take 53 to 59 ps each on the estimated wires, so the
-planned 230 to 260 ps for the trunk and 300 to 350 ps for the top flops are
-not met, and the insertion of about 680 ps is over the specification's
-600 ps.
+flops that drive their enables sit with them on the raw clock. The core and
+``lms_clk`` register trees are padded at their roots to the lane pins'
+arrival plus the lane's own core insertion (162 ps at SS).
+
+On the estimated wires of single width the trunk's stages took 53 to 59 ps
+each, of which the wire took about 25 ps, and the lane pins were reached at
+528 ps at SS. Single-width or inverter trunks did not change that (inverters
+of the same drive gave 526 to 552 ps). At five times the width the wire's
+share falls to a few ps, and the tree step estimates the lane pins at
+408 ps, so that lane core flops and top registers are planned at about
+572 ps at SS, under the specification's 600 ps. The top flops' 300 to
+350 ps is not reachable while they are padded to the lanes, since the lane
+pins alone take 408 ps.
+
+The router first sent the trunk's left branch around the crowded strip,
+down a channel between lanes and back along M6 over lane 1, so lanes 0 to 3
+took their core clock 130 to 160 ps after lanes 4 to 7. The trunk's nets
+therefore get planned guides after global routing: an M6 run over the lane
+bodies, where the top has no other wiring and the grid's M6 straps leave
+room, one row of gcells for each level of the trunk so that mirrored nets
+get equal wires, and M7 drops at every pin, seven gcells wide to pass
+between the M7 straps. The rows are blocked on M6 while the global router
+runs and opened for the detailed router, because signal nets routed through
+them first left the wide run 79 violations that the detailed router could
+not clear.
+
+Each SRAM clock pin takes 25 fF. Two of them on one register leaf slowed
+that leaf's flops' clock edges to 71 ps at TT, against the 60 ps limit, so
+each SRAM has a clock buffer of its own beside its pin, fed from the input
+of the nearest leaf's buffer.
 
 Port budgets
 ------------

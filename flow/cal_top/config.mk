@@ -82,9 +82,10 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # no change made), so the top goes from global to detailed routing without
 # it. Sign-off judges each corner alone.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Signal wires keep off a band along the notch (notch_band.tcl), and the
-# core trunk's nets get planned guides over the lanes (trunk_guides.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/notch_band.tcl
+# Signal wires keep off a band along the notch (notch_band.tcl) and off the
+# core trunk's rows (trunk_reserve.tcl), and the trunk's nets get planned
+# guides in those rows after global routing (trunk_guides.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/trunk_guides.tcl
 
 # The router stops after 20 passes, so that violations it can't clear still

@@ -73,7 +73,9 @@ write_timing_model -library_name cal_lane_$corner -cell_name cal_lane $views/cal
 # a transition limit, which the top's tree step meets. 60 ps took that miss
 # to -35.4 ps in flat timing of the top's tree database. The top's placement
 # keeps the model without limits: with them, the timing-driven placer's
-# buffering stopped on a scan input net (RSZ-2008).
+# rebuffering stopped on the net into the lanes' test_mode pins (RSZ-2008),
+# whose 21.5 fF no arrangement of the buffers left after pruning brought
+# under 60 ps. repair_design alone met it.
 set input_transition 60
 set file [open $views/cal_lane_$corner.lib]
 set model [read $file]
