@@ -186,6 +186,11 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	python3 scripts/check_clock_matrix.py --config signoff/cal_top.toml build/signoff/cal_top_full/crossings/crossings.tsv || status=1; \
+	python3 scripts/scan_shift.py $(TOP_RESULTS)/6_final.v --block $(LANE_RESULTS)/6_final.v --jobs 3 --seconds 1800 || status=1; \
+	python3 scripts/check_vt_share.py $(LANE_RESULTS)/6_final.odb || status=1; \
+	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory size || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # continuous integration

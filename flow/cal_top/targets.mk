@@ -96,8 +96,9 @@ top-finish: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
+SIGNOFF_VARIANT ?= $(VARIANT)
 top-signoff:
-	signoff run signoff/cal_top.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/cal_top_full
+	signoff run signoff/cal_top.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out build/signoff/cal_top_full
 
 # congestion of the placed top
 top-grt-trial:
