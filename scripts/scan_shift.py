@@ -427,6 +427,7 @@ class Design:
 
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
 
@@ -504,6 +505,11 @@ def chain_targets(design, net):
                 stack.append((connections["Y"], parity))
             elif pin == "A" and INVERTER.match(base) and "Y" in connections:
                 stack.append((connections["Y"], parity ^ 1))
+            elif pin in ("A", "B") and AND_GATE.match(base) and "Y" in connections:
+                # a scan_out port gated by scan_enable, which passes the chain in shift
+                other = connections.get("B" if pin == "A" else "A", -1)
+                if source_port(design, other) == SCAN_ENABLE:
+                    stack.append((connections["Y"], parity))
     return found
 
 
