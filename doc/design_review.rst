@@ -101,17 +101,19 @@ not exist yet.
      - Clock-gate dividers with a twin gate on the source branch.
      - ``make lane-clocks`` on the routed lane: 35.9 ps at SS and 15.4 ps
        at FF between ``lane_clk`` and ``lane_half_clk`` at the exchanging
-       flops. Pass. The top's pair ``core_clk`` and ``lms_clk`` is
-       measured after its tree (means 659 and 653 ps at SS, placement
-       parasitics), not yet on the routed top.
+       flops. Pass. The top's pair ``core_clk`` and ``lms_clk``, by flat
+       timing of the routed top (variant v6b) at SS: ``core_clk`` registers
+       at a mean of 540.4 ps, ``lms_clk`` registers at 529.5 to 570.4 ps
+       (mean 549.2 ps), within 80 ps of each other. Pass for the pair;
+       ``lms_clk``'s insertion is over its own limit (see R12).
    * - R9
      - An even IR split left the top short. The SRAMs put 2.4 W/mm2 into the
        left leg, which drops about 2 to 4% at the top.
      - serious
      - 0.8% for the lane and 2.2% for the top, a denser mesh over the left
        leg and feed points at the chip's bump pitch.
-     - Lane: whole sign-off run, static drop within 0.8%. Pass. Top: not
-       run yet.
+     - Lane: whole sign-off run, static drop 0.42% within 0.8%. Top: its
+       sign-off run of variant v6b, 1.78% within 2.2%. Pass.
    * - R10
      - The bottom-leg crossing was undercounted. With every wire counted it
        fills M6 over the lanes to about 94% after straps and derate.
@@ -136,11 +138,13 @@ not exist yet.
      - minor
      - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
        350 ps, lane core flops at 330 to 400 ps.
-     - A built trunk of ``BUFx16f`` brings the eight lane pins within 2.5 ps
-       of each other, with top flops at 642 to 682 ps at SS and lane core
-       flops about 671 to 690 ps (placement parasitics). Skew through the
-       hierarchy is within 100 ps, but the insertion is over 600 ps. Flat
-       timing on the routed top is not run yet.
+     - Flat timing of the routed top (variant v6b) at SS: the trunk of
+       ``BUFx16f`` at five times the minimum width on M6 and M7 brings the
+       eight lanes' core flops to 593.8 to 613.3 ps, within 9.3 ps of each
+       other, and the top registers to a mean of 540.4 ps. Skew through the
+       hierarchy is within 100 ps. Lane flops miss 600 ps by up to 13.3 ps,
+       and top flops are padded to the lanes instead of 300 to 350 ps. Open
+       (``signoff/pending``, row ``top_core_clock``).
    * - R13
      - Taken from the ideal edge, the output budget left -28 ps after an RVT
        flop (1,000 - 500 - 30 ps).
@@ -148,8 +152,10 @@ not exist yet.
      - None needed. Port budgets count from the mean clock arrival at the
        port registers, which leaves 470 ps, and the output register lines
        the notch edge.
-     - Sign-off constraint and slack checks of the top in ``func``, to be
-       run.
+     - Sign-off constraint and slack checks of the top (variant v6b) in
+       ``func``: the constraints pass, and no output port of the stream
+       misses its budget; the top's setup misses lie elsewhere
+       (``signoff/pending``, row ``cal_top:slack``). Pass.
    * - R14
      - ``adc_half_clk`` has no timing relation to the capture registers, so
        input hold can pass sign-off and fail in silicon when it runs ahead of

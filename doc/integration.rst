@@ -47,6 +47,45 @@ must use its rising edge only.
 In scan shift the chip must drive the scan clock on every clock port,
 ``laneN_clk`` included, in place of the functional clocks.
 
+``core_clk`` enters at the left edge and reaches the lanes' ``core_clk``
+pins through a balanced trunk over the bottom leg. Clock arrivals at the
+registers, from the port, measured on the routed design (flat timing of the
+top, variant v6b, with the routed lane of variant r2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS
+     - FF
+   * - ``core_clk``
+     - top
+     - mean 540.4 ps, latest 617.0 ps
+     - mean 335.7 ps, latest 400.5 ps
+   * - ``core_clk``
+     - lanes' core flops
+     - 593.8 to 613.3 ps
+     - 401.1 to 420.9 ps
+   * - ``lms_clk``
+     - top
+     - 529.5 to 570.4 ps
+     - 321.3 to 363.8 ps
+   * - ``laneN_clk``
+     - lane N
+     - 281.8 to 301.8 ps
+     - 169.4 to 185.1 ps
+   * - ``laneN_half_clk``
+     - lane N's capture registers
+     - 286.2 to 300.7 ps
+     - 175.2 to 189.4 ps
+
+The earliest ``core_clk`` registers are the enable and reset flops of the
+root gates, on the raw clock beside the port. ``laneN_adc_half_clk`` leaves
+the lane within 30 ps of the mean arrival at the capture registers (+11.7 ps
+at SS and -1.1 ps at FF), and the converter may launch its word up to 30 ps
+before that mean.
+
 Resets
 ------
 

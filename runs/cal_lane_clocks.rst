@@ -120,5 +120,6 @@ The four raw flops still come last after routing (299.1 ps against 296.1 ps
 for the latest gated register), because the chain keeps its delay while the
 wired branches come earlier than estimated. The trim aims at the estimated
 mean and has no allowance for routing. The tree-builder trials ran its clock
-tree command alone, without the hold repair. The top has not been rebuilt
-with this lane, and its lane views are still those of ``base``.
+tree command alone, without the hold repair. The top's variant v6b merges
+this lane's layout and is signed off with its views, but its tree was built
+on base's views (core insertion 161.9 ps there, 162.5 ps in r2).

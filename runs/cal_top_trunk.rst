@@ -144,4 +144,59 @@ v6b: the detailed route used
 Since a second full route with the rows held free could not be made in the
 time left, variant v6b repeats v6's detailed route from the same global
 route with ``DETAILED_ROUTE_END_ITERATION=5`` at 12 threads, so that a
-database exists. Its passes gave the same counts as v6's up to pass 5.
+database exists. Its passes gave the same counts as v6's (10,589, 1,430,
+1,024, 145, 111 and 94) in 73.6 min, and it ended with the same 124
+markers. None lies along the notch, where v5 left two. ``make top-finish``
+merged the routed lane of variant r2 (``LANE_GDS``), whose abstract equals
+base's and whose core clock insertion in its slow model is 162.5 ps
+(161.9 ps for base).
+
+Flat timing of v6b
+------------------
+
+``make flat-timing VARIANT=v6b`` with the r2 lane's netlist and SPEF on each
+lane, every net annotated. Clock arrivals at SS (ps):
+
+========================  ==========  ======================  =====================
+registers                 v5 routed   v6b routed              limit
+========================  ==========  ======================  =====================
+lane core flops, 0 to 3   798 to 827  600.2 to 613.3          600
+lane core flops, 4 to 7   667 to 672  593.8 to 606.3          600
+top core registers        mean 647    mean 540.4, most 617.0  350
+``lms_clk`` registers     634 to 671  529.5 to 570.4          420
+========================  ==========  ======================  =====================
+
+=================  =====================  =====================
+figure             v5 routed              v6b routed
+=================  =====================  =====================
+setup, SS          -306.6 ps              -236.2 ps
+hold, SS           not listed             +9.1 ps
+hold, FF           -159.4 ps              -25.2 ps (524 endpoints)
+=================  =====================  =====================
+
+The eight lanes now take their core clock within 9.3 ps of each other, and
+top and lane flops are 63 ps apart in the mean at SS. At FF the top
+registers come at a mean of 335.7 ps and the lanes' core flops at 401.1 to
+420.9 ps, 74 ps apart, and 524 ``core_clk`` endpoints miss hold by up to
+25.2 ps (setup is met by 98.1 ps). Sign-off with the lanes' models sees
+only seven of the top's own hold misses at FF. The lane flops still miss
+600 ps by up to 13.3 ps. Their mean of 603.5 ps, less the lane's own
+162.5 ps, puts the lane pins at about 441 ps, over the tree step's 408 ps.
+The likely cause is the estimate, which took the wide run at a fifth of the
+resistance but with the minimum width's capacitance; it was not checked
+against the extraction.
+
+Sign-off of v6b
+---------------
+
+The clock transition miss is gone (38.1 ps at the top, 71.4 ps in v5), and
+so are the scan output miss and the two spacing violations at the notch.
+The trunk's routing violations leave three shorts for LVS. The whole run is
+recorded in the top's sign-off record.
+
+Not checked
+-----------
+
+v7, with the rows held free, has not been routed in detail. The estimate
+of the wide trunk's capacitance has not been calibrated against the
+extraction.

@@ -37,3 +37,11 @@ cal_top_eco_route,2026-12-21,cal_top,eco (route),,,,,,,incremental global route 
 cal_lane_r2_cts,2026-12-21,cal_lane,cts,,,0.012,,,,r2 from base's placement; every lane-clock gate LVT ICGx4; 1 of 13 delay buffers taken off the raw-clock chain; 3598 hold cells; lane_clk 298.7-322.9 ps at SS (make lane-clocks); converter hold at FF +32.1 ps with the -30 ps minimum input delay
 cal_lane_r2_route,2026-12-21,cal_lane,route,,,0.012,0,0,,r2: 41 hold cells at global route; detailed route 103.3 min at 4 threads on a loaded machine; lane_clk 280.3-299.1 ps at SS and 168.5-183.7 ps at FF (make lane-clocks); 23707 cells without fill; 65.7% utilization
 cal_lane_r2_signoff,2026-12-21,cal_lane,sign-off (whole),0.129,0.000,0.0087,0,0,3822.6,r2: SIGNOFF PASS 28 checks; 10.838 mW; least hold a converter input at FF in scan_shift with the -30 ps minimum input delay; 41 min at -j 4; not recorded
+cal_top_cts_v6,2026-12-21,cal_top,cts,0.004,,0.015,,,,v6: trunk at five times the width on M6/M7 estimated at a fifth of the resistance; lane pins 407 to 409 ps and registers padded to 573 ps at SS (693 in v5); SRAM clock buffers; gated scan outputs; 1294 hold buffers
+cal_top_grt_v6,2026-12-21,cal_top,global route,,,,0,,,v6: 13 extra passes; 731 mm; trunk guides planned after global routing in rows that held 3214 M6 guides of 686 signal nets
+cal_top_drt_v6,2026-12-21,cal_top,detailed route,,,,,93,,v6 at 10 threads on a loaded machine: 10589 1430 1024 145 111 94 93 93 violations after passes 0 to 7; stopped in pass 8 without a database
+cal_top_grt_v7,2026-12-21,cal_top,global route,,,,0,,,v7: trunk rows held free on M6 during global routing; 15 extra passes; 727 mm; 24 M6 guides of 15 other nets left in the rows; not routed in detail
+cal_top_drt_v6b,2026-12-21,cal_top,detailed route,,,,,94,,v6b: v6's global route with six passes at 12 threads (73.6 min); 79 of the 124 markers on core_trunk_5_clk over lane 1; none at the notch
+cal_top_flat_v6b_slow,2026-12-21,cal_top,flat timing (routed),-0.236,-22.560,0.009,,,,v6b with lane r2: lane core flops 593.8 to 613.3 ps (8 lanes within 9.3 ps); top registers mean 540.4 ps; lms_clk 529.5 to 570.4 ps
+cal_top_record_v6b,2026-12-21,cal_top,sign-off (record),-0.236,-18.96,-0.0247,,,3295.6,v6b with lane r2: --record of bench size placement routing power ir slack clocks electrical sdc goals; IR 1.78%; 129.9 mW; clock slew 38.1 ps
+cal_lane_release_r2,2026-12-21,cal_lane,sign-off (release),0.129,0.000,0.0087,0,0,3822.6,r2 with --release: SIGNOFF PASS 28 checks
