@@ -1,6 +1,57 @@
 Top: whole sign-off run of the routed top
 =========================================
 
+Variant v6b
+-----------
+
+``signoff run signoff/cal_top.toml --release -D variant=v6b -D
+lane_views=build/cal_top/lane_views_r2 -D lane_gds=...r2/6_final.gds -j 6``
+on the routed top of variant v6b (the balanced, wide core trunk, finished
+with the routed lane of variant r2), both modes, with the lane's models
+that limit the transition at its data inputs. A run with ``--only`` of the
+figure checks and ``--record`` wrote the top's row of ``runs/signoff.csv``.
+The release run was stopped after 40 minutes, when every check but DRC and
+mutants had ended, because its DRC had finished 70 of 303 windows. Those
+two were started in a run of their own (``--only drc,mutants -j 14``),
+which had not ended when these figures were committed, so v6b's DRC and
+the top's mutant figures are not known. Passed in the
+release run: lock, placement, size, grid, structure, design, equiv,
+parasitics, corners, bench (24 of 24), crossings, macros, coverage,
+exceptions, constrained, sdc, power, gate simulation (24 of 24), IR and rtl.
+Failed: slack, electrical, routing, LVS, and clocks, whose only failing item
+was the pending row of the clock transition miss that v6b no longer has
+(the row is removed). Not applicable: frozen, rebuilt and antenna.
+
+=====================  ==========================  ==========================
+check                  v5                          v6b
+=====================  ==========================  ==========================
+setup, SS              -297.7 ps (202 endpoints)   -236.2 ps (263)
+setup, TT              not listed                  -33.3 ps (1)
+hold, FF               -134.8 ps (65)              -24.7 ps (7)
+hold, TT               -80.3 ps (37)               -11.0 ps (3)
+transition, SS         326 pins, worst 591 ps      416 pins, worst 584 ps
+clock transition, TT   71.4 ps                     38.1 ps, pass
+scan_out in func       -283.3 ps                   held low, pass
+router violations      2 (notch)                   94 (trunk over lane 1)
+LVS                    pass                        3 shorts
+DRC                    16 (M6.W.3, M7.W.3)         not finished
+IR drop                pass                        1.78%, pass
+gate simulation        24 of 24                    24 of 24
+power (TT, workload)   129.8 mW                    129.9 mW
+=====================  ==========================  ==========================
+
+Hold at FF now misses only on seven shift paths inside the top
+(``u_merge/rec_credit`` into ``u_writeback/wt_valid``), where it missed on
+65 paths into lane 1 with the unbalanced trunk. The worst setup path is the
+synchronized core reset from ``u_clocks`` into ``u_align`` (-236.2 ps). The
+transitions, setup and hold are left to the repair after global routing,
+which the top skips, and to the ECO stage, whose route is not complete. The
+router violations and the shorts come from the trunk's planned run over
+lane 1, where signal nets had been routed first (see the trunk's record).
+
+Variant v5
+----------
+
 ``signoff run signoff/cal_top.toml -D variant=v5 -j 12`` on the routed top
 of variant v5 (``6_final.odb`` and ``6_final.gds`` with the routed lane's
 GDS merged), both modes (``func`` and ``scan_shift``), with the lane's views
