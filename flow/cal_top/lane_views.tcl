@@ -17,29 +17,14 @@ if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
 # bypass of test_mode would give core_rst_n and lane_rst_n arcs to every
 # flop of the lane, which the top would then have to meet. The model thus
 # keeps no shift arcs at scan_in, which the lane's own sign-off times.
-# The lane's constraints drive every input with a BUFx4, and the model would
-# count that buffer into every arc of the clock ports, so those are left
-# undriven here.
+# The clock ports are left undriven (clock_port_drive.tcl).
 set ::env(SIGNOFF_MODE) func
-rename set_driving_cell lane_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set driven {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend driven $port
-    }
-  }
-  lane_set_driving_cell {*}[lrange $args 0 end-1] $driven
-}
+source [file join [file dirname [info script]] .. common clock_port_drive.tcl]
+rename set_driving_cell sdc_set_driving_cell
+rename model_set_driving_cell set_driving_cell
 read_sdc constraints/cal_lane.sdc
 rename set_driving_cell {}
-rename lane_set_driving_cell set_driving_cell
+rename sdc_set_driving_cell set_driving_cell
 
 # A model keeps no check against a clock generated inside the block, so the
 # converter inputs would lose theirs. Without the generated clocks the capture

@@ -21,25 +21,11 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_spef $::env(VIEW_SPEF)
 
-# The constraints drive every input with a BUFx4, and the model would count
-# that buffer into every arc of the clock ports, so those are left undriven.
+# The clock ports are left undriven (clock_port_drive.tcl).
 set ::SIGNOFF_MODE func
-rename set_driving_cell level_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set driven {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend driven $port
-    }
-  }
-  level_set_driving_cell {*}[lrange $args 0 end-1] $driven
-}
+source [file join [file dirname [info script]] clock_port_drive.tcl]
+rename set_driving_cell sdc_set_driving_cell
+rename model_set_driving_cell set_driving_cell
 
 # A model made with a clock defined on an output port gives that port an
 # arc from itself. Such a clock is moved to the pin that drives the port,
@@ -59,7 +45,7 @@ proc create_generated_clock {args} {
 }
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
-rename level_set_driving_cell set_driving_cell
+rename sdc_set_driving_cell set_driving_cell
 rename create_generated_clock {}
 rename level_create_generated_clock create_generated_clock
 
