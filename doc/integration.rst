@@ -223,6 +223,26 @@ analysis takes its feed points on the straps at the chip's bump pitch. The
 chip must therefore place supply bumps over the block at that pitch,
 densest over the left leg, where the SRAMs draw about 2.4 W/mm2.
 
+Measured in the sign-off runs on the routed design (lane r2, top v6b), at
+TT with the activity of the bench's sustained workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - static drop
+   * - ``cal_lane``, each
+     - 10.84 mW
+     - 0.42% (limit 0.8%)
+   * - ``cal_top``
+     - 129.9 mW, of which sign-off puts 117.1 mW in the macros (the SRAMs
+       and the lanes' models)
+     - 1.78% (limit 2.2%)
+
+The SRAM's model is typical only, so its share of the top's figure is an
+estimate.
+
 Scan
 ----
 
