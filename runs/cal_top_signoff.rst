@@ -12,9 +12,15 @@ that limit the transition at its data inputs. A run with ``--only`` of the
 figure checks and ``--record`` wrote the top's row of ``runs/signoff.csv``.
 The release run was stopped after 40 minutes, when every check but DRC and
 mutants had ended, because its DRC had finished 70 of 303 windows. Those
-two were started in a run of their own (``--only drc,mutants -j 14``),
-which had not ended when these figures were committed, so v6b's DRC and
-the top's mutant figures are not known. Passed in the
+two ran in a run of their own (``--only drc,mutants -j 14``): mutants pass
+(29 of 30, 18 of 20 control mutants), and DRC fails with 44 markers, all at
+the trunk's run over lane 1 where it jogs around signal wires::
+
+    fail rule/M6.AUX.3: 22 of 'M6 may not bend' at (121.06, 79.58) ...
+    fail rule/M7.AUX.3: 10 of 'M7 may not bend' at (118.91, 79.55) ...
+    fail rule/M7.S.2: 4 of 'Min. vertical spacing between M7 : 40nm' ...
+    fail rule/M7.W.3: 7 of 'M7 horizontal width may not be an even integer multiple ...
+    fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (109.94, 82.64) Passed in the
 release run: lock, placement, size, grid, structure, design, equiv,
 parasitics, corners, bench (24 of 24), crossings, macros, coverage,
 exceptions, constrained, sdc, power, gate simulation (24 of 24), IR and rtl.
@@ -34,7 +40,7 @@ clock transition, TT   71.4 ps                     38.1 ps, pass
 scan_out in func       -283.3 ps                   held low, pass
 router violations      2 (notch)                   94 (trunk over lane 1)
 LVS                    pass                        3 shorts
-DRC                    16 (M6.W.3, M7.W.3)         not finished
+DRC                    16 (M6.W.3, M7.W.3)         44, all over lane 1
 IR drop                pass                        1.78%, pass
 gate simulation        24 of 24                    24 of 24
 power (TT, workload)   129.8 mW                    129.9 mW

@@ -26,9 +26,9 @@ lane's layout), unless a row names another. RTL freeze stands at `ac7cde9`.
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; the release bars also pass | whole `signoff run -D variant=r2`, and `--release`, [record](runs/cal_lane_clocks.rst) |
-| top sign-off | `SIGNOFF PASS` | not signed off: slack, electrical, routing and LVS fail; 20 checks pass, and clocks meets its limits (its run failed only on a stale pending row, since removed); DRC and the top's mutants not finished | `signoff run --release -D variant=v6b`, stopped before its DRC and mutants ended; their own run (`--only drc,mutants`) had not ended at this commit, [record](runs/cal_top_signoff.rst) |
+| top sign-off | `SIGNOFF PASS` | not signed off: slack, electrical, routing, LVS and DRC fail; 21 checks pass (mutants in a run of their own), and clocks meets its limits (its run failed only on a stale pending row, since removed) | `signoff run --release -D variant=v6b`, stopped before its DRC and mutants ended, and a run of those two with `--only`, [record](runs/cal_top_signoff.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels |
-| bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; top 99.1% and 98.5%, lane 99.1% and 98.9%; lane 28/30 and 17/20 | `make ci` function checks, lane sign-off run |
+| bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; top 99.1% and 98.5%, lane 99.1% and 98.9%; top 29/30 and 18/20, lane 28/30 and 17/20 | `make ci` function checks, the lane's sign-off run and the top's `--only drc,mutants` run on v6b |
 | gate simulation | every run from every start | lane: pass on its final netlist; top: 24 of 24 on v6b's final netlist | lane sign-off run; top release run |
 | lane setup and hold, every mode and corner, routed | met | setup +129.0 ps at SS, hold +8.7 ps at FF (a converter input, with its -30 ps minimum input delay) | lane sign-off run |
 | top setup and hold, routed (lane models) | met | setup -236.2 ps at SS (263 endpoints), -33.3 ps at TT; hold -24.7 ps at FF (7), -11.0 ps at TT (3) | top release run |
@@ -50,7 +50,7 @@ lane's layout), unless a row names another. RTL freeze stands at `ac7cde9`.
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
 | crossings against the clock matrix | no unlisted crossing or exception | pass at both levels | sign-off crossings, then `scripts/check_clock_matrix.py` |
 | scan chains shift | every chain | 37 of 37 chains, 42,686 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py` on v6b's final netlist with r2's in each lane |
-| top routing, DRC, LVS | clean | routing: 94 violations left after six passes, 79 on one trunk net; LVS: 3 shorts from them; DRC: not finished on v6b (v5: 16 markers of M6.W.3 and M7.W.3 on the trunk, whose width is now legal) | top release run, [record](runs/cal_top_trunk.rst) |
+| top routing, DRC, LVS | clean | routing: 94 violations left after six passes, 79 on one trunk net; LVS: 3 shorts from them; DRC: 44 markers, all on the trunk's run over lane 1 (M6/M7 bends, M7 spacing and width, one V6 spacing); the trunk's width breaks no rule elsewhere | top release run and `--only drc,mutants` run, [record](runs/cal_top_trunk.rst) |
 
 The lane misses the requirements' estimate of about 22,000 cells: it has
 17,708 cells after synthesis, before scan and timing repair, about 20% under
@@ -75,10 +75,10 @@ on the items below.
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- Top routing and LVS: the trunk's guides were planned into rows that the
-  global router had given to other nets, and the detailed route left 94
-  violations, 79 of them on `core_trunk_5_clk` over lane 1, with three
-  shorts. Blocking the rows during global routing (now in the flow) cleared
+- Top routing, LVS and DRC: the trunk's guides were planned into rows that
+  the global router had given to other nets, and the detailed route left 94
+  violations, 79 of them on `core_trunk_5_clk` over lane 1, three shorts
+  and 44 DRC markers, all at that run. Blocking the rows during global routing (now in the flow) cleared
   them to 24 guides of 15 nets in a global route (v7); that variant has not
   been routed in detail.
 - Top timing: the flow skips its repair after global routing, so 263
