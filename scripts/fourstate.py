@@ -17,7 +17,7 @@ BENCH_TOP = "cal_fourstate_tb"
 CELL_LIBRARY = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 MACRO_MODELS = "platforms/asap7/verilog"
 ID_VALUE = 0x43414C01
-SIMULATION_SECONDS = 180
+SIMULATION_SECONDS = 600
 
 OUTPUTS = [f"lane{n}_adc_half_clk" for n in range(8)] + [
     "dout_valid",
