@@ -767,9 +767,13 @@ setup uncertainty is 3% of the period.
 The output register lines the notch edge, so its 470 ps carry about 120 ps
 of clock-to-output, buffer and wire (an estimate).
 
-The lane is closed with a maximum input delay of 850 ps on its converter
-inputs, which leaves 50 ps for the top's port buffer and wire, and with a
-minimum of -30 ps, as stated under "Converter timing and ``adc_half_clk``".
+The lane's constraints give its converter inputs the specification's
+maximum input delay of 800 ps, the same as the top's ports, and a minimum of
+-30 ps, as stated under "Converter timing and ``adc_half_clk``". The top's
+port buffer and wire to the lane pin are timed by the top's own sign-off,
+which reads the lane's model. In the lane's release run of variant r2 the
+converter paths keep at least 644 ps of setup slack at SS (the worst path
+of group ``lane_half_clk``), far more than the top's buffer and wire take.
 
 The lane's core-domain budget is set by the longest hop, from a top register
 in the left leg to lane 7. Of the 1,000 ps period, 30 ps go to

@@ -77,16 +77,20 @@ export CLOCK_RC_LAYERS = M4 M7
 # crowded lower layers.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-# The repair after global routing ran in the flow's two-corner session and
-# looped for over 1,400 passes on hold at lane 0's weight pins (-36.9 ps,
-# no change made), so the top goes from global to detailed routing without
-# it. Sign-off judges each corner alone.
+# The flow's own repair after global routing ran in its two-corner session
+# and looped for over 1,400 passes on hold at lane 0's weight pins (-36.9 ps,
+# no change made), with the trunk then unbalanced. It is skipped, and
+# grt_repair.tcl repairs in POST_GLOBAL_ROUTE_TCL instead: transitions with
+# a margin, then setup, then hold with its passes capped, each routed
+# incrementally while the trunk's rows are still held free.
 export SKIP_INCREMENTAL_REPAIR = 1
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_HOLD_PASSES = 200
 # Signal wires keep off a band along the notch (notch_band.tcl) and off the
 # core trunk's rows (trunk_reserve.tcl), and the trunk's nets get planned
-# guides in those rows after global routing (trunk_guides.tcl).
+# guides in those rows after the repair (trunk_guides.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/trunk_guides.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # The router stops after 20 passes, so that violations it can't clear still
 # end in a routed database and a sign-off run that shows them.

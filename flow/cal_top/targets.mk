@@ -83,14 +83,29 @@ top-cts: $(TOP_RESULTS)/3_place.odb
 
 # global route alone, to judge congestion and timing before detailed routing
 top-grt: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) LANE_VIEW_SET=_limited do-5_1_grt
 
 top-route: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_FLOW) do-route
+	$(TOP_FLOW) LANE_VIEW_SET=_limited do-route
+
+# timing repair on an earlier global route
+# The flow repairs after global routing in its POST_GLOBAL_ROUTE_TCL. This
+# stage runs the same repair on the global route of REPAIR_SOURCE, made
+# before the repair was part of the flow, and writes the result as
+# VARIANT's global route, from which top-drt goes on.
+REPAIR_SOURCE ?= v7
+.PHONY: top-grt-repair
+top-grt-repair:
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) LANE_VIEW_SET=_limited run REPAIR_ODB=$(TOP_WORK)/results/asap7/cal_top/$(REPAIR_SOURCE)/5_1_grt.odb \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/grt_repair_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	test -f $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_WORK)/results/asap7/cal_top/$(REPAIR_SOURCE)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
 
 # detailed route from the global route as it stands
 top-drt:
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) LANE_VIEW_SET=_limited do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish

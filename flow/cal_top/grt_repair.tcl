@@ -1,0 +1,80 @@
+# timing repair after global routing
+# Sourced with the global routes in the session and the trunk's rows held
+# free on M6 (trunk_reserve.tcl), ahead of trunk_guides.tcl.
+
+proc report_state {stage} {
+  puts "repair $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+
+# parasitics
+# Signal nets are estimated from their global routes. The trunk's nets have
+# planned guides that the estimate does not read, which left them with pin
+# loads alone and the lanes' core clock 140 ps early at SS. They are
+# estimated from placement instead, on M6 and M7 at a fifth of the
+# resistance, as the tree step does. That puts lane 7's core_clk pin at
+# 374 ps at SS, against 407 ps in the extraction of v6b's routed trunk,
+# whose vias the estimate leaves out.
+source [file join [file dirname [info script]] trunk_plan.tcl]
+proc layer_rc {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set scene [lindex [sta::scenes] 0]
+  set length [sta::distance_ui_sta 1.0]
+  list [expr {[sta::resistance_sta_ui [est::layer_resistance $layer $scene]] * $length}] \
+    [expr {[sta::capacitance_sta_ui [est::layer_capacitance $layer $scene]] * $length}]
+}
+lassign [layer_rc M6] m6_resistance m6_capacitance
+lassign [layer_rc M7] m7_resistance m7_capacitance
+set_wire_rc -clock -h_resistance [expr {$m6_resistance / 5}] -h_capacitance $m6_capacitance \
+  -v_resistance [expr {$m7_resistance / 5}] -v_capacitance $m7_capacitance
+set ::repair_trunk [lmap net $trunk {$net getName}]
+
+proc estimate {} {
+  estimate_parasitics -global_routing
+  est::set_parasitics_src placement
+  foreach name $::repair_trunk {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  est::set_parasitics_src global_routing
+}
+
+proc reroute {stage} {
+  global_route -start_incremental
+  detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : {}}]
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$stage.rpt
+  estimate
+}
+
+estimate
+report_state before
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# transitions and capacitance
+# The global router's parasitics fall short of the extraction on long nets,
+# so the limits carry a margin.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+reroute design
+report_state "after design repair"
+
+# setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+reroute setup
+report_state "after setup repair"
+
+# hold
+# The delay cells are free for hold, as after the tree. The passes are
+# capped, because the weight bus feeds all eight lanes and a hold buffer for
+# one lane costs the far lanes setup.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_passes $::env(REPAIR_HOLD_PASSES) -max_buffer_percent 10 -verbose
+set_dont_use [get_lib_cells */HB*]
+reroute hold
+report_state "after hold repair"
+puts "repair cells: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] added"
+global_connect
