@@ -233,6 +233,10 @@ ci-bad-inputs:
 	! python3 scripts/check_latency.py tests/cases/latency_stages_bad.v
 	! openroad -python -no_splash -exit scripts/count_cells.py --lane tests/cases/size_lane.def --top tests/cases/size_top_no_lanes.def
 	! $(MAKE) --no-print-directory flat-timing LANE_NETLIST= TOP_NETLIST=tests/cases/flat_timing_missing_lane.v FLAT_CORNERS=slow FLAT_OUT=$(ROOT)/build/flat/bad_input
+	mkdir -p build/flat
+	! $(MAKE) --no-print-directory flat-timing LANE_NETLIST= TOP_NETLIST=tests/cases/flat_timing_apb_in_lane.v TOP_SPEF=tests/cases/flat_timing_one_net.spef \
+	  LANE_SPEF=tests/cases/flat_timing_one_net.spef FLAT_CORNERS=slow FLAT_OUT=$(ROOT)/build/flat/bad_reference > build/flat/bad_reference.log 2>&1
+	grep "flat_timing: apb_clk reaches no register of the top" build/flat/bad_reference.log
 	! python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml tests/cases/crossings_unsynchronized.tsv
 	$(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run RUN_SCRIPT=$(ROOT)/tests/cases/clocks_deep_tree.tcl RUN_LOG_NAME_STEM=build
 	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow INSERTION_LIMITS="lane_clk 350" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_insertion

@@ -68,10 +68,19 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# port reference
+# Port budgets count from the register nearest the mean clock arrival at the
+# top's own registers, as sign-off measures it with the lanes as blocks. Flat
+# timing, which times the lanes' registers too, names in port_reference a
+# command that leaves them out.
+if {![info exists port_reference]} {
+  set port_reference at_mean_arrival
+}
+
 # converters
 foreach n $lanes {
   set converter [get_ports "lane${n}_adc_decision\[*\] lane${n}_adc_reference\[*\] lane${n}_adc_strobe"]
-  set half [at_mean_arrival lane${n}_half_clk]
+  set half [$port_reference lane${n}_half_clk]
   set_input_delay {*}$half -max [expr {$shift ? 5000 : 800}] $converter
   set_input_delay {*}$half -min 0 $converter
 
@@ -88,12 +97,12 @@ foreach n $lanes {
 
 # output stream
 set stream [get_ports {dout_data[*] dout_valid}]
-set core [at_mean_arrival core_clk]
+set core [$port_reference core_clk]
 set_output_delay {*}$core -max [expr {$shift ? 5000 : 500}] $stream
 set_output_delay {*}$core -min 0 $stream
 
 # apb
-set apb [at_mean_arrival apb_clk]
+set apb [$port_reference apb_clk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max 5000 $apb_inputs
@@ -111,7 +120,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 proc scan_budget {clock chains budget} {
   set ins [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
   set outs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
-  set outside [at_mean_arrival $clock]
+  set outside [$::port_reference $clock]
   set_input_delay {*}$outside -max $budget $ins
   set_input_delay {*}$outside -min 0 $ins
   if {$::scan_out_setup} {

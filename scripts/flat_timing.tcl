@@ -112,10 +112,72 @@ set spef_log [captured {
 set spef_misses [regexp -all -inline -line {^Warning.*$} $spef_log]
 progress "parasitics read"
 
+# port references
+# Sign-off times the top with the lanes and the SRAM as blocks, so its port
+# budgets count from the register nearest the mean clock arrival at the top's
+# own registers. Here the lanes' registers are clocked by core_clk too and
+# would move that mean into the lanes, so the constraints take each reference
+# from top_reference, which applies the same rule to the top's registers
+# alone. A clock that reaches no register of the top counts from its edge, as
+# in sign-off, but the clocks in referenced_clocks must reach one.
+set referenced_clocks {core_clk lms_clk apb_clk}
+set references {}
+set memories [lmap cell [get_lib_cells -quiet -filter is_memory==1 */*] {get_name $cell}]
+proc top_reference {clock} {
+  foreach other [all_clocks] {
+    if {![$other is_propagated]} {
+      set_propagated_clock $other
+    }
+  }
+  set arrivals [::clock_arrival::latencies $::memories]
+  set registers {}
+  set times {}
+  if {[dict exists $arrivals $clock]} {
+    dict for {pin corners} [dict get $arrivals $clock] {
+      if {[regexp {^u_lane[0-9]+/} [get_full_name $pin]]} continue
+      dict set registers $pin $corners
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  if {![dict size $registers]} {
+    if {$clock in $::referenced_clocks} {
+      stop "$clock reaches no register of the top to count its port budgets from"
+    }
+    return [list -clock $clock]
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+  # register nearest the mean at every corner
+  set ranked {}
+  dict for {pin corners} $registers {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0.0
+    dict for {corner time} [dict get $rising $clock] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    stop "$clock reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  dict set ::references $clock [list $name [dict size $registers] [lindex [dict values $means] 0] $off]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # constraints
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
+set ::port_reference top_reference
 read_sdc $::env(FLAT_SDC)
+foreach clock $referenced_clocks {
+  if {![dict exists $references $clock]} {
+    stop "the constraints took no port reference for $clock from top_reference"
+  }
+}
 progress "constraints read"
 
 # lane constraints seen flat
@@ -320,13 +382,22 @@ foreach row $rows {
 }
 set core [lsort -real [dict get $times {core_clk all}]]
 
+# port references
+set reference_lines [list [format "%-10s %9s %8s %8s %s" clock registers mean off register] \
+  [format "%-10s %9s %8s %8s" "" "" ps ps]]
+dict for {clock reference} $references {
+  lassign $reference name count mean off
+  lappend reference_lines [format "%-10s %9d %8s %8s %s" $clock $count [ps $mean] [ps $off] $name]
+}
+
 # summary
 set summary [list "flat timing, corner $corner, func mode" "" \
   "cells [sta::network_leaf_instance_count], lanes [llength $lane_cells]" \
   "unannotated nets $unannotated_nets ([llength $unannotated] without parasitics, [llength $partial] in part), limit $annotation_limit" \
   "SPEF names that match nothing [llength $spef_misses]" "" \
   "slack by path group" {*}$slack_lines "" \
-  "clock arrivals at registers" {*}$clock_lines ""]
+  "clock arrivals at registers" {*}$clock_lines "" \
+  "port references, the top's registers only" {*}$reference_lines ""]
 if {[llength $failures]} {
   lappend summary "FAIL" {*}[lmap failure $failures {string cat "  " $failure}]
 } else {
