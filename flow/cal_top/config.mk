@@ -77,6 +77,13 @@ export CLOCK_RC_LAYERS = M4 M7
 # crowded lower layers.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# The global router takes the 10% most critical nets, by the placement's
+# timing, onto its least resistive layers. Without it the weight bus into
+# lanes 6 and 7 and the core reset ran on M2 to M5 over 650 um, and setup
+# missed by 341.7 ps at global route (v7); with it by 90.3 ps (v9), before
+# the repair.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 # The flow's own repair after global routing ran in its two-corner session
 # and looped for over 1,400 passes on hold at lane 0's weight pins (-36.9 ps,
 # no change made), with the trunk then unbalanced. It is skipped, and

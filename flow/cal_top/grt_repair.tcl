@@ -76,5 +76,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 set_dont_use [get_lib_cells */HB*]
 reroute hold
 report_state "after hold repair"
+
+# transitions again
+# The setup repair removes buffers on the scan enable's tree, whose pins are
+# on shift paths in the flow mode, and left 90 flop SE pins at about 390 ps
+# against the 320 ps limit (v9).
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+reroute final
+report_state "after the last transition repair"
 puts "repair cells: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] added"
 global_connect

@@ -199,6 +199,25 @@ top-eco: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
 
+# threshold ECO on the routed top
+# Setup repair by threshold swaps alone on the routed database of VARIANT,
+# with its extraction, finished as variant VARIANT_vt. The swaps keep every
+# footprint, so no wire changes and only the GDS is written again.
+VT_VARIANT = $(VARIANT)_vt
+VT_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(VT_VARIANT)
+VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(VT_VARIANT) LANE_VIEW_SET=_limited
+
+.PHONY: top-vt-eco
+top-vt-eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(VT_RESULTS)
+	rm -f $(VT_RESULTS)/5_route.odb
+	$(VT_FLOW) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SETUP_MARGIN=10 ECO_PASSES=10 \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	test -f $(VT_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(VT_RESULTS)/5_route.sdc
+	$(VT_FLOW) do-finish
+	$(VT_FLOW) do-gds
+
 # picture of the routed top's GDS with the lanes' layout merged, the SRAMs'
 # outlines and the core trunk drawn over it from the final DEF
 PICTURE_OUT = $(ROOT)/build/picture
