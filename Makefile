@@ -120,7 +120,7 @@ lane-views:
 	done
 
 lane-signoff:
-	signoff run signoff/cal_lane.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/cal_lane_full
+	signoff run signoff/cal_lane.toml $(SIGNOFF_FLAGS) -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/cal_lane_full
 
 # hand-off views
 # GDS, abstract, timing models at SS, TT and FF, final netlist, parasitics
@@ -174,24 +174,58 @@ size:
 # whole sign-off from a clean checkout
 # Both levels are built to GDS, and every check runs even after an earlier
 # one has failed, so that each miss is known. The target fails if any did.
-.PHONY: signoff
+# The lane's checks run beside the top's build, and the top's checks beside
+# each other, the top's sign-off on TOP_CHECK_CORES threads and the lane's on
+# CHECK_CORES; the builds take NUM_CORES. SIGNOFF_FLAGS (--release --record)
+# goes to both sign-off runs. The top
+# is signed off as VARIANT_vt, the routed top after its threshold ECO.
+CHECK_CORES ?= 4
+TOP_CHECK_CORES ?= 9
+SIGNED_TOP = $(VARIANT)_vt
+SIGNED_TOP_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(SIGNED_TOP)
+.PHONY: signoff signoff-lane-checks signoff-top-build signoff-top-checks
 signoff:
 	$(MAKE) --no-print-directory lane-finish
 	status=0; \
-	$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory lane-signoff || status=1; \
-	python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml build/signoff/cal_lane_full/crossings/crossings.tsv || status=1; \
-	$(MAKE) --no-print-directory top-final-views && \
-	$(MAKE) --no-print-directory top-finish || exit 1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	python3 scripts/check_clock_matrix.py --config signoff/cal_top.toml build/signoff/cal_top_full/crossings/crossings.tsv || status=1; \
-	python3 scripts/scan_shift.py $(TOP_RESULTS)/6_final.v --block $(LANE_RESULTS)/6_final.v --jobs 3 --seconds 1800 || status=1; \
-	python3 scripts/check_vt_share.py $(LANE_RESULTS)/6_final.odb || status=1; \
-	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory size || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-lane-checks signoff-top-build || status=1; \
+	test -f $(SIGNED_TOP_RESULTS)/6_final.odb || exit 1; \
+	$(MAKE) --no-print-directory -j5 -k signoff-top-checks || status=1; \
 	exit $$status
+
+signoff-lane-checks:
+	status=0; \
+	$(MAKE) --no-print-directory lane-clocks ODB=$(LANE_RESULTS)/6_final.odb NUM_CORES=$(CHECK_CORES) || status=1; \
+	$(MAKE) --no-print-directory lane-signoff NUM_CORES=$(CHECK_CORES) || status=1; \
+	python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml build/signoff/cal_lane_full/crossings/crossings.tsv || status=1; \
+	python3 scripts/check_vt_share.py $(LANE_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+signoff-top-build:
+	$(MAKE) --no-print-directory top-final-views
+	$(MAKE) --no-print-directory top-finish
+	$(MAKE) --no-print-directory top-vt-eco
+
+SIGNED = VARIANT=$(SIGNED_TOP) LANE_VARIANT=$(VARIANT) LANE_NETLIST=$(LANE_RESULTS)/6_final.v LANE_SPEF=$(LANE_RESULTS)/6_final.spef
+signoff-top-checks: signoff-top-signoff signoff-flat signoff-scan signoff-top-small signoff-views
+.PHONY: signoff-top-signoff signoff-flat signoff-scan signoff-top-small signoff-views
+signoff-top-signoff:
+	$(MAKE) --no-print-directory top-signoff $(SIGNED) NUM_CORES=$(TOP_CHECK_CORES)
+	python3 scripts/check_clock_matrix.py --config signoff/cal_top.toml build/signoff/cal_top_full/crossings/crossings.tsv
+
+signoff-flat:
+	$(MAKE) --no-print-directory flat-timing $(SIGNED) NUM_CORES=2
+
+signoff-scan:
+	python3 scripts/scan_shift.py $(SIGNED_TOP_RESULTS)/6_final.v --block $(LANE_RESULTS)/6_final.v --jobs 2 --seconds 1800
+
+signoff-top-small:
+	status=0; \
+	python3 scripts/check_vt_share.py $(SIGNED_TOP_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory size $(SIGNED) || status=1; \
+	exit $$status
+
+signoff-views:
+	$(MAKE) --no-print-directory views $(SIGNED) NUM_CORES=2
 
 # continuous integration
 # Function checks of both levels, the project's own checks and the lane's

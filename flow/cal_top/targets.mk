@@ -113,7 +113,7 @@ top-finish: $(TOP_RESULTS)/5_route.odb
 
 SIGNOFF_VARIANT ?= $(VARIANT)
 top-signoff:
-	signoff run signoff/cal_top.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out build/signoff/cal_top_full
+	signoff run signoff/cal_top.toml $(SIGNOFF_FLAGS) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out build/signoff/cal_top_full
 
 # congestion of the placed top
 top-grt-trial:
