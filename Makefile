@@ -174,23 +174,34 @@ size:
 # whole sign-off from a clean checkout
 # Both levels are built to GDS, and every check runs even after an earlier
 # one has failed, so that each miss is known. The target fails if any did.
-# The lane's checks run beside the top's build, and the top's checks beside
-# each other, the top's sign-off on TOP_CHECK_CORES threads and the lane's on
-# CHECK_CORES; the builds take NUM_CORES. SIGNOFF_FLAGS (--release --record)
-# goes to both sign-off runs. The top
-# is signed off as VARIANT_vt, the routed top after its threshold ECO.
+# The top is placed while the lane is routed, the lane's checks run beside
+# the top's tree and route, and the top's checks beside each other. The lane's
+# build and the top's tree and route take NUM_CORES threads, the top's
+# placement and the lane's checks CHECK_CORES, the top's sign-off
+# TOP_CHECK_CORES. SIGNOFF_FLAGS (--release --record) goes to both sign-off
+# runs. The top is signed off as VARIANT_vt, the routed top after its
+# threshold ECO.
 CHECK_CORES ?= 4
 TOP_CHECK_CORES ?= 9
 SIGNED_TOP = $(VARIANT)_vt
 SIGNED_TOP_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(SIGNED_TOP)
-.PHONY: signoff signoff-lane-checks signoff-top-build signoff-top-checks
+.PHONY: signoff signoff-lane-route signoff-lane-checks signoff-top-place signoff-top-build
 signoff:
-	$(MAKE) --no-print-directory lane-finish
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory -j2 signoff-lane-route signoff-top-place
 	status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-lane-checks signoff-top-build || status=1; \
 	test -f $(SIGNED_TOP_RESULTS)/6_final.odb || exit 1; \
 	$(MAKE) --no-print-directory -j5 -k signoff-top-checks || status=1; \
 	exit $$status
+
+# The top is placed with the views of the placed lane, as in every earlier
+# run, while the lane is routed; its tree and route read the routed lane's.
+signoff-lane-route:
+	$(MAKE) --no-print-directory lane-finish
+
+signoff-top-place:
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/3_place.odb NUM_CORES=$(CHECK_CORES)
 
 signoff-lane-checks:
 	status=0; \
