@@ -82,11 +82,15 @@ module cal_top_tb;
   end
 
   // lane clocks at the core period, each with its own phase
+  bit core_hold;
   initial begin
+    core_hold = 0;
     wait (clocks_ready);
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      core_clk = !core_hold;
+      #(period_ns / 2.0);
+      core_clk = 0;
     end
   end
 
@@ -903,7 +907,8 @@ module cal_top_tb;
     apb_expect(REG_ERRORS, 32'h0000_ff00, 32'h0000_ff01);
   endtask
 
-  // a late lane clock, a stream that holds once aligned, and a paused lane clock that makes a FIFO error
+  // a late lane clock, a stream that holds once aligned, a paused lane clock that makes a FIFO underflow, and a
+  // paused core clock that makes the FIFOs overflow
   task automatic test_phase();
     real taken_ns;
     wait_ns(2000.0);
@@ -928,6 +933,20 @@ module cal_top_tb;
     apb_write(REG_ERRORS, 32'h0000_0001);
     wait_ns(1000.0);
     apb_expect(REG_ERRORS, 32'h0000_ff00, 32'h0000_ff01);
+
+    // Twelve missing core cycles fill every output FIFO, and the writes into a full one are an overflow. Each hold
+    // starts one core cycle later after the stream returns, so the FIFOs fill at successive read pointers.
+    u_checker.model.expect_stream = 0;
+    for (int delay = 0; delay < 5; delay++) begin
+      repeat (delay) @(negedge core_clk);
+      core_hold = 1;
+      wait_ns(12.0 * period_ns);
+      core_hold = 0;
+      wait_stream(2000.0, taken_ns);
+    end
+    $display("core clock held for 12 cycles five times: stream aligned again %0.0f ns after the last", taken_ns);
+    u_checker.model.expect_stream = 1;
+    apb_expect(REG_ERRORS, 32'h0000_ff01, 32'h0000_ff01);
   endtask
 
   // rising edges of dout_valid until the stream has run for 32 cycles
@@ -1321,12 +1340,13 @@ module cal_top_tb;
     if (error)
       fail("STATUS read after the lane reset answered with pslverr");
     // Pauses stop while two slices are still to come, so that the alignment after the last one sees every flush.
+    // The first pauses outlast the time between two slices, so that the top must wait for the lane's credit.
     do begin
       apb_read(REG_LOADED0, data);
       if ($countones(data[7:0]) > 5)
         break;
       lane_hold[0] = 1;
-      wait_ns(30.0 * period_ns);
+      wait_ns(($countones(data[7:0]) < 3 ? 150.0 : 30.0) * period_ns);
       lane_hold[0] = 0;
       pauses++;
     end while (pauses < 40);
@@ -1351,13 +1371,18 @@ module cal_top_tb;
         fail($sformatf("lane %0d: adc_half_clk gave %0d rising edges in 50 ns with test_mode set", n, edges));
     end
     lane_rst_n[2] = 0;
+    lane_rst_n[0] = 0;
     wait_ns(0.3);
     if (adc_half_clk[2] !== 1'b0)
       fail("lane 2: adc_half_clk is not low at once when the lane reset asserts with test_mode set");
     count_edges(2, 20.0, edges);
     if (edges != 0)
       fail("lane 2: adc_half_clk rose while the lane reset was held with test_mode set");
+
+    // the stopped lane clocks leave the valid bits set, and the raw reset releases them at once
     lane_rst_n[2] = 1;
+    lane_rst_n[0] = 1;
+    apb_expect(REG_LOADED0, 32'hffff_ffff, '1);
     test_mode = 0;
   endtask
 
@@ -1376,8 +1401,9 @@ module cal_top_tb;
       converter_mode[n] = MODE_RANDOM;
     set_records(1, 5);
 
-    // six at once, at three spacings
-    for (int spacing = 1; spacing <= 3; spacing++) begin
+    // Six at once, at three spacings, the widest first. Lane 0's records then come six lane cycles apart, where a
+    // pop meets the credit of the record before it, and the narrower bursts after it need both credits.
+    for (int spacing = 3; spacing >= 1; spacing--) begin
       strobe_burst(0, spacing, 6);
       strobe_burst(7, spacing + 1, 6);
       end_burst(0);
@@ -1385,6 +1411,18 @@ module cal_top_tb;
       wait_ns(1800.0);
       check_drops('0, '0);
     end
+
+    // slice 7 and the next word's slice 0 leave lane 6 in two successive core cycles
+    singles = (7 - u_checker.model.ref_slice[6] + 8) % 8;
+    if (singles > 0) begin
+      strobe_burst(6, 64, singles);
+      end_burst(6);
+      wait_ns(600.0);
+    end
+    strobe_burst(6, 1, 2);
+    end_burst(6);
+    wait_ns(600.0);
+    check_drops('0, '0);
 
     // bursts of 16 every 8 words while a SAVE runs, placed so that the FIFO fills at each of its four entries
     first_kept = 0;
@@ -1440,6 +1478,8 @@ module cal_top_tb;
       window_check(7, 16 * s + 15);
       window_check(0, 16 * s + 15);
     end
+    window_check(6, 16 * 7 + 15);
+    window_check(6, 16 * 0 + 15);
     window_check(7, 16 * 3 + 12);
     window_check(7, 128 + 16 * 3 + 12);
   endtask
