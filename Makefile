@@ -178,8 +178,9 @@ size:
 # the top's tree and route, and the top's checks beside each other. The lane's
 # build and the top's tree and route take NUM_CORES threads, the top's
 # placement and the lane's checks CHECK_CORES, the top's sign-off
-# TOP_CHECK_CORES. SIGNOFF_FLAGS (--release --record) goes to both sign-off
-# runs. The top is signed off as VARIANT_vt, the routed top after its
+# TOP_CHECK_CORES. SIGNOFF_FLAGS goes to both sign-off runs; with --record
+# they write their figures to runs/signoff.csv, which make release then
+# compares. The top is signed off as VARIANT_vt, the routed top after its
 # threshold ECO.
 CHECK_CORES ?= 4
 TOP_CHECK_CORES ?= 9
@@ -215,6 +216,14 @@ signoff-top-build:
 	$(MAKE) --no-print-directory top-final-views
 	$(MAKE) --no-print-directory top-finish
 	$(MAKE) --no-print-directory top-vt-eco
+
+# release bars of both levels, against the recorded figures
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/cal_lane.toml --release -D variant=$(VARIANT) -j $(CHECK_CORES) --out build/signoff/cal_lane_release || status=1; \
+	signoff run signoff/cal_top.toml --release -D variant=$(SIGNED_TOP) -j $(TOP_CHECK_CORES) --out build/signoff/cal_top_release || status=1; \
+	exit $$status
 
 SIGNED = VARIANT=$(SIGNED_TOP) LANE_VARIANT=$(VARIANT) LANE_NETLIST=$(LANE_RESULTS)/6_final.v LANE_SPEF=$(LANE_RESULTS)/6_final.spef
 signoff-top-checks: signoff-top-signoff signoff-flat signoff-scan signoff-top-small signoff-views
