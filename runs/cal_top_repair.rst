@@ -75,6 +75,30 @@ buffers in the last transition repair, 33 cells in all. It ends at -10.3 ps
 of setup (``core_rst_n`` into lane 7, a path of the flow mode's reset
 bypass) and +15.0 ps of hold, with no pin over a transition limit.
 
+Detailed route and threshold ECO of v9b
+---------------------------------------
+
+``make top-drt VARIANT=v9b NUM_CORES=14`` routed v9b's repaired global route
+with no violation left after nine passes (13,598, 1,870, 1,213, 82, 16, 12,
+12, 1, then 0), in 93.4 minutes with fill. ``make top-vt-eco VARIANT=v9b``
+then swapped 1,148 RVT cells on failing paths to LVT, on the routed database
+with its extraction and without a wire change:
+
+====================  ==========  ==========
+figure (flow mode)    v9b         v9b_vt
+====================  ==========  ==========
+setup, worst          -141.1 ps   -86.7 ps
+setup, total          -7.40 ns    -0.13 ns
+hold, worst           -13.8 ps    -13.8 ps
+====================  ==========  ==========
+
+The setup left runs from lane 7's outputs into ``u_align`` and ``u_merge``
+and through ``group_good[1]``. LVT cells are 30.6% of v9b_vt's, and it has
+205,878 placed cells in all (eight lanes of 22,710 and the top's 24,198) and
+no SLVT cell. Its whole sign-off
+run was started and lost with the machine that ran it, with the databases,
+so v9b has no sign-off figures.
+
 Tried and left out
 ------------------
 
@@ -98,6 +122,7 @@ Tried and left out
 Not checked
 -----------
 
-The figures above are estimates at global route. v9b is v9 repaired twice,
-the second time with the last transition repair, whereas the flow from a
-clean checkout repairs once with it; that single pass has not been run.
+The figures above but the last table are estimates at global route. v9b is
+v9 repaired twice, the second time with the last transition repair. The
+flow from a clean checkout repairs once with it; the release build ran that
+single pass and ended at -55.1 ps (runs/release.rst).

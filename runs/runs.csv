@@ -14,7 +14,7 @@ cal_top_grt_trial_m7,2026-12-20,cal_top,placement trial route,,,,97118,,,two pas
 cal_top_grt_trial_m8,2026-12-20,cal_top,placement trial route,,,,7258,,,two passes with signals on M8 too; rejected because the specification's top routing layer is M7
 cal_top_grt_trial_bands,2026-12-20,cal_top,placement trial route,,,,266,,,ten passes on the placed top with the lane abstract's M5 obstruction cut to its pin bands and the lane bodies blocked on M5 by the top (22717 at ten passes before)
 cal_top_cts_stock,2026-12-20,cal_top,cts,-0.619,,-0.344,,,,stock tree: core registers 853 to 955 ps at SS and lane core_clk pins 674 to 811; clock gating check at u_core_gate ENA -619 ps; run stopped
-cal_top_grt_trial_rebuilt,2026-12-20,cal_top,placement trial route,,,,7,,,ten passes on the rebuilt placed top: abstract M5 bands, lane bodies blocked on M5, M6 and M7 derated 0.1, no routability mode in the placer
+cal_top_grt_trial_rebuilt,2026-12-20,cal_top,placement trial route,,,,7,,,"ten passes on the rebuilt placed top: abstract M5 bands, lane bodies blocked on M5, M6 and M7 derated 0.1, no routability mode in the placer"
 cal_top_cts_trunk,2026-12-20,cal_top,cts,,,,,,,built core trunk: lane pins 527 to 530 ps at SS; core registers 642 to 682 and lms 627 to 686 ps (placement parasitics); 1184 hold buffers; one-corner setup met except converter inputs -0.080 in one lane period
 cal_top_grt,2026-12-20,cal_top,global route,,,,0,,,no overflow after the tree; 715 mm of wire; the flow's repair looped on hold at lane 0's weight pins and was stopped; rerun without repair
 cal_top_flat_cts_slow,2026-12-20,cal_top,flat timing (tree database),-0.130,-4.681,0.025,,,,lanes' core flops 764 to 778 ps against top registers 642 to 682; lane-to-top bus hops -87 to -52 ps
@@ -28,9 +28,9 @@ cal_top_flat_input_transition_fast,2026-12-20,cal_top,flat timing (tree database
 cal_top_drt_trunk_width,2026-12-20,cal_top,detailed route,,,,,84,,stopped in pass 11: 84 Rect Only violations on M4 and M5 at the core trunk's vias (double width on M4 to M7) left unchanged for three passes
 cal_top_route,2026-12-20,cal_top,detailed route,,,,0,2,,limited views and M6-M7 trunk width; 20 passes in 50.7 min at 14 threads; two M2/M4 spacing violations to the notch's outline; 637 mm of wire
 cal_top_flat_route_slow,2026-12-20,cal_top,flat timing (routed),-0.307,-17.578,-0.027,,,,v5 routed; lanes 0-3 core flops 798-827 ps mean against lanes 4-7 667-672 (left trunk branch detoured over the lanes); weight bus setup
-cal_top_flat_route_fast,2026-12-20,cal_top,flat timing (routed),0.131,0.000,-0.159,,,,v5 routed; 585 hold endpoints, into lanes 0-3; reset removal -59.0 ps
-cal_top_scan_shift_route,2026-12-20,cal_top,scan shift (routed),,,,,,,v5 6_final.v with the routed lane's netlist: 37 chains, 42686 flops pass (546 s of simulation at three jobs; one job ran past 900 s)
-cal_top_signoff,2026-12-20,cal_top,sign-off (whole),-0.298,-14.63,-0.135,,16,3306.5,v5: SIGNOFF FAIL; 24 checks pass; fail routing (2), drc (16 M6/M7.W.3 on the trunk), slack, clocks (slew 71.4 ps), electrical (326 pins over 320 ps), record (no row yet)
+cal_top_flat_route_fast,2026-12-20,cal_top,flat timing (routed),0.131,0.000,-0.159,,,,"v5 routed; 585 hold endpoints, into lanes 0-3; reset removal -59.0 ps"
+cal_top_scan_shift_route,2026-12-20,cal_top,scan shift (routed),,,,,,,"v5 6_final.v with the routed lane's netlist: 37 chains, 42686 flops pass (546 s of simulation at three jobs; one job ran past 900 s)"
+cal_top_signoff,2026-12-20,cal_top,sign-off (whole),-0.298,-14.63,-0.135,,16,3306.5,"v5: SIGNOFF FAIL; 24 checks pass; fail routing (2), drc (16 M6/M7.W.3 on the trunk), slack, clocks (slew 71.4 ps), electrical (326 pins over 320 ps), record (no row yet)"
 cal_top_eco_corners,2026-12-21,cal_top,eco (corner check),-0.298,,-0.135,,,,v5 6_final with its SPEF in func: a session of SS and FF gives the one-corner figures (FF hold -134.77 against -134.78 ps); lms_clk arrival at FF from FF delays; repair in one two-corner session
 cal_top_eco_repair,2026-12-21,cal_top,eco (repair session),-0.057,-1.414,0.0027,,,,flow mode with extraction on routed nets and placement estimates on changed ones; 335 to 5 pins over slew; 468 cells new and 449 resized; weight bus into lane 7 -56.8 ps after hold repair
 cal_top_eco_route,2026-12-21,cal_top,eco (route),,,,,,,incremental global route of 728 nets without capacity limits (31.2 mm); detailed route with the flow's guides rerouted the whole top and was stopped; with the changed nets' guides only 10% of the first pass took 13.8 min at 4 threads and it was stopped; no signoff run
@@ -45,3 +45,11 @@ cal_top_drt_v6b,2026-12-21,cal_top,detailed route,,,,,94,,v6b: v6's global route
 cal_top_flat_v6b_slow,2026-12-21,cal_top,flat timing (routed),-0.236,-22.560,0.009,,,,v6b with lane r2: lane core flops 593.8 to 613.3 ps (8 lanes within 9.3 ps); top registers mean 540.4 ps; lms_clk 529.5 to 570.4 ps
 cal_top_record_v6b,2026-12-21,cal_top,sign-off (record),-0.236,-18.96,-0.0247,,,3295.6,v6b with lane r2: --record of bench size placement routing power ir slack clocks electrical sdc goals; IR 1.78%; 129.9 mW; clock slew 38.1 ps
 cal_lane_release_r2,2026-12-21,cal_lane,sign-off (release),0.129,0.000,0.0087,0,0,3822.6,r2 with --release: SIGNOFF PASS 28 checks
+cal_top_drt_v8,2026-12-21,cal_top,detailed route,,,,,18106,,v8: stopped in its second pass (18106 violations after the first) once v9's global route timed better
+cal_top_grt_v9,2026-12-21,cal_top,global route,-0.0533,,0.0099,0,,,v9: resistance-aware global route with the 10% most critical nets on the least resistive layers; 671 mm; 27.5 min; repair in the step (flow mode) setup -90.3 to -53.3 ps and hold -5.6 to +9.9 ps; 528 cells
+cal_top_repair_v9b,2026-12-21,cal_top,global route repair,-0.0103,,0.0150,,,,v9b: make top-grt-repair from v9 with the last transition repair; 33 cells; no pin over a transition limit
+cal_top_drt_v9b,2026-12-21,cal_top,detailed route,,,,,0,,v9b: nine passes at 14 threads (13598 1870 1213 82 16 12 12 1 then 0); 93.4 min with fill
+cal_top_vt_eco_v9b,2026-12-21,cal_top,threshold ECO,-0.0867,-0.13,-0.0138,,,,v9b_vt: 1148 RVT to LVT swaps on the routed v9b with its SPEF (flow mode) setup -141.1 to -86.7 ps and TNS -7.40 to -0.13 ns; LVT 30.6% SLVT 0%; 205878 placed cells; its sign-off run was lost with the machine
+cal_lane_signoff_base,2026-12-21,cal_lane,sign-off (whole),0.129,0.000,0.0087,0,0,3822.6,release build (make signoff at 3be049c from a clean checkout): SIGNOFF PASS 27 checks with --record; 54 min at -j 3; figures equal r2's
+cal_lane_release_base,2026-12-21,cal_lane,sign-off (release),0.129,0.000,0.0087,0,0,3822.6,release build: --release SIGNOFF PASS 28 checks with the record
+cal_top_grt_base,2026-12-21,cal_top,global route,-0.0551,,0.0093,0,,,release build: 696 mm; 24 min at 12 threads; repair in the step (flow mode) 768 cells; setup +0.4 ps before the last transition repair and -55.1 ps after it
