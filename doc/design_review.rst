@@ -99,21 +99,23 @@ not exist yet.
        80 ps limit before any tree skew.
      - serious
      - Clock-gate dividers with a twin gate on the source branch.
-     - ``make lane-clocks`` on the routed lane: 35.9 ps at SS and 15.4 ps
-       at FF between ``lane_clk`` and ``lane_half_clk`` at the exchanging
-       flops. Pass. The top's pair ``core_clk`` and ``lms_clk``, by flat
-       timing of the routed top (variant v6b) at SS: ``core_clk`` registers
-       at a mean of 540.4 ps, ``lms_clk`` registers at 529.5 to 570.4 ps
-       (mean 549.2 ps), within 80 ps of each other. Pass for the pair;
-       ``lms_clk``'s insertion is over its own limit (see R12).
+     - ``make lane-clocks`` on the release build's routed lane: the
+       exchanging flops of ``lane_clk`` and ``lane_half_clk`` lie within
+       13.3 ps of each other at SS and 14.9 ps at FF. Pass. The top's pair ``core_clk`` and ``lms_clk``, by flat
+       timing of the release build's routed top (variant base_vt) at SS:
+       ``core_clk`` registers at a mean of 514.2 ps, ``lms_clk`` registers
+       at 509.7 to 544.5 ps (mean 527.8 ps), within 80 ps of each other.
+       Pass for the pair; ``lms_clk``'s insertion is over its own limit
+       (see R12).
    * - R9
      - An even IR split left the top short. The SRAMs put 2.4 W/mm2 into the
        left leg, which drops about 2 to 4% at the top.
      - serious
      - 0.8% for the lane and 2.2% for the top, a denser mesh over the left
        leg and feed points at the chip's bump pitch.
-     - Lane: whole sign-off run, static drop 0.42% within 0.8%. Top: its
-       sign-off run of variant v6b, 1.78% within 2.2%. Pass.
+     - Lane: whole sign-off run of the release build, static drop 0.42%
+       within 0.8%. Top: its sign-off run of the release build (variant
+       base_vt), 1.78% within 2.2%. Pass.
    * - R10
      - The bottom-leg crossing was undercounted. With every wire counted it
        fills M6 over the lanes to about 94% after straps and derate.
@@ -138,13 +140,14 @@ not exist yet.
      - minor
      - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
        350 ps, lane core flops at 330 to 400 ps.
-     - Flat timing of the routed top (variant v6b) at SS: the trunk of
-       ``BUFx16f`` at five times the minimum width on M6 and M7 brings the
-       eight lanes' core flops to 593.8 to 613.3 ps, within 9.3 ps of each
-       other, and the top registers to a mean of 540.4 ps. Skew through the
-       hierarchy is within 100 ps. Lane flops miss 600 ps by up to 13.3 ps,
-       and top flops are padded to the lanes instead of 300 to 350 ps. Open
-       (``signoff/pending``, row ``top_core_clock``).
+     - Flat timing of the release build's routed top (variant base_vt) at
+       SS: the LVT trunk of ``BUFx16f`` at five times the minimum width on
+       M6 and M7 brings the eight lanes' core flops to 573.2 to 597.3 ps,
+       within 600 ps, and the top registers to a mean of 514.2 ps, padded
+       to the lanes (mean 582.5 ps), so that exchanging flops are within
+       100 ps in the mean at SS (68.3 ps) and FF (79.3 ps). Top flops miss
+       300 to 350 ps, and ``lms_clk`` misses 420 ps (509.7 to 544.5 ps).
+       Open (``signoff/pending``, row ``top_core_clock``).
    * - R13
      - Taken from the ideal edge, the output budget left -28 ps after an RVT
        flop (1,000 - 500 - 30 ps).
@@ -152,10 +155,10 @@ not exist yet.
      - None needed. Port budgets count from the mean clock arrival at the
        port registers, which leaves 470 ps, and the output register lines
        the notch edge.
-     - Sign-off constraint and slack checks of the top (variant v6b) in
-       ``func``: the constraints pass, and no output port of the stream
-       misses its budget; the top's setup misses lie elsewhere
-       (``signoff/pending``, row ``cal_top:slack``). Pass.
+     - Sign-off constraint and slack checks of the release build's top
+       (variant base_vt) in ``func``: the constraints pass, and setup is met
+       at every corner (+10.3 ps at SS), the output ports of the stream
+       included. Pass.
    * - R14
      - ``adc_half_clk`` has no timing relation to the capture registers, so
        input hold can pass sign-off and fail in silicon when it runs ahead of
@@ -165,7 +168,7 @@ not exist yet.
        buffer at the end of the capture tree. A project check holds its port
        arrival within 30 ps of the mean capture-register arrival at SS and
        FF, and the minimum input delay is -30 ps.
-     - ``make lane-clocks`` on the routed lane (variant r2): +11.7 ps at SS
+     - ``make lane-clocks`` on the release build's routed lane: +11.7 ps at SS
        and -1.1 ps at FF against the 30 ps window, and the report fails
        outside it (bad input in CI). The lane's constraints carry the -30 ps
        minimum input delay, and the lane's whole sign-off run meets hold on

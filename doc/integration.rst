@@ -50,7 +50,7 @@ In scan shift the chip must drive the scan clock on every clock port,
 ``core_clk`` enters at the left edge and reaches the lanes' ``core_clk``
 pins through a balanced trunk over the bottom leg. Clock arrivals at the
 registers, from the port, measured on the routed design (flat timing of the
-top, variant v6b, with the routed lane of variant r2):
+release build's top, variant base_vt, with its routed lane):
 
 .. list-table::
    :header-rows: 1
@@ -61,24 +61,24 @@ top, variant v6b, with the routed lane of variant r2):
      - FF
    * - ``core_clk``
      - top
-     - mean 540.4 ps, latest 617.0 ps
-     - mean 335.7 ps, latest 400.5 ps
+     - mean 514.2 ps, latest 526.8 ps
+     - mean 311.7 ps, latest 323.0 ps
    * - ``core_clk``
      - lanes' core flops
-     - 593.8 to 613.3 ps
-     - 401.1 to 420.9 ps
+     - 573.2 to 597.3 ps
+     - 381.9 to 406.6 ps
    * - ``lms_clk``
      - top
-     - 529.5 to 570.4 ps
-     - 321.3 to 363.8 ps
+     - 509.7 to 544.5 ps
+     - 302.5 to 340.7 ps
    * - ``laneN_clk``
      - lane N
-     - 281.8 to 301.8 ps
-     - 169.4 to 185.1 ps
+     - 282.1 to 301.4 ps
+     - 169.5 to 184.8 ps
    * - ``laneN_half_clk``
      - lane N's capture registers
-     - 286.2 to 300.7 ps
-     - 175.2 to 189.4 ps
+     - 286.5 to 300.2 ps
+     - 175.3 to 189.2 ps
 
 The earliest ``core_clk`` registers are the enable and reset flops of the
 root gates, on the raw clock beside the port. ``laneN_adc_half_clk`` leaves
@@ -223,8 +223,8 @@ analysis takes its feed points on the straps at the chip's bump pitch. The
 chip must therefore place supply bumps over the block at that pitch,
 densest over the left leg, where the SRAMs draw about 2.4 W/mm2.
 
-Measured in the sign-off runs on the routed design (lane r2, top v6b), at
-TT with the activity of the bench's sustained workload:
+Measured in the sign-off runs of the release build (lane base, top
+base_vt), at TT with the activity of the bench's sustained workload:
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ TT with the activity of the bench's sustained workload:
      - 10.84 mW
      - 0.42% (limit 0.8%)
    * - ``cal_top``
-     - 129.9 mW, of which sign-off puts 117.1 mW in the macros (the SRAMs
+     - 130.3 mW, of which sign-off puts 117.1 mW in the macros (the SRAMs
        and the lanes' models)
      - 1.78% (limit 2.2%)
 

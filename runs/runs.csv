@@ -53,3 +53,9 @@ cal_top_vt_eco_v9b,2026-12-21,cal_top,threshold ECO,-0.0867,-0.13,-0.0138,,,,v9b
 cal_lane_signoff_base,2026-12-21,cal_lane,sign-off (whole),0.129,0.000,0.0087,0,0,3822.6,release build (make signoff at 3be049c from a clean checkout): SIGNOFF PASS 27 checks with --record; 54 min at -j 3; figures equal r2's
 cal_lane_release_base,2026-12-21,cal_lane,sign-off (release),0.129,0.000,0.0087,0,0,3822.6,release build: --release SIGNOFF PASS 28 checks with the record
 cal_top_grt_base,2026-12-21,cal_top,global route,-0.0551,,0.0093,0,,,release build: 696 mm; 24 min at 12 threads; repair in the step (flow mode) 768 cells; setup +0.4 ps before the last transition repair and -55.1 ps after it
+cal_top_drt_base,2026-12-21,cal_top,detailed route,,,,,0,,"release build: ten passes at 12 threads (15863 2246 1488 82 49 49 49 11 4 then 0), about 2 h"
+cal_top_vt_eco_base,2026-12-21,cal_top,threshold ECO,-0.0293,-0.10,-0.0260,,,,"release build base_vt: 1642 RVT to LVT swaps (flow mode, extraction) setup -159.0 to -29.3 ps and TNS -18.3 to -0.10 ns; LVT 32.6% SLVT 0%"
+cal_top_flat_base_vt_slow,2026-12-21,cal_top,flat timing (routed),-0.0041,-0.0131,0.0204,,,,"release build: lane core flops 573.2 to 597.3 ps; top registers mean 514.2 ps; lms_clk 509.7 to 544.5 ps"
+cal_top_flat_base_vt_fast,2026-12-21,cal_top,flat timing (routed),0.3164,0.000,-0.0419,,,,"release build: 21 core_clk hold endpoints into lanes 0 and 1 (scan_in and weight bus); lanes 79.3 ps after the top registers in the mean"
+cal_top_record_base_vt,2026-12-21,cal_top,sign-off (record),0.0103,,-0.0264,,,3458.0,"release build: --record --only bench placement exceptions constrained slack power size routing; 130.3 mW; 3 hold endpoints at FF"
+cal_size_release,2026-12-21,both,size,,,,,,,"release build: 206080 placed cells (8 x 22710 and 24400) and 8 SRAMs; scan shift 37 chains 42686 flops pass"

@@ -9,65 +9,63 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 `fakeram7_256x32` SRAMs, writes the weights back and sends a 512-bit stream of
 32 samples per core clock. Control is APB4.
 
-![routed top, variant v6b, with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
+![routed top of the release build (variant base_vt) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
 **The design is not signed off.** The lane signs off (`SIGNOFF PASS`, with
 the release bars) from a clean checkout. The top is built by the same run
-through its global route and repair, and its detailed route had not
-ended when this README was written, so its sign-off has not been run. The
-last whole sign-off run of the top (variant v6b) fails on slack,
-electrical, routing, LVS and DRC.
+to GDS, and its whole sign-off run fails on hold at FF (3 endpoints, up to
+26.4 ps) and electrical (one pin 2.2 ps over the transition limit, and the
+`scan_out` ports without a port buffer), while its routing, LVS and DRC
+are clean. Setup is met at every corner. Flat timing and the top's clock
+targets are missed as listed under "Open".
 
-## Release build
+## Release 1.0
 
-The release build is `make signoff` in a clean checkout of commit `3be049c`,
-with `build/` empty ([record](runs/release.rst)). Release 1.0 is to be made
-from it, with the items under "Open" listed; it has not been marked yet,
-because the build's top was still in its detailed route.
+Release 1.0 is the release build: `make signoff` in a clean checkout of
+commit `3be049c`, with `build/` empty ([record](runs/release.rst), release
+note in `doc/release.rst`). It is released from that build with the items
+under "Open" listed, not as a signed-off design.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. "Release build" is the
 run above (lane variant `base`, top variant `base_vt`, commit `3be049c`).
-Older figures of the top come from variant v6b, routed with the flow of
-commit `a3a6a5a` and the same lane, signed off at commit `3e3eac5`
-([record](runs/cal_top_signoff.rst)), and from the repair trials of commits
-`8753ce8` and `e5086a4` ([record](runs/cal_top_repair.rst)). RTL freeze
-stands at `ac7cde9`.
+The top's sign-off runs were made by hand on the release build's databases
+([record](runs/release.rst)). Earlier variants of the top and their
+figures are in the records of `runs/`. RTL freeze stands at `ac7cde9`.
 
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; `--release`: `SIGNOFF PASS`, 28 passed, record within its bars | release build, `make lane-signoff SIGNOFF_FLAGS=--record` and `signoff run --release` |
-| top sign-off | `SIGNOFF PASS` | not signed off. Release build: routed globally with no overflow (696 mm of wire), detailed route in its seventh pass with 49 violations left after the fifth and sixth; no sign-off run yet. v6b: slack, electrical, routing, LVS and DRC fail, 21 checks pass | release build's logs; v6b run, [record](runs/cal_top_signoff.rst) |
+| top sign-off | `SIGNOFF PASS` | not signed off. `--release`: `SIGNOFF FAIL`, 25 checks passed; slack fails on hold at FF and electrical on one transition and the `scan_out` port buffers; routing, LVS and DRC pass and failed only on pending rows that still described v6b (since removed) | release build, `signoff run --release -D variant=base_vt`, [record](runs/release.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, release build |
-| bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% (v6b run) | lane sign-off run of the release build |
-| mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); 28/30 and 17/20 for the lane with the bench of `3be049c` | `signoff run --only mutants` at both levels, and the release build's lane run |
-| gate simulation | every run from every start | lane 24 of 24 on its final netlist; top 24 of 24 on v6b's | lane sign-off run of the release build, v6b run |
+| bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% | sign-off runs of the release build |
+| mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); with the bench of `3be049c`, lane 28/30 and 17/20, top 29/30 and 18/20 | `signoff run --only mutants` at both levels, and the release build's sign-off runs |
+| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of the release build |
 | lane setup and hold, every mode and corner, routed | met | setup +129.0 ps at SS, hold +8.7 ps at FF (a converter input in `scan_shift`, with its -30 ps minimum input delay) | lane sign-off run of the release build |
-| top setup and hold, routed (lane models) | met | v6b: setup -236.2 ps at SS (263 endpoints), -33.3 ps at TT; hold -24.7 ps at FF (7), -11.0 ps at TT (3) | v6b run |
-| top timing at global route (flow mode, both corners, lane models) | met | release build: setup -55.1 ps (lane 7's weight inputs) after the last transition repair, +0.4 ps before it; hold +9.3 ps; 768 cells added. v9b (`e5086a4`): -10.3 ps and +15.0 ps | repair in the global route step, [record](runs/cal_top_repair.rst) |
-| top setup and hold after detailed routing, flow mode with extraction | met | v9b, threshold ECO (`make top-vt-eco`): setup -141.1 to -86.7 ps, TNS -7.40 to -0.13 ns; hold -13.8 ps | v9b_vt at `e5086a4`, [record](runs/cal_top_repair.rst) |
-| top transitions | 320 ps | v6b: 416 pins over at SS, 81 at TT, 38 at FF, worst 583.9 ps; none over in the repair session of v9b or of the release build | v6b run; repair logs |
+| top setup and hold, routed (lane models), both modes | met | setup +10.3 ps at SS, +222.4 ps at TT, +327.8 ps at FF; hold -26.4 ps at FF (3 of 8,872 endpoints), +10.4 ps at TT, +20.4 ps at SS | release build, top sign-off with `--record` |
+| top transitions | 320 ps | 1 pin over at SS (322.2 ps), none at TT and FF | release build, top sign-off |
+| flat timing across the hierarchy | met at SS and FF | SS: setup -4.1 ps (4 endpoints), hold +20.4 ps; FF: setup +316.4 ps, hold -41.9 ps (21 `core_clk` endpoints into lanes 0 and 1) and -6.3 ps (one `lane0_clk` scan input) | `make flat-timing` in the release build |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 280.3 to 299.1 ps, `lane_half_clk` 284.7 to 298.0 ps; FF 168.5 to 183.7 ps and 174.3 to 188.0 ps | `make lane-clocks` in the release build, [record](runs/cal_lane_clocks.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 18.8 ps at SS and 15.1 ps at FF; 13.3 ps at exchanging flops at SS, 14.9 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 13.3 ps at SS (means 290.8 and 290.7 ps) | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +11.7 ps at SS, -1.1 ps at FF | the same |
 | lane's own `core_clk` insertion | (part of the 600 ps below) | 170.6 to 180.6 ps at SS, 98.4 to 110.4 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | v6b: lane core flops 593.8 to 613.3 ps (eight lanes within 9.3 ps); top registers mean 540.4 ps, latest 617.0 ps | `make flat-timing` on v6b, [record](runs/cal_top_trunk.rst) |
-| core skew through the hierarchy | 100 ps between exchanging top and lane flops | v6b: means 540.4 (top) and 603.5 ps (lanes) at SS | the same |
-| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | v6b: 529.5 to 570.4 ps at SS | the same |
-| clock transition | 60 ps | v6b: 38.1 ps at the top | v6b run |
-| flat timing across the hierarchy | met at SS and FF | v6b: SS setup -236.2 ps, hold +9.1 ps; FF setup +98.1 ps, hold -32.5 ps with the port budgets of commit `6898f0e` | `make flat-timing` on v6b, [record](runs/cal_top_flat.rst) |
-| static IR drop | 0.8% lane, 2.2% top | lane 0.42%; top 1.78% (v6b) | sign-off runs |
-| power | none | lane 10.84 mW; top 129.9 mW (v6b) (TT, bench workload) | sign-off runs |
-| SLVT share at each level | at most 25% | lane 0%; top 0% (v6b) | `scripts/check_vt_share.py` on the final databases |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 573.2 to 597.3 ps (eight lanes within 24.1 ps); top registers mean 514.2 ps, latest 526.8 ps; FF: lanes 381.9 to 406.6 ps, top mean 311.7 ps | `make flat-timing` in the release build |
+| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 514.2 ps (top) and 582.5 ps (lanes) at SS, 311.7 and 391.0 ps at FF; the script's all-register skew (566.1 ps) counts the enable flops at the tree's root | the same |
+| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 509.7 to 544.5 ps at SS (mean 527.8 ps, 13.6 ps from `core_clk`'s top mean); FF 302.5 to 340.7 ps | the same |
+| clock transition | 60 ps | 28.7 ps at the top | release build, top sign-off |
+| top routing, DRC, LVS | clean | routing: no violation (detailed route ended at 0 in its tenth pass); LVS: pass; DRC: no violation in the deck's 303 of 1,512 windows (191,334 markers in rules that stock blocks break too, not judged) | release build, top sign-off |
+| static IR drop | 0.8% lane, 2.2% top | lane 0.42%; top 1.78% | sign-off runs |
+| power | none | lane 10.84 mW; top 130.3 mW, 117.1 mW of it in the macros (TT, bench workload) | sign-off runs |
+| SLVT share at each level | at most 25% | lane 0%; top 0% (LVT 32.6%, lane LVT 52.1%) | `scripts/check_vt_share.py` on the final databases |
 | lane utilization | plan 54% at placement | 53.9% placed, 65.7% routed (cells without fill) | lane sign-off run of the release build |
 | channels between lanes | 12 um (plan), lane pitch 91 um | 11.7 um, lane pitch 90.3 um | the top's floorplan |
 | die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs |
-| cells | about 190,000 placed cells and 8 SRAMs | 205,317 placed cells (8 lanes of 22,710 and the top's 23,637 in v6b; fill, decap and tap apart) and 8 SRAMs | `make size` |
+| cells | about 190,000 placed cells and 8 SRAMs | 206,080 placed cells (8 lanes of 22,710 and the top's 24,400, with 18,338 buffers and 30,722 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size` |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
-| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass (v6b) | sign-off crossings, then `scripts/check_clock_matrix.py` |
-| scan chains shift | every chain | 37 of 37 chains, 42,686 flops, on v6b's final netlist with the lane's in each lane | `scripts/scan_shift.py` |
+| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass (on the crossing report of the top's release run) | sign-off crossings, then `scripts/check_clock_matrix.py` |
+| scan chains shift | every chain | 37 of 37 chains, 42,686 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py` |
 
 The lane misses the requirements' estimate of about 22,000 cells: it has
 17,708 cells after synthesis, before scan and timing repair, about 20% under
@@ -88,25 +86,33 @@ views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- The top's release build: its detailed route, finish, threshold ECO and
-  sign-off had not ended when this README was written. The top's status
-  therefore rests on v6b's whole run and on the routed v9b, whose detailed
-  route ended with no violation (eight passes) and whose sign-off run was
-  lost with the machine that ran it.
-- Top timing: the last transition repair after global routing gives back
-  setup on the far lanes' weight bus (+0.4 to -55.1 ps in the release
-  build); after detailed routing and the threshold ECO, v9b_vt missed setup
-  by 86.7 ps on lane 7's outputs into `u_align` and `u_merge`, and hold by
-  13.8 ps at FF. No ECO with new cells has been routed.
-- Top core clock: lane core flops reach 613.3 ps against 600 ps, top flops
-  are padded to the lanes instead of reaching 350 ps, and `lms_clk` is over
-  its 420 ps (v6b). The trunk is LVT; the wire's resistance, not the stage
-  count, sets its delay.
+- Top hold at FF: 3 endpoints miss by up to 26.4 ps in sign-off with the
+  lanes' models (`scan_in[3]` and `scan_in[7]` into lanes 0 and 1, one
+  weight bit into lane 0), and flat timing misses hold by up to 41.9 ps on
+  21 `core_clk` endpoints into lanes 0 and 1. The repair at global routing
+  met them with the trunk estimated from placement, which puts the lanes'
+  clock early; no ECO with new cells has been routed.
+- Top electrical: one pin 2.2 ps over the transition limit at SS, and the
+  37 `scan_out` ports are driven straight by the AND gates with
+  `scan_enable`, with no port buffer after them.
+- Flat timing at SS misses setup by 4.1 ps on 4 `core_clk` endpoints that
+  sign-off with the lanes' models meets (+10.3 ps).
+- Top core clock: the lanes' core flops now meet 600 ps (573.2 to
+  597.3 ps), but the top registers are padded to them (mean 514.2 ps against
+  350 ps), `lms_clk` reaches 509.7 to 544.5 ps against 420 ps, and at FF
+  the lanes' flops come 79 ps after the top registers in the mean. The
+  trunk is LVT; the wire's resistance, not the stage count, sets its delay.
+- The last transition repair after global routing gives back setup on the
+  far lanes' weight bus (+0.4 to -55.1 ps in the repair session); the
+  threshold ECO on the routed top wins it back.
 - Realignment can change the delay between channels by one lane cycle
   (review case R16, open by decision).
-- The lane carries about 3,600 hold cells, most on shift paths between chain
-  neighbours under different clock gates; chain ordering by gate group with
-  lock-up latches has not been built.
+- The lane carries 3,639 hold cells, 3,336 of them on shift paths: the
+  tree step's 12 ps hold margin lands on shift paths that meet hold by
+  about 2 ps without a cell, most between neighbours under different clock
+  gates ([record](runs/cal_lane_hold_cells.rst)). Chain ordering by gate
+  group with lock-up latches, and a lower margin on shift paths, have not
+  been built.
 - Two lane mutants (18 and 96) change nothing at the top's ports, which is
   where the bench sees the lane, and top mutant 19 is equivalent (its flop
   has its data input tied to its reset value). They stay alive.
@@ -118,6 +124,10 @@ Open (the misses are rows of `signoff/pending` with their figures):
   limit, because the placer's rebuffering of the 21.5 fF `test_mode` pins
   stops (RSZ-2008); the tree step and everything after it read the limited
   models.
+- `make signoff` itself ended with errors: its two sign-off runs were
+  refused (`--release` with `--record`) and made by hand on the same
+  databases, and with the top's sign-off refused, the top's clock matrix
+  check had no crossing report (it was then run on the release run's).
 - The bench's reset edges: from random starts, asynchronous clears whose
   reset input started low saw no edge; the bench drives every reset high at
   time 0, and all 240 run and seed pairs pass.
@@ -144,8 +154,10 @@ routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`), and
 runs the lane's clock report, both levels' whole sign-off, the clock matrix
 check on both crossing reports, flat timing, scan shift, the SLVT share,
 the size count and the hand-off views. It fails if any of them fails.
-`SIGNOFF_FLAGS` is optional; with `--record` each sign-off run adds its row
-to `runs/signoff.csv`.
+`SIGNOFF_FLAGS` is optional; with `--record` each sign-off run writes its
+figures to `runs/signoff.csv`, and `make release` then runs the release bars
+of both levels against them. The release build took 4 hours 56 minutes on
+15 cores, most of it in the two detailed routes.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
