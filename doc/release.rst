@@ -34,10 +34,10 @@ Sign-off
    :header-rows: 1
 
    * - level
-     - whole run with ``--record``
+     - run with ``--record``
      - ``--release``
    * - ``cal_lane``
-     - ``SIGNOFF PASS``, 27 checks passed
+     - ``SIGNOFF PASS``, 27 checks passed (whole run)
      - ``SIGNOFF PASS``, 28 checks passed
    * - ``cal_top``
      - ``SIGNOFF FAIL`` on the checks it ran (``--only`` of the figure checks): slack open, routing failed on a stale pending row
@@ -46,8 +46,8 @@ Sign-off
 ``make signoff`` passed ``--release --record`` to both sign-off runs, which
 ``signoff`` refuses in one run. The runs above were made by hand on the same
 databases, at the same commit. The commits after ``3be049c`` change only
-the bench, the documents, the records and the way ``make signoff`` passes
-these flags.
+the bench, the documents, the records, the pending list and the way
+``make signoff`` passes these flags.
 
 What is not signed off
 ----------------------
