@@ -1,3 +1,6 @@
+# ECO on the routed top: port buffers, transitions, setup and hold, and the
+# global route of the changed nets. eco_route.tcl routes them in detail.
+
 # libraries and database
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners {*}$::env(CORNERS)
@@ -11,11 +14,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics and constraints
 # The routed nets keep the flow's extraction of the source database (the
-# platform's rules, as sign-off extracts them). Port budgets count from the
-# mean clock arrival, so the SDC is read after the SPEF.
-read_spef $::env(ECO_SPEF)
+# platform's rules, as sign-off extracts them), read for each corner, since
+# a SPEF read once left hold at the fast corner off sign-off's. Port budgets
+# count from the mean clock arrival, so the SDC is read after the SPEF.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(CAL_SDC_FILE)
+set_propagated_clock [all_clocks]
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -25,7 +32,8 @@ proc report_state {stage} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  report_checks -path_delay max -group_path_count 20 -format end
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -violators -format end
 }
 report_state before
@@ -62,6 +70,43 @@ foreach net [$block getNets] {
 # extraction, and the global router starts after the repairs.
 est::set_parasitics_src placement
 
+# port buffers
+# The scan_enable gates that scan_outputs.tcl puts after each chain drive
+# their scan_out port straight. Each such output gets a buffer beside its
+# port, as every other port has.
+proc is_buffer {master} {
+  return [regexp {^BUF} [$master getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [is_buffer [[$driver getInst] getMaster]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+  set dbu [$block getDbUnitsPerMicron]
+  set name eco_port_[string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name $name
+  incr port_buffers
+}
+utl::info FLW 980 "eco: $port_buffers output ports buffered"
+
 # transitions and capacitance
 # The resizer judges a routed net by its own estimate of the wire, which
 # falls short of the extraction on long and detoured nets, so its limits
@@ -72,17 +117,29 @@ report_state "after design repair"
 # setup
 # Pin swaps, buffer removal and cloning change nets between unchanged cells,
 # whose wires the ECO would not find, so the repair only sizes and buffers.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+# The margin covers the lanes' views, which read paths out of the lanes
+# faster than flat timing does.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 report_state "after setup repair"
 
 # hold
-# The delay cells are free for hold, as after the tree. Setup keeps its
-# margin at the slow corner while hold is met at the fast one.
+# The lanes' views read hold at their inputs up to 25 ps kinder than flat
+# timing of the same paths, so the lanes' clock pins carry that much more
+# hold uncertainty in this session. A pin's uncertainty replaces its clock's,
+# so the pins repeat the clocks' setup uncertainty of the flow mode. The
+# delay cells are free for hold, as after the tree. Setup keeps its margin at
+# the slow corner.
+set lane_clock_pins [get_pins {u_lane*/core_clk u_lane*/lane_clk}]
+set_clock_uncertainty -setup 30 $lane_clock_pins
+set_clock_uncertainty -hold [expr {10 + $::env(ECO_LANE_HOLD_MARGIN)}] $lane_clock_pins
+report_state "lane hold margin"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_passes $::env(ECO_HOLD_PASSES) -verbose
 set_dont_use [get_lib_cells */HB*]
 report_state "after hold repair"
+unset_clock_uncertainty -setup -hold $lane_clock_pins
+report_state "after hold repair, constraints alone"
 
 # changed cells and nets
 set changed {}
@@ -105,7 +162,11 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco cells new or resized: [dict size $changed], nets changed: [dict size $nets]"
+utl::info FLW 981 "eco: [dict size $changed] cells new or resized, [dict size $nets] nets changed"
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+  utl::info FLW 982 "eco: repairs only, nothing written"
+  return
+}
 
 # global route of the changes
 # The router counts the routed wires as used tracks, and with them it spent
@@ -160,23 +221,6 @@ dict for {name value} $nets {
     incr destroyed
   }
 }
-puts "eco wires destroyed: $destroyed"
+utl::info FLW 983 "eco: $destroyed wires destroyed"
 global_route -end_incremental -infinite_cap -allow_congestion -verbose
-
-# detailed route of the changes
-# The database keeps the flow's guides of every net, from which the detailed
-# router would route the whole top again. The nets that keep their wires
-# lose their guides, so that it routes the changed nets alone.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb

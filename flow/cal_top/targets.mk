@@ -179,20 +179,28 @@ top-views-handoff:
 	$(PYTHON_EXE) scripts/handoff_manifest.py --level cal_top --results $(TOP_RESULTS) --views $(HANDOFF)/cal_top
 
 # ECO on the routed top
-# Transitions, setup and hold are repaired on the filled database of VARIANT,
-# the changed nets are routed again, and the result is finished as flow
-# variant VARIANT_eco, which sign-off reads with -D variant=VARIANT_eco.
+# Port buffers, transitions, setup and hold are repaired on the filled
+# database of VARIANT with its extraction, the changed nets are routed again,
+# and the result is finished as flow variant VARIANT_eco, which sign-off
+# reads with -D variant=VARIANT_eco. make signoff runs it on the top after
+# its threshold ECO. Its thread count is pinned, so that its result does not
+# depend on the machine's.
+ECO_CORES ?= 8
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(ECO_VARIANT)
-ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) LANE_VIEW_SET=_limited
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) LANE_VIEW_SET=_limited NUM_CORES=$(ECO_CORES)
+ECO_SETTINGS = ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 \
+  ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=25 ECO_HOLD_PASSES=200
 
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) run ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_PASSES=200 \
-	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	rm -f $(ECO_RESULTS)/5_3_eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) run ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(ECO_SETTINGS) \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
+	$(ECO_FLOW) run ECO_ROUTE_ODB=$(ECO_RESULTS)/5_3_eco_grt.odb ECO_ROUTE_ROUNDS=2 \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
