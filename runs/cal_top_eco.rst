@@ -1,105 +1,93 @@
 Top: ECO stage on the routed top
 ================================
 
-``make top-eco VARIANT=v5 TOP_LANE_VIEWS=build/cal_top/lane_views_v4`` runs
-``flow/common/eco.tcl`` at four threads on the filled database of variant v5
-and writes variant ``v5_eco``. The stage repairs transitions, setup and
-hold, which the top's flow leaves open after its global route, places the
-new and resized cells, routes the changed nets again and finishes the result
-with the flow's final report and GDS steps. Sign-off then reads it with
-``-D variant=v5_eco``.
-
-Parasitics and corners
-----------------------
-
-The stage reads the flow's extraction of the source database
-(``6_final.spef``). That file equals sign-off's extraction of v5 line for
-line, apart from its date and hierarchy divider: both use the platform's
-extraction rules and the platform's via resistances.
-
-The repair session loads the slow and fast corners together, as the flow's
-sessions do. On v5 with that SPEF, in func mode, a session of both corners
-and sessions of one corner each gave:
-
-=======================  ==============  ================
-figure                   both corners    one corner each
-=======================  ==============  ================
-setup, SS                -297.67 ps      -297.67 ps
-hold, FF                 -134.77 ps      -134.78 ps
-hold into lane 0 weights -106.78 ps      -105.21 ps
-``lms_clk`` hold, FF     +3.84 ps        +4.69 ps
-=======================  ==============  ================
-
-The ``lms_clk`` registers sit behind the generated clock on the lms gate.
-In the session of both corners that clock's arrival at FF is built from FF
-delays (the gate's output at 65.9 ps against 67.8 ps alone), so the tool
-in use does not give the fast corner the slow corner's latency. The small
-differences come from the clock port's driving cell. The stage therefore
-repairs hold in the same session as setup, with setup kept at the slow
-corner. What made the flow's earlier hold repair loop was not found.
+``make top-eco VARIANT=base_vt`` runs ``flow/cal_top/eco.tcl`` and then
+``flow/cal_top/eco_route.tcl`` on the routed and filled top after its
+threshold ECO, at eight threads (``ECO_CORES``), and finishes the result as
+variant ``base_vt_eco`` with the flow's final report and GDS steps. ``make
+signoff`` runs it after ``top-vt-eco`` and signs the top off as
+``VARIANT_vt_eco``. The source here is the release build's ``base_vt``
+(commit ``3be049c``, ``runs/release.rst``).
 
 Repairs
 -------
 
-Figures of the session (mode ``flow``, both corners, the lanes' views with
-their input transition limits). Routed nets keep the extraction, changed
-nets are estimated from placement:
+The session loads the slow and fast corners with the source's extraction
+read for each corner, the lanes' limited models and the flow mode of the
+constraints. Routed nets keep their extraction, and changed nets are
+estimated from placement.
 
-=====================  ==========  ==========  ================  ==========
-after                  setup, SS   hold, FF    pins over slew    cells
-=====================  ==========  ==========  ================  ==========
-start                  -297.7 ps   -134.8 ps   335               none
-transitions            -297.7 ps   -134.8 ps   11                457 buffers, 27 sized
-setup                  -57.1 ps    -134.8 ps   5                 4 buffers, 172 sized
-hold                   -57.1 ps    +2.7 ps     5                 7 buffers, 232 sized
-=====================  ==========  ==========  ================  ==========
+- Port buffers: each of the 37 ``scan_out`` ports, driven straight by the
+  AND gate with ``scan_enable`` that ``scan_outputs.tcl`` puts after each
+  chain, gets a ``BUFx2`` beside its port.
+- Transitions: ``repair_design`` with a 10% margin (19 nets, 17 buffers).
+- Setup: ``repair_timing`` with a 20 ps margin, sizing and buffering only
+  (2 buffers, 28 cells resized, 16 of them to LVT). The margin covers the
+  lanes' models, which read paths out of the lanes 14 to 18 ps kinder than
+  flat timing (``runs/cal_top_lane_views.rst``).
+- Hold: the lanes' clock pins carry 25 ps more hold uncertainty in the
+  session, for the models read hold at the lanes' inputs 11 to 19 ps kinder
+  than flat timing, and ``repair_timing -hold`` meets a 5 ps margin with
+  the delay cells free (35 cells on 31 endpoints, all into lanes 0 and 1).
 
-The resizer judges a routed net by its own estimate of the wire, which
-falls short of the extraction on long nets: without a margin it repaired
-165 nets and left 58 pins over the limit, with a 20% margin 11, with 40%
-four, but with 1,312 buffers and setup 19 ps worse. The stage uses 20%. The
-setup repair swapped 165 cells to LVT. Its three misses left in mode
-``flow`` are the core reset into lanes 6 and 7. After the hold repair the
-weight bus into lane 7 misses setup again by up to 56.8 ps (TNS -1.41 ns):
-hold buffers on the bus, which feeds all eight lanes, most likely make the
-resizer estimate the rest of each net from placement.
+=====================================  ==========  ==========
+session figure, flow mode              setup, SS   hold, FF
+=====================================  ==========  ==========
+start                                  -29.3 ps    -26.0 ps
+after transitions                      -29.3 ps    -26.0 ps
+after setup repair                     +21.0 ps    -26.0 ps
+with the lanes' hold uncertainty       +21.0 ps    -51.0 ps
+after hold repair                      +16.4 ps    +5.7 ps
+after hold repair, constraints alone   +16.4 ps    +7.6 ps
+=====================================  ==========  ==========
 
-In all, 468 cells are new and 449 resized, 1,609 nets changed, and 883 of
-them lost their wires. Four runs at four threads gave the same counts and
-figures.
+In all 91 cells are new and 27 resized, 238 nets changed and 145 of them
+lost their wires. Detailed placement moved only new and resized cells
+(5.5 um at most), and the incremental global route routed 87 nets, 1.9 mm.
 
-Routing the changes
--------------------
+Detailed route
+--------------
 
-=========================================  ===================================
+=========================================  =====================================
 attempt                                    result
-=========================================  ===================================
-incremental global route, flow's derating  over 40 min in maze passes, stopped
-no derating, congestion allowed            over 10 min in maze passes, stopped
-no capacity limit                          728 nets, 31.2 mm, under a minute
-detailed route with the flow's guides      the whole top again, stopped
-detailed route, changed nets' guides only  10% of the first pass in 13.8 min, stopped
-=========================================  ===================================
+=========================================  =====================================
+guides of unchanged nets cleared           pass 0 4,012 violations (32 min), pass 1 256 (31 min), 40 after pass 5; the stubborn-tile pass took over 15 min and 28 GB; stopped
+every net's guides kept                    pass 0 1,990 (about 33 min), pass 1 137, 3 after pass 7, 12 after pass 20 (1 h 47 min in all)
+round 1, the trunk net routed again       pass 0 565, pass 1 105, then 69, 25, 10, 4, 4 and 0 after pass 7 (1 h 30 min)
+=========================================  =====================================
 
-The global router counts the routed wires as used tracks, so the changed
-nets are routed without capacity limits and the detailed router settles
-congestion. The database keeps the flow's guides of every net, from which
-the detailed router planned all 25,807 nets again (track assignment of
-131,244 vertical wires, 12.6 GB in its first pass), so the nets that keep
-their wires lose their guides before the detailed route. That cut the
-guides to 55,037 and the track assignment to 13,696 vertical wires, but the
-first pass still took the memory of a whole route (13.7 GB) and reached 10%
-after 13.8 minutes at four threads, where the flow's whole route reached it
-after 1.9 minutes at 14. The repairs and the global route took 3.5 minutes,
-the router's pin access 6 minutes.
+With the guides of the unchanged nets cleared, the router ripped up
+unchanged nets beside the changes, clock nets among them, and could not
+route them again without guides. With every guide kept, its first pass
+still went over the whole top and left 1,990 violations, which the later
+passes took down to 3. The violations left after twenty passes were
+"Rect Only" markers on the M6 segment of one core trunk net,
+``core_trunk_5_clk``, which the flow's own route had left clean. The
+stage's second script therefore destroys the wires of the signal nets in
+the router's report and routes again in their guides, which for the trunk
+are its planned ones.
 
-Not done
---------
+The detailed route of the stage ran in two sessions here: the router's
+twenty passes from ``5_3_eco_grt.odb`` in a session of their own, with the
+arguments of ``eco_route.tcl``, and the rest of ``eco_route.tcl`` from its
+result. The committed script runs both in one session.
 
-The detailed route of the changes was stopped in its first pass, so there
-is no ``v5_eco`` database, no final report and GDS of it, and no sign-off
-run of slack, electrical or routing. The figures above are the repair
-session's, with estimated parasitics on the changed nets, and are not
-sign-off figures. Whether the detailed router keeps the wires of the nets
-without guides, and why its pass costs as much as a whole route, was not
-found. DRT-1231 was not met.
+Results
+-------
+
+The routed top of the stage has 91 cells more than ``base_vt`` and no
+violation in the router's report. Its sign-off run, flat timing, scan
+shift, threshold share, size count and hand-off views are the checks of
+``make signoff`` on the top, run by ``make signoff-top-checks`` on the
+release build's databases with the stage's result; at this commit they had
+not ended, and the variant has no sign-off figure yet.
+
+Earlier attempt
+---------------
+
+An ECO of the same kind on variant v5, before the threshold ECO existed,
+repaired 335 pins over the transition limit with 457 buffers and hold from
+-134.8 ps with 232 resized cells, and changed 1,609 nets. Its detailed
+route, with the unchanged nets' guides cleared, reached 10% of its first
+pass after 13.8 minutes at four threads and was stopped, so it left no
+database.

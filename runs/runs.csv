@@ -59,3 +59,10 @@ cal_top_flat_base_vt_slow,2026-12-21,cal_top,flat timing (routed),-0.0041,-0.013
 cal_top_flat_base_vt_fast,2026-12-21,cal_top,flat timing (routed),0.3164,0.000,-0.0419,,,,"release build: 21 core_clk hold endpoints into lanes 0 and 1 (scan_in and weight bus); lanes 79.3 ps after the top registers in the mean"
 cal_top_record_base_vt,2026-12-21,cal_top,sign-off (record),0.0103,,-0.0264,,,3458.0,"release build: --record --only bench placement exceptions constrained slack power size routing; 130.3 mW; 3 hold endpoints at FF"
 cal_size_release,2026-12-21,both,size,,,,,,,"release build: 206080 placed cells (8 x 22710 and 24400) and 8 SRAMs; scan shift 37 chains 42686 flops pass"
+cal_lane_hc_route,2026-12-21,cal_lane,detailed route,,,,,0,,"SCAN_ORDER=gate (variant hc): 1154 hold cells (base 3639), 20218 cells, 61.3% routed utilization, 98.8 mm"
+cal_lane_hc_signoff,2026-12-21,cal_lane,sign-off (whole),0.1358,0.000,0.0052,,0,3563.8,"variant hc: SIGNOFF FAIL, 26 passed; electrical (3 pins up to 320.5 ps at SS) and record (cell area outside 2%); scan shift 4 chains pass"
+cal_top_lane_views_check,2026-12-21,cal_top,timing (models against flat),,,,,,,"release build: lane models read FF hold at lane inputs 11.4 to 19.3 ps kinder than flat (derates, clock edge) and SS setup at lane outputs 13.8 to 17.9 ps; corrected writer measured, not built"
+cal_top_eco_repair_base_vt,2026-12-21,cal_top,eco (repair session),0.0164,0.000,0.0057,,,,"base_vt_eco: flow mode, 37 port buffers, 19 slew nets, setup -29.3 to +21.0 ps, hold -26.0 to +5.7 ps with 25 ps more hold uncertainty at lane clock pins; 91 new and 27 resized cells, 238 nets"
+cal_top_eco_drt_cleared,2026-12-21,cal_top,eco (detailed route),,,,,40,,"guides of unchanged nets cleared: 4012, 256, then 40 violations after pass 5; stubborn pass over 15 min and 28 GB; stopped"
+cal_top_eco_drt_guides,2026-12-21,cal_top,eco (detailed route),,,,,12,,"every net's guides kept: 1990, 137, 94, then 3 and at last 12 Rect Only markers on core_trunk_5_clk M6 after 20 passes (1 h 47 min at 8 threads)"
+cal_top_eco_route_round,2026-12-21,cal_top,eco (detailed route),,,,,0,,"base_vt_eco: round 1 routed core_trunk_5_clk again in its planned guides: 565, 105, 69, 25, 10, 4, 4, 0 violations (1 h 30 min at 8 threads)"

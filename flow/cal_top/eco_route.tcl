@@ -2,11 +2,10 @@
 # Every net keeps its guides. With the guides of the unchanged nets cleared,
 # the router ripped up unchanged nets beside the changes, the clock nets
 # among them, and could not route them again without guides: 40 violations
-# were left after six passes of 15 minutes each. With every guide kept, the
-# router takes the routed nets as they are. Should violations remain, each
-# round destroys the wires of the signal nets in the router's report and
-# routes the design in detail again, until the report is empty or the
-# rounds run out.
+# were left after five passes, and the sixth took 28 GB. Should violations
+# remain, each round destroys the wires of the signal nets in the router's
+# report and routes the design in detail again, until the report is empty
+# or the rounds run out.
 
 read_db $::env(ECO_ROUTE_ODB)
 set block [ord::get_db_block]

@@ -17,7 +17,10 @@ to GDS, and its whole sign-off run fails on hold at FF (3 endpoints, up to
 26.4 ps) and electrical (one pin 2.2 ps over the transition limit, and the
 `scan_out` ports without a port buffer), while its routing, LVS and DRC
 are clean. Setup is met at every corner. Flat timing and the top's clock
-targets are missed as listed under "Open".
+targets are missed as listed under "Open". An ECO stage on the routed top
+(`make top-eco`, now part of `make signoff`) repairs the hold, transition
+and port-buffer misses; on the release build's top it is built and routed,
+and its sign-off had not ended at this commit ([record](runs/cal_top_eco.rst)).
 
 ## Release 1.0
 
@@ -89,14 +92,23 @@ Open (the misses are rows of `signoff/pending` with their figures):
 - Top hold at FF: 3 endpoints miss by up to 26.4 ps in sign-off with the
   lanes' models (`scan_in[3]` and `scan_in[7]` into lanes 0 and 1, one
   weight bit into lane 0), and flat timing misses hold by up to 41.9 ps on
-  21 `core_clk` endpoints into lanes 0 and 1. The repair at global routing
-  met them with the trunk estimated from placement, which puts the lanes'
-  clock early; no ECO with new cells has been routed.
+  21 `core_clk` endpoints into lanes 0 and 1. The lanes' models read hold
+  at their inputs 11 to 19 ps kinder than flat timing, because the model
+  writer leaves the derates out of its checks and the clock ports get an
+  ideal edge ([record](runs/cal_top_lane_views.rst)).
 - Top electrical: one pin 2.2 ps over the transition limit at SS, and the
   37 `scan_out` ports are driven straight by the AND gates with
   `scan_enable`, with no port buffer after them.
 - Flat timing at SS misses setup by 4.1 ps on 4 `core_clk` endpoints that
-  sign-off with the lanes' models meets (+10.3 ps).
+  sign-off with the lanes' models meets (+10.3 ps), for the same two causes.
+- The ECO stage repairs the three items above on the release build's top
+  (port buffers, transitions, setup with a 20 ps margin, hold with 25 ps
+  more uncertainty at the lanes' clock pins; 91 new and 27 resized cells).
+  Its detailed route is the long part: with every net's guides kept the
+  router left 12 violations on one trunk net after 20 passes, and one round
+  that routed that net again ended at 0. At this commit the variant
+  `base_vt_eco` has no sign-off figure or flat timing yet, and a corrected
+  model writer is measured but not built ([record](runs/cal_top_eco.rst)).
 - Top core clock: the lanes' core flops now meet 600 ps (573.2 to
   597.3 ps), but the top registers are padded to them (mean 514.2 ps against
   350 ps), `lms_clk` reaches 509.7 to 544.5 ps against 420 ps, and at FF
@@ -110,9 +122,13 @@ Open (the misses are rows of `signoff/pending` with their figures):
 - The lane carries 3,639 hold cells, 3,336 of them on shift paths: the
   tree step's 12 ps hold margin lands on shift paths that meet hold by
   about 2 ps without a cell, most between neighbours under different clock
-  gates ([record](runs/cal_lane_hold_cells.rst)). Chain ordering by gate
-  group with lock-up latches, and a lower margin on shift paths, have not
-  been built.
+  gates ([record](runs/cal_lane_hold_cells.rst)). Chains ordered by gate
+  group (`SCAN_ORDER=gate`, off by default) took the routed lane to 1,154
+  hold cells and 61.3% utilization; that lane's sign-off fails on three
+  pins 0.5 ps over the transition limit and on the recorded cell area, no
+  lock-up latch was put in (each change of group meets hold with at most
+  one delay cell), and the top was not built with it
+  ([record](runs/cal_lane_scan_order.rst)).
 - Two lane mutants (18 and 96) change nothing at the top's ports, which is
   where the bench sees the lane, and top mutant 19 is equivalent (its flop
   has its data input tied to its reset value). They stay alive.
@@ -150,14 +166,17 @@ The whole sign-off, from a clean checkout with `build/` empty, is
 
 It builds the lane to GDS, places the top while the lane is routed, then
 builds the top's tree and route with the routed lane's views, repairs the
-routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`), and
-runs the lane's clock report, both levels' whole sign-off, the clock matrix
+routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`) and
+then by the ECO stage (`make top-eco`, variant `base_vt_eco`, which sign-off
+reads), and runs the lane's clock report, both levels' whole sign-off, the clock matrix
 check on both crossing reports, flat timing, scan shift, the SLVT share,
 the size count and the hand-off views. It fails if any of them fails.
 `SIGNOFF_FLAGS` is optional; with `--record` each sign-off run writes its
 figures to `runs/signoff.csv`, and `make release` then runs the release bars
 of both levels against them. The release build took 4 hours 56 minutes on
-15 cores, most of it in the two detailed routes.
+15 cores, most of it in the two detailed routes; it predates the ECO stage,
+which adds about two and a half hours at eight threads, most of it in the
+detailed router's passes over the whole top.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
