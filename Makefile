@@ -180,11 +180,13 @@ size:
 # placement and the lane's checks CHECK_CORES, the top's sign-off
 # TOP_CHECK_CORES. SIGNOFF_FLAGS goes to both sign-off runs; with --record
 # they write their figures to runs/signoff.csv, which make release then
-# compares. The top is signed off as VARIANT_vt_eco, the routed top after its
-# threshold ECO and the ECO of port buffers, transitions, setup and hold.
+# compares. The top is signed off as VARIANT_vt, the routed top after its
+# threshold ECO. The ECO stage of port buffers, transitions, setup and hold
+# (make top-eco VARIANT=VARIANT_vt) is not part of it yet: its global route
+# left new nets without guides, which the detailed router skipped.
 CHECK_CORES ?= 4
 TOP_CHECK_CORES ?= 9
-SIGNED_TOP = $(VARIANT)_vt_eco
+SIGNED_TOP = $(VARIANT)_vt
 SIGNED_TOP_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(SIGNED_TOP)
 .PHONY: signoff signoff-lane-route signoff-lane-checks signoff-top-place signoff-top-build
 signoff:
@@ -216,7 +218,6 @@ signoff-top-build:
 	$(MAKE) --no-print-directory top-final-views
 	$(MAKE) --no-print-directory top-finish
 	$(MAKE) --no-print-directory top-vt-eco
-	$(MAKE) --no-print-directory top-eco VARIANT=$(VARIANT)_vt
 
 # release bars of both levels, against the recorded figures
 .PHONY: release

@@ -4,9 +4,8 @@ Top: ECO stage on the routed top
 ``make top-eco VARIANT=base_vt`` runs ``flow/cal_top/eco.tcl`` and then
 ``flow/cal_top/eco_route.tcl`` on the routed and filled top after its
 threshold ECO, at eight threads (``ECO_CORES``), and finishes the result as
-variant ``base_vt_eco`` with the flow's final report and GDS steps. ``make
-signoff`` runs it after ``top-vt-eco`` and signs the top off as
-``VARIANT_vt_eco``. The source here is the release build's ``base_vt``
+variant ``base_vt_eco`` with the flow's final report and GDS steps. The
+source here is the release build's ``base_vt``
 (commit ``3be049c``, ``runs/release.rst``).
 
 Repairs
@@ -75,12 +74,34 @@ result. The committed script runs both in one session.
 Results
 -------
 
-The routed top of the stage has 91 cells more than ``base_vt`` and no
-violation in the router's report. Its sign-off run, flat timing, scan
-shift, threshold share, size count and hand-off views are the checks of
-``make signoff`` on the top, run by ``make signoff-top-checks`` on the
-release build's databases with the stage's result; at this commit they had
-not ended, and the variant has no sign-off figure yet.
+The routed top of the stage is not usable. The incremental global route
+routes only nets that the router had routed before: of the 238 changed nets
+it routed 87, and 54 nets that the repairs made, between cells that
+legalization did not move, kept neither wire nor guide. The detailed router
+skips a net without guides and reports no violation for it, so they are
+open in ``base_vt_eco``: the inputs of 17 of the 37 port buffers, and
+nets of hold, wire and setup buffers. Moving their cells by one unit and
+back, or disconnecting and connecting their pins, in a later session did
+not make the incremental router take them (``rerouting 0 nets``).
+
+``make signoff-top-checks`` on the release build with this variant (sign-off
+with ``--record`` at ``-j 11``, flat timing, scan shift, threshold share,
+size, views) showed it before it ended: sign-off's ``parasitics`` check
+failed on all three corners, the extraction had no parasitics for 255
+drivers, and ``lvs``, ``slack`` and ``electrical`` failed as well. The scan
+shift passed (37 chains, 42,686 flops, through the gates' new buffers),
+the threshold share passed (top LVT 32.5%, SLVT 0%), and the size count
+gave 206,171 placed cells. None of these figures is a sign-off figure of a
+usable top, and none was recorded.
+
+``eco.tcl`` now stops after its global route when a net with more than one
+pin has neither wire nor guide, and writes the database as
+``5_3_eco_grt_unrouted.odb``. On the stage's own global route it stops with
+54 nets. ``make signoff`` signs the top off as ``VARIANT_vt`` again, without
+the stage. Two ways to route the new nets are open: repairing after
+``global_route -start_incremental``, so that the router sees the nets made
+(the resizer stopped there on routed nets before, RSZ-0074), or guides
+written for each such net over its pins' bounding box.
 
 Earlier attempt
 ---------------

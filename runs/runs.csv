@@ -66,3 +66,4 @@ cal_top_eco_repair_base_vt,2026-12-21,cal_top,eco (repair session),0.0164,0.000,
 cal_top_eco_drt_cleared,2026-12-21,cal_top,eco (detailed route),,,,,40,,"guides of unchanged nets cleared: 4012, 256, then 40 violations after pass 5; stubborn pass over 15 min and 28 GB; stopped"
 cal_top_eco_drt_guides,2026-12-21,cal_top,eco (detailed route),,,,,12,,"every net's guides kept: 1990, 137, 94, then 3 and at last 12 Rect Only markers on core_trunk_5_clk M6 after 20 passes (1 h 47 min at 8 threads)"
 cal_top_eco_route_round,2026-12-21,cal_top,eco (detailed route),,,,,0,,"base_vt_eco: round 1 routed core_trunk_5_clk again in its planned guides: 565, 105, 69, 25, 10, 4, 4, 0 violations (1 h 30 min at 8 threads)"
+cal_top_eco_base_vt_eco,2026-12-21,cal_top,eco (result),,,,,0,,"base_vt_eco: 54 nets made by the repairs kept neither wire nor guide after the incremental global route and stayed open; sign-off parasitics (255 unannotated drivers), lvs, slack and electrical failed; scan shift pass; not usable, not recorded"

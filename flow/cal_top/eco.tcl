@@ -223,4 +223,19 @@ dict for {name value} $nets {
 }
 utl::info FLW 983 "eco: $destroyed wires destroyed"
 global_route -end_incremental -infinite_cap -allow_congestion -verbose
+
+# The incremental router routes only nets that it had routed before, so a
+# net that the repairs made, between cells that legalization did not move,
+# keeps neither wire nor guide, and the detailed router skips it.
+set bare {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![llength [$net getGuides]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend bare [$net getName]
+  }
+}
+if {[llength $bare]} {
+  write_db $::env(RESULTS_DIR)/5_3_eco_grt_unrouted.odb
+  utl::error FLW 984 "eco: [llength $bare] nets have neither wire nor guide: [lrange $bare 0 9]"
+}
 write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb

@@ -18,9 +18,9 @@ to GDS, and its whole sign-off run fails on hold at FF (3 endpoints, up to
 `scan_out` ports without a port buffer), while its routing, LVS and DRC
 are clean. Setup is met at every corner. Flat timing and the top's clock
 targets are missed as listed under "Open". An ECO stage on the routed top
-(`make top-eco`, now part of `make signoff`) repairs the hold, transition
-and port-buffer misses; on the release build's top it is built and routed,
-and its sign-off had not ended at this commit ([record](runs/cal_top_eco.rst)).
+(`make top-eco`) repairs the hold, transition and port-buffer misses in its
+session, but its routed result on the release build's top leaves 54 new
+nets open, so it is not part of `make signoff` ([record](runs/cal_top_eco.rst)).
 
 ## Release 1.0
 
@@ -101,13 +101,15 @@ Open (the misses are rows of `signoff/pending` with their figures):
   `scan_enable`, with no port buffer after them.
 - Flat timing at SS misses setup by 4.1 ps on 4 `core_clk` endpoints that
   sign-off with the lanes' models meets (+10.3 ps), for the same two causes.
-- The ECO stage repairs the three items above on the release build's top
-  (port buffers, transitions, setup with a 20 ps margin, hold with 25 ps
-  more uncertainty at the lanes' clock pins; 91 new and 27 resized cells).
-  Its detailed route is the long part: with every net's guides kept the
-  router left 12 violations on one trunk net after 20 passes, and one round
-  that routed that net again ended at 0. At this commit the variant
-  `base_vt_eco` has no sign-off figure or flat timing yet, and a corrected
+- The ECO stage (`make top-eco VARIANT=base_vt`) repairs the three items
+  above in its session on the release build's top (port buffers,
+  transitions, setup with a 20 ps margin, hold with 25 ps more uncertainty
+  at the lanes' clock pins; 91 new and 27 resized cells), and its detailed
+  route ends with no router violation (every net's guides kept, one round
+  on a trunk net). But the incremental global route left 54 of the new nets
+  without guides, which the detailed router skipped, so they are open and
+  the variant fails sign-off's parasitics and LVS checks. The stage now
+  stops on such nets, and it is not part of `make signoff`. A corrected
   model writer is measured but not built ([record](runs/cal_top_eco.rst)).
 - Top core clock: the lanes' core flops now meet 600 ps (573.2 to
   597.3 ps), but the top registers are padded to them (mean 514.2 ps against
@@ -166,17 +168,14 @@ The whole sign-off, from a clean checkout with `build/` empty, is
 
 It builds the lane to GDS, places the top while the lane is routed, then
 builds the top's tree and route with the routed lane's views, repairs the
-routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`) and
-then by the ECO stage (`make top-eco`, variant `base_vt_eco`, which sign-off
-reads), and runs the lane's clock report, both levels' whole sign-off, the clock matrix
+routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`), and
+runs the lane's clock report, both levels' whole sign-off, the clock matrix
 check on both crossing reports, flat timing, scan shift, the SLVT share,
 the size count and the hand-off views. It fails if any of them fails.
 `SIGNOFF_FLAGS` is optional; with `--record` each sign-off run writes its
 figures to `runs/signoff.csv`, and `make release` then runs the release bars
 of both levels against them. The release build took 4 hours 56 minutes on
-15 cores, most of it in the two detailed routes; it predates the ECO stage,
-which adds about two and a half hours at eight threads, most of it in the
-detailed router's passes over the whole top.
+15 cores, most of it in the two detailed routes.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
