@@ -186,20 +186,33 @@ top-views-handoff:
 # its threshold ECO. Its thread count is pinned, so that its result does not
 # depend on the machine's.
 ECO_CORES ?= 8
+ECO_ROUTE_CORES ?= 12
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) LANE_VIEW_SET=_limited NUM_CORES=$(ECO_CORES)
 ECO_SETTINGS = ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 \
   ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=25 ECO_HOLD_PASSES=200
 
-.PHONY: top-eco
-top-eco: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
+.PHONY: top-eco top-eco-repair top-eco-route
+top-eco: top-eco-repair
+	$(MAKE) top-eco-route
+
+top-eco-repair: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/5_3_eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/5_3_eco_grt.odb $(ECO_RESULTS)/5_3_eco_guides.odb $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) run ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(ECO_SETTINGS) \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
-	$(ECO_FLOW) run ECO_ROUTE_ODB=$(ECO_RESULTS)/5_3_eco_grt.odb ECO_ROUTE_ROUNDS=2 \
+
+# The detailed route takes most of the stage, so it gets more threads,
+# pinned as well.
+top-eco-route:
+	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
+	rm -f $(ECO_RESULTS)/5_3_eco_guides.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) run ECO_GUIDES_ODB=$(ECO_RESULTS)/5_3_eco_grt.odb \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides
+	test -f $(ECO_RESULTS)/5_3_eco_guides.odb
+	$(ECO_FLOW) NUM_CORES=$(ECO_ROUTE_CORES) run ECO_ROUTE_ODB=$(ECO_RESULTS)/5_3_eco_guides.odb ECO_ROUTE_ROUNDS=2 \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
