@@ -187,8 +187,10 @@ top-views-handoff:
 # depend on the machine's.
 ECO_CORES ?= 8
 ECO_ROUTE_CORES ?= 12
+ECO_ROUTE_ROUNDS ?= 2
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(ECO_VARIANT)
+ECO_REPORTS = $(TOP_WORK)/reports/asap7/cal_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) LANE_VIEW_SET=_limited NUM_CORES=$(ECO_CORES)
 ECO_SETTINGS = ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 \
   ECO_HOLD_MARGIN=5 ECO_LANE_HOLD_MARGIN=25 ECO_HOLD_PASSES=200
@@ -208,13 +210,15 @@ top-eco-repair: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.spef
 # pinned as well.
 top-eco-route:
 	test -f $(ECO_RESULTS)/5_3_eco_grt.odb
-	rm -f $(ECO_RESULTS)/5_3_eco_guides.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/5_3_eco_guides.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_REPORTS)/6_eco_drc.rpt $(ECO_REPORTS)/6_eco_route_drc_*.rpt
 	$(ECO_FLOW) run ECO_GUIDES_ODB=$(ECO_RESULTS)/5_3_eco_grt.odb \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides
 	test -f $(ECO_RESULTS)/5_3_eco_guides.odb
-	$(ECO_FLOW) NUM_CORES=$(ECO_ROUTE_CORES) run ECO_ROUTE_ODB=$(ECO_RESULTS)/5_3_eco_guides.odb ECO_ROUTE_ROUNDS=2 \
+	$(ECO_FLOW) NUM_CORES=$(ECO_ROUTE_CORES) run ECO_ROUTE_ODB=$(ECO_RESULTS)/5_3_eco_guides.odb ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) run ECO_RESTORE_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_RESTORE_SOURCE=$(TOP_RESULTS)/6_1_fill.odb \
+	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_restore.tcl RUN_LOG_NAME_STEM=6_eco_restore
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report
