@@ -133,5 +133,55 @@ were the netlists and DEF files written from them. The run was repeated
 after the stitch's last comment was added, and both databases were again
 identical.
 
-The hold margin at lower values, lock-up latches, the transition misses
-and the top with this lane were not run.
+Transition margin (variant ``hc2``)
+-----------------------------------
+
+The last transition repair of the lane is the ``repair_design`` of the
+global route step, on global routing parasitics, with no margin. In ``hc``
+it found nothing to repair. Timed in one session on ``hc``'s tree database
+with the SS libraries, the ``_1286_`` net's worst load read 234.3 ps with
+placement parasitics, 304.8 ps with global routing parasitics and 320.5 ps
+with sign-off's extraction. Over the lane, on the 1,223 pins that the
+global routing estimate put over 200 ps, sign-off read up to 7.4% more. The
+cause is the wire of a long net (y from 14 to 71 um), not the inverter.
+
+``flow/cal_lane/config.mk`` now gives that repair a 10% margin
+(``GLOBAL_ROUTE_SLEW_MARGIN``), which ``pre_global_route.tcl`` sets as
+``SLEW_MARGIN`` for the global route step alone, so that the placement
+repair keeps no margin. Every lane built from now on carries it.
+
+The lane was built again from ``hc``'s tree (copied into variant ``hc2``,
+the same tree), with ``SCAN_ORDER=gate`` on three threads::
+
+   make lane-route lane-finish VARIANT=hc2 NUM_CORES=3 SCAN_ORDER=gate
+   signoff run signoff/cal_lane.toml -D variant=hc2 -j 3 --out build/scanorder/signoff_hc2
+
+The global route's repair put one ``BUFx24`` on the ``_1286_`` net and
+nothing else, hold repair there added 58 cells as in ``hc``, and the
+detailed route converged (5,670, 567, 350, 6, 4, 4, then 0 violations,
+105.8 minutes). The whole route and finish took 115.9 minutes, the sign-off
+run 47.0 and the scan shift 1.2.
+
+==================================  ==============  ==============
+figure (sign-off)                   ``hc``          ``hc2``
+==================================  ==============  ==============
+worst transition at SS              320.5 ps        227.5 ps
+setup at SS                         +135.8 ps       +133.2 ps
+hold at FF                          +5.2 ps         +5.9 ps
+hold cells                          1,154           1,154
+cells, taps and fill apart          20,218          20,219
+cell area                           3,563.8 um2     3,564.2 um2
+checks passed                       26 of 28        27 of 28
+scan shift, 4 chains, 4,880 flops   pass            pass
+==================================  ==============  ==============
+
+The ``hc2`` sign-off ends ``SIGNOFF FAIL`` on ``record`` alone: its cell
+area is outside the 2% band around the recorded lane, which is the base
+order's. That check compares a build with the recorded one, and the gate
+order lane is not the recorded lane. The default lane was not built again
+with the margin. Its worst pin at sign-off was 302.9 ps, so its global
+route estimate may be over the new target and the margin may add a few
+buffers there.
+
+The hold margin at lower values, lock-up latches and the top with this
+lane were not run.

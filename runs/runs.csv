@@ -67,3 +67,5 @@ cal_top_eco_drt_cleared,2026-12-21,cal_top,eco (detailed route),,,,,40,,"guides 
 cal_top_eco_drt_guides,2026-12-21,cal_top,eco (detailed route),,,,,12,,"every net's guides kept: 1990, 137, 94, then 3 and at last 12 Rect Only markers on core_trunk_5_clk M6 after 20 passes (1 h 47 min at 8 threads)"
 cal_top_eco_route_round,2026-12-21,cal_top,eco (detailed route),,,,,0,,"base_vt_eco: round 1 routed core_trunk_5_clk again in its planned guides: 565, 105, 69, 25, 10, 4, 4, 0 violations (1 h 30 min at 8 threads)"
 cal_top_eco_base_vt_eco,2026-12-21,cal_top,eco (result),,,,,0,,"base_vt_eco: 54 nets made by the repairs kept neither wire nor guide after the incremental global route and stayed open; sign-off parasitics (255 unannotated drivers), lvs, slack and electrical failed; scan shift pass; not usable, not recorded"
+cal_lane_hc2_route,2026-12-22,cal_lane,detailed route,,,,,0,,"variant hc2 (SCAN_ORDER=gate, 10% slew margin at the global route repair): one buffer on u_out_fifo/_1286_, 5670 to 0 violations in 105.8 min at 3 threads"
+cal_lane_hc2_signoff,2026-12-22,cal_lane,sign-off (whole),0.1332,0.000,0.0059,,0,3564.2,"variant hc2: SIGNOFF FAIL on record alone (cell area outside 2% of the base order's record), 27 passed; worst transition 227.5 ps at SS; 1154 hold cells; scan shift 4 chains pass"

@@ -42,6 +42,15 @@ export MAX_ROUTING_LAYER = M5
 # routing repairs hold again on its own parasitics.
 export HOLD_SLACK_MARGIN = 12
 
+# The last transition repair runs on global routing parasitics. In the gate
+# order build, sign-off's extraction gave up to 7.4% more on the pins that
+# this estimate put over 200 ps, and 320.5 ps against 304.8 ps on an output
+# FIFO net of 73 loads, over the 320 ps limit. That repair therefore aims
+# 10% below the limit. ORFS would give SLEW_MARGIN to the placement repair
+# as well, so pre_global_route.tcl sets it for this step alone.
+export GLOBAL_ROUTE_SLEW_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+
 # scan: three chains on lane_clk, one on core_clk
 export SCAN_CHAINS = lane_clk 3 core_clk 1
 
