@@ -1,10 +1,13 @@
 Top: ECO stage on the routed top
 ================================
 
-``make top-eco VARIANT=base_vt`` runs ``flow/cal_top/eco.tcl`` and then
-``flow/cal_top/eco_route.tcl`` on the routed and filled top after its
-threshold ECO, at eight threads (``ECO_CORES``), and finishes the result as
-variant ``base_vt_eco`` with the flow's final report and GDS steps. The
+``make top-eco VARIANT=base_vt`` runs ``flow/cal_top/eco.tcl`` at eight
+threads (``ECO_CORES``, ``make top-eco-repair``), then
+``flow/cal_top/eco_guides.tcl`` and ``flow/cal_top/eco_route.tcl``, the
+detailed route at twelve threads (``ECO_ROUTE_CORES``, ``make
+top-eco-route``), on the routed and filled top after its threshold ECO, and
+finishes the result as variant ``base_vt_eco`` with the flow's final report
+and GDS steps. The guides step was added after the first route below. The
 source here is the release build's ``base_vt``
 (commit ``3be049c``, ``runs/release.rst``).
 
@@ -44,8 +47,8 @@ In all 91 cells are new and 27 resized, 238 nets changed and 145 of them
 lost their wires. Detailed placement moved only new and resized cells
 (5.5 um at most), and the incremental global route routed 87 nets, 1.9 mm.
 
-Detailed route
---------------
+First detailed route, eight threads
+-----------------------------------
 
 =========================================  =====================================
 attempt                                    result
@@ -71,37 +74,95 @@ twenty passes from ``5_3_eco_grt.odb`` in a session of their own, with the
 arguments of ``eco_route.tcl``, and the rest of ``eco_route.tcl`` from its
 result. The committed script runs both in one session.
 
-Results
--------
+Results of the first route
+--------------------------
 
-The routed top of the stage is not usable. The incremental global route
-routes only nets that the router had routed before: of the 238 changed nets
-it routed 87, and 54 nets that the repairs made, between cells that
-legalization did not move, kept neither wire nor guide. The detailed router
-skips a net without guides and reports no violation for it, so they are
-open in ``base_vt_eco``: the inputs of 17 of the 37 port buffers, and
-nets of hold, wire and setup buffers. Moving their cells by one unit and
-back, or disconnecting and connecting their pins, in a later session did
-not make the incremental router take them (``rerouting 0 nets``).
+The routed top of the first route is not usable. The incremental global
+route routes only nets that the router had routed before: of the 238
+changed nets it routed 87, and 54 nets that the repairs made, between cells
+that legalization did not move, kept neither wire nor guide. The detailed
+router skips a net without guides and reports no violation for it, so they
+were open: the inputs of 17 of the 37 port buffers, and nets of hold, wire
+and setup buffers. Moving their cells by one unit and back, or
+disconnecting and connecting their pins, in a later session did not make
+the incremental router take them (``rerouting 0 nets``).
 
-``make signoff-top-checks`` on the release build with this variant (sign-off
-with ``--record`` at ``-j 11``, flat timing, scan shift, threshold share,
-size, views) showed it before it ended: sign-off's ``parasitics`` check
-failed on all three corners, the extraction had no parasitics for 255
-drivers, and ``lvs``, ``slack`` and ``electrical`` failed as well. The scan
-shift passed (37 chains, 42,686 flops, through the gates' new buffers),
-the threshold share passed (top LVT 32.5%, SLVT 0%), and the size count
-gave 206,171 placed cells. None of these figures is a sign-off figure of a
-usable top, and none was recorded.
+``make signoff-top-checks`` with that variant showed sign-off's
+``parasitics`` check failing on all three corners (no parasitics for 255
+drivers), and ``lvs``, ``slack`` and ``electrical`` failing as well. The
+scan shift passed (37 chains, 42,686 flops), the threshold share passed
+(top LVT 32.5%, SLVT 0%), and the size count gave 206,171 placed cells.
+None of it was recorded as a sign-off figure.
 
-``eco.tcl`` now stops after its global route when a net with more than one
-pin has neither wire nor guide, and writes the database as
-``5_3_eco_grt_unrouted.odb``. On the stage's own global route it stops with
-54 nets. ``make signoff`` signs the top off as ``VARIANT_vt`` again, without
-the stage. Two ways to route the new nets are open: repairing after
-``global_route -start_incremental``, so that the router sees the nets made
-(the resizer stopped there on routed nets before, RSZ-0074), or guides
-written for each such net over its pins' bounding box.
+Second route
+------------
+
+``flow/cal_top/eco_guides.tcl`` now runs between the repair session and the
+detailed route (``make top-eco-route``). Each multi-pin net with neither
+wire nor guide gets the guides that the global router gives a net in one
+row of cells: its pin layer at each pin's cells, and every layer from M2 to
+the highest pin layer, at least M5, over the cells that cover its pins. It
+stops if a net is left bare. On the same repair database it guided all 54
+nets. The detailed route ran at twelve threads (``ECO_ROUTE_CORES``,
+pinned) from that database, with two rounds:
+
+=========================  ==========================================================
+step                       result
+=========================  ==========================================================
+twenty passes              2,358 (20.7 min), 256, 196, 88, 5, then 3 for seven passes, 20, then 12 Rect Only markers on ``core_trunk_5_clk`` M6
+round 1, that net again    550, 90, 54, 26, 19, then 12 on the same net for fifteen passes
+round 2, that net again    521, 103, 73, then 12 on the same net
+=========================  ==========================================================
+
+The whole route took 3 hours (22:44 to 01:48 on the clock). The markers
+sat where the first route at eight threads had left them, and that route's
+round had cleared them.
+
+A third step, ``eco_restore.tcl``, then copied the net's wire back from the
+source database, on the reasoning that the trunk's rows were free of
+other nets. That was wrong, as the sign-off run below shows, and the step
+was taken out of the flow again.
+
+Sign-off of the second route
+----------------------------
+
+``make -j5 -k signoff-top-checks TOP_CHECK_CORES=9 SIGNED_TOP=base_vt_eco``
+ran on the release build with this variant (sign-off at ``-j 9``). Its
+``--record`` row was not kept, since the variant is not the signed top.
+
+=================  ==========================================================
+check              result
+=================  ==========================================================
+parasitics         pass, every net annotated at all three corners
+slack              hold met at every corner in both modes; setup -21.8 ps at SS on 2 of 8,891 endpoints, ``u_writeback/wt_slice[2]`` into lane 7
+electrical         port buffers in place; one pin over 320 ps, ``rebuffer16684/A`` at 348.5 ps at SS
+routing            83 violations, every one between a core trunk net and a signal net on M6 or M7: 56 with ``core_trunk_5_clk`` (23 shorts among them), 27 with trunk nets 0, 1, 2 and 10 (spacing and end of line)
+lvs                one short, ``core_trunk_5_clk`` with three signal nets
+clocks, bench      pass
+flat timing, FF    hold met, +8.9 ps on ``core_clk`` (release build -41.9 ps), every group met
+flat timing, SS    setup -27.5 ps and -1.6 ps on 2 ``core_clk`` endpoints, the path above
+=================  ==========================================================
+
+Three causes stand out, and none was repaired in this run:
+
+- The setup and transition misses are one net. The repair's wire buffer
+  ``wire16960`` drives ``net16954`` to ``rebuffer16684``, 167 um away, and
+  the incremental global route, which runs with ``-infinite_cap``, gave it
+  guides on M2 alone. The detailed route kept it there, at 115 ps of wire
+  delay. The repair had timed it with placement estimates.
+- The route over the whole top put signal wires beside the five-times-wide
+  trunk wires on M6 and M7, at spacings that the router accepted and the
+  technology LEF's rules do not. The flow's own route had the trunk's
+  rows kept free during global routing, and its routing check passed.
+- Copying the trunk net's old wire back put it onto 23 signal wires that
+  the new route had laid in its row.
+
+The hold repair worked as intended: with 25 ps more hold uncertainty at the
+lanes' clock pins, flat timing at FF meets hold on every group, where the
+release build missed by 41.9 ps. The stage's next attempt needs the
+changed nets globally routed with layer assignment, or guides up to M7 for
+long nets, and a detailed route of the changed nets alone with the trunk's
+wires held and its rows kept closed to signal nets.
 
 Earlier attempt
 ---------------

@@ -69,3 +69,8 @@ cal_top_eco_route_round,2026-12-21,cal_top,eco (detailed route),,,,,0,,"base_vt_
 cal_top_eco_base_vt_eco,2026-12-21,cal_top,eco (result),,,,,0,,"base_vt_eco: 54 nets made by the repairs kept neither wire nor guide after the incremental global route and stayed open; sign-off parasitics (255 unannotated drivers), lvs, slack and electrical failed; scan shift pass; not usable, not recorded"
 cal_lane_hc2_route,2026-12-22,cal_lane,detailed route,,,,,0,,"variant hc2 (SCAN_ORDER=gate, 10% slew margin at the global route repair): one buffer on u_out_fifo/_1286_, 5670 to 0 violations in 105.8 min at 3 threads"
 cal_lane_hc2_signoff,2026-12-22,cal_lane,sign-off (whole),0.1332,0.000,0.0059,,0,3564.2,"variant hc2: SIGNOFF FAIL on record alone (cell area outside 2% of the base order's record), 27 passed; worst transition 227.5 ps at SS; 1154 hold cells; scan shift 4 chains pass"
+cal_top_eco_guides,2026-12-22,cal_top,eco (guides),,,,,,,"eco_guides.tcl on the repair database of base_vt_eco: 54 nets without wire or guide given guides, none left bare"
+cal_top_eco_drt_12t,2026-12-22,cal_top,eco (detailed route),,,,,12,,"12 threads, every net's guides kept: 2358 (20.7 min), 256, 196, 88, 5, 3, then 12 Rect Only on core_trunk_5_clk M6 after 20 passes; rounds 1 and 2 on that net ended at the same 12; 3 h in all"
+cal_top_eco_restore,2026-12-22,cal_top,eco (trunk wire restored),,,,,,,"core_trunk_5_clk's source wire copied back: 23 shorts with signal nets laid in its row; step taken out of the flow"
+cal_top_eco_signoff_12t,2026-12-22,cal_top,sign-off (whole; not kept),-0.0218,,,,83,,"base_vt_eco: hold met everywhere; setup -21.8 ps SS (net16954 167 um on M2 from the incremental global route); 1 pin 348.5 ps; routing 83 (trunk nets vs signal nets on M6/M7), lvs 1 short; parasitics pass"
+cal_top_eco_flat_12t,2026-12-22,cal_top,flat timing,-0.0275,,0.0089,,,,"base_vt_eco: FF hold +8.9 ps core_clk (release -41.9), every group met at FF; SS setup -27.5 and -1.6 ps on 2 core_clk endpoints"

@@ -182,9 +182,10 @@ top-views-handoff:
 # Port buffers, transitions, setup and hold are repaired on the filled
 # database of VARIANT with its extraction, the changed nets are routed again,
 # and the result is finished as flow variant VARIANT_eco, which sign-off
-# reads with -D variant=VARIANT_eco. make signoff runs it on the top after
-# its threshold ECO. Its thread count is pinned, so that its result does not
-# depend on the machine's.
+# reads with -D variant=VARIANT_eco. make signoff does not run it: its
+# route leaves signal wires beside the core trunk that break the LEF's
+# spacing, and long new nets on M2 (runs/cal_top_eco.rst). Its thread
+# counts are pinned, so that its result does not depend on the machine's.
 ECO_CORES ?= 8
 ECO_ROUTE_CORES ?= 12
 ECO_ROUTE_ROUNDS ?= 2
@@ -217,8 +218,6 @@ top-eco-route:
 	$(ECO_FLOW) NUM_CORES=$(ECO_ROUTE_CORES) run ECO_ROUTE_ODB=$(ECO_RESULTS)/5_3_eco_guides.odb ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) run ECO_RESTORE_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_RESTORE_SOURCE=$(TOP_RESULTS)/6_1_fill.odb \
-	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) RUN_SCRIPT=$(ROOT)/flow/cal_top/eco_restore.tcl RUN_LOG_NAME_STEM=6_eco_restore
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report

@@ -19,15 +19,21 @@ to GDS, and its whole sign-off run fails on hold at FF (3 endpoints, up to
 are clean. Setup is met at every corner. Flat timing and the top's clock
 targets are missed as listed under "Open". An ECO stage on the routed top
 (`make top-eco`) repairs the hold, transition and port-buffer misses in its
-session, but its routed result on the release build's top leaves 54 new
-nets open, so it is not part of `make signoff` ([record](runs/cal_top_eco.rst)).
+session. Its second route on the release build's top meets hold in sign-off
+and in flat timing at FF, but it breaks the LEF's spacing beside the core
+trunk and leaves one new long net on M2, so it is not part of `make
+signoff` ([record](runs/cal_top_eco.rst)).
 
 ## Release 1.0
 
 Release 1.0 is the release build: `make signoff` in a clean checkout of
 commit `3be049c`, with `build/` empty ([record](runs/release.rst), release
 note in `doc/release.rst`). It is released from that build with the items
-under "Open" listed, not as a signed-off design.
+under "Open" listed, not as a signed-off design. The flow at later commits
+differs from that build in the lane's transition margin at the global
+route repair, which every lane built since carries, and in the top's ECO
+stage, which `make signoff` does not run. `make signoff` from a clean
+checkout has not been run since the release build.
 
 ## Targets and results
 
@@ -104,13 +110,20 @@ Open (the misses are rows of `signoff/pending` with their figures):
 - The ECO stage (`make top-eco VARIANT=base_vt`) repairs the three items
   above in its session on the release build's top (port buffers,
   transitions, setup with a 20 ps margin, hold with 25 ps more uncertainty
-  at the lanes' clock pins; 91 new and 27 resized cells), and its detailed
-  route ends with no router violation (every net's guides kept, one round
-  on a trunk net). But the incremental global route left 54 of the new nets
-  without guides, which the detailed router skipped, so they are open and
-  the variant fails sign-off's parasitics and LVS checks. The stage now
-  stops on such nets, and it is not part of `make signoff`. A corrected
-  model writer is measured but not built ([record](runs/cal_top_eco.rst)).
+  at the lanes' clock pins; 91 new and 27 resized cells). The nets that the
+  incremental global route leaves without guides now get guides of their
+  own (`eco_guides.tcl`). Routed again at twelve threads and signed off by
+  hand, the result meets hold at every corner and in flat timing at FF
+  (+8.9 ps), and its port buffers are in place. But it misses setup by
+  21.8 ps at SS and the transition limit on one pin (348.5 ps), both on one
+  new 167 um net that the incremental global route put on M2, and the
+  route over the whole top put signal wires beside the core trunk's wide
+  wires that break the LEF's spacing (83 routing violations, one LVS
+  short after the trunk net's old wire was copied back, a step since
+  removed). The next attempt needs layer assignment for the new nets and a
+  detailed route of the changed nets alone with the trunk held
+  ([record](runs/cal_top_eco.rst)). A corrected model writer is measured
+  but not built ([record](runs/cal_top_lane_views.rst)).
 - Top core clock: the lanes' core flops now meet 600 ps (573.2 to
   597.3 ps), but the top registers are padded to them (mean 514.2 ps against
   350 ps), `lms_clk` reaches 509.7 to 544.5 ps against 420 ps, and at FF
@@ -126,11 +139,12 @@ Open (the misses are rows of `signoff/pending` with their figures):
   about 2 ps without a cell, most between neighbours under different clock
   gates ([record](runs/cal_lane_hold_cells.rst)). Chains ordered by gate
   group (`SCAN_ORDER=gate`, off by default) took the routed lane to 1,154
-  hold cells and 61.3% utilization; that lane's sign-off fails on three
-  pins 0.5 ps over the transition limit and on the recorded cell area, no
-  lock-up latch was put in (each change of group meets hold with at most
-  one delay cell), and the top was not built with it
-  ([record](runs/cal_lane_scan_order.rst)).
+  hold cells and 61.3% utilization. With the lane's new 10% transition
+  margin at the global route repair, that lane (variant `hc2`) fails
+  sign-off only on the recorded cell area, which is the position order's
+  lane; its worst transition is 227.5 ps. No lock-up latch was put in
+  (each change of group meets hold with at most one delay cell), and the
+  top was not built with it ([record](runs/cal_lane_scan_order.rst)).
 - Two lane mutants (18 and 96) change nothing at the top's ports, which is
   where the bench sees the lane, and top mutant 19 is equivalent (its flop
   has its data input tied to its reset value). They stay alive.
