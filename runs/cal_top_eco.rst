@@ -149,7 +149,10 @@ Three causes stand out, and none was repaired in this run:
   ``wire16960`` drives ``net16954`` to ``rebuffer16684``, 167 um away, and
   the incremental global route, which runs with ``-infinite_cap``, gave it
   guides on M2 alone. The detailed route kept it there, at 115 ps of wire
-  delay. The repair had timed it with placement estimates.
+  delay. The repair had timed it with placement estimates. In the
+  repair database, eight nets of the repair (its wire buffers' nets among
+  them) span 64 to 169 um with guides on M2 and M3 alone, while the long
+  nets that the router had routed before keep guides up to M7.
 - The route over the whole top put signal wires beside the five-times-wide
   trunk wires on M6 and M7, at spacings that the router accepted and the
   technology LEF's rules do not. The flow's own route had the trunk's
