@@ -127,8 +127,12 @@ Sign-off of the second route
 ----------------------------
 
 ``make -j5 -k signoff-top-checks TOP_CHECK_CORES=9 SIGNED_TOP=base_vt_eco``
-ran on the release build with this variant (sign-off at ``-j 9``). Its
-``--record`` row was not kept, since the variant is not the signed top.
+ran on the release build with this variant (sign-off at ``-j 9``, 57
+minutes, DRC the longest at 3,433 s). Sign-off ended ``SIGNOFF FAIL``: 24
+checks passed, routing, DRC and LVS failed, and slack and electrical
+failed on items that the pending rows of the release build's top cover.
+Its ``--record`` row was not kept, since the variant is not the signed
+top.
 
 =================  ==========================================================
 check              result
@@ -138,6 +142,9 @@ slack              hold met at every corner in both modes; setup -21.8 ps at SS 
 electrical         port buffers in place; one pin over 320 ps, ``rebuffer16684/A`` at 348.5 ps at SS
 routing            83 violations, every one between a core trunk net and a signal net on M6 or M7: 56 with ``core_trunk_5_clk`` (23 shorts among them), 27 with trunk nets 0, 1, 2 and 10 (spacing and end of line)
 lvs                one short, ``core_trunk_5_clk`` with three signal nets
+drc                8 markers (M7.AUX.3, M7.W.3) at x = 114.6 um, y = 79.0 to 79.5 um, where the copied trunk wire's M7 meets ``net16423`` (one of the M7 shorts)
+scan shift         pass, 37 chains, 42,686 flops
+threshold share    pass, top SLVT 0%, LVT 32.5%
 clocks, bench      pass
 flat timing, FF    hold met, +8.9 ps on ``core_clk`` (release build -41.9 ps), every group met
 flat timing, SS    setup -27.5 ps and -1.6 ps on 2 ``core_clk`` endpoints, the path above

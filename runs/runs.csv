@@ -72,5 +72,5 @@ cal_lane_hc2_signoff,2026-12-22,cal_lane,sign-off (whole),0.1332,0.000,0.0059,,0
 cal_top_eco_guides,2026-12-22,cal_top,eco (guides),,,,,,,"eco_guides.tcl on the repair database of base_vt_eco: 54 nets without wire or guide given guides, none left bare"
 cal_top_eco_drt_12t,2026-12-22,cal_top,eco (detailed route),,,,,12,,"12 threads, every net's guides kept: 2358 (20.7 min), 256, 196, 88, 5, 3, then 12 Rect Only on core_trunk_5_clk M6 after 20 passes; rounds 1 and 2 on that net ended at the same 12; 3 h in all"
 cal_top_eco_restore,2026-12-22,cal_top,eco (trunk wire restored),,,,,,,"core_trunk_5_clk's source wire copied back: 23 shorts with signal nets laid in its row; step taken out of the flow"
-cal_top_eco_signoff_12t,2026-12-22,cal_top,sign-off (whole; not kept),-0.0218,,,,83,,"base_vt_eco: hold met everywhere; setup -21.8 ps SS (net16954 167 um on M2 from the incremental global route); 1 pin 348.5 ps; routing 83 (trunk nets vs signal nets on M6/M7), lvs 1 short; parasitics pass"
+cal_top_eco_signoff_12t,2026-12-22,cal_top,sign-off (whole; not kept),-0.0218,,,,83,,"base_vt_eco: SIGNOFF FAIL, 24 passed; hold met everywhere; setup -21.8 ps SS (net16954 167 um on M2 from the incremental global route); 1 pin 348.5 ps; routing 83 (trunk nets vs signal nets on M6/M7), lvs 1 short, drc 8 M7 markers at the copied trunk wire; parasitics pass; scan shift pass"
 cal_top_eco_flat_12t,2026-12-22,cal_top,flat timing,-0.0275,,0.0089,,,,"base_vt_eco: FF hold +8.9 ps core_clk (release -41.9), every group met at FF; SS setup -27.5 and -1.6 ps on 2 core_clk endpoints"
