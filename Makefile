@@ -182,8 +182,9 @@ size:
 # they write their figures to runs/signoff.csv, which make release then
 # compares. The top is signed off as VARIANT_vt, the routed top after its
 # threshold ECO. The ECO stage of port buffers, transitions, setup and hold
-# (make top-eco VARIANT=VARIANT_vt) is not part of it yet: its global route
-# left new nets without guides, which the detailed router skipped.
+# (make top-eco VARIANT=VARIANT_vt) is not part of it: its route broke the
+# trunk's spacing (runs/cal_top_eco.rst), and the flow itself now buffers
+# the scan_out ports and repairs hold into the lanes with a margin.
 CHECK_CORES ?= 4
 TOP_CHECK_CORES ?= 9
 SIGNED_TOP = $(VARIANT)_vt

@@ -93,6 +93,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_HOLD_PASSES = 200
+# more hold margin at the lanes' clock pins (grt_repair.tcl), in ps
+export REPAIR_LANE_HOLD_MARGIN = 35
 # Signal wires keep off a band along the notch (notch_band.tcl) and off the
 # core trunk's rows (trunk_reserve.tcl), and the trunk's nets get planned
 # guides in those rows after the repair (trunk_guides.tcl).

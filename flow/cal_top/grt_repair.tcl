@@ -70,12 +70,25 @@ report_state "after setup repair"
 # The delay cells are free for hold, as after the tree. The passes are
 # capped, because the weight bus feeds all eight lanes and a hold buffer for
 # one lane costs the far lanes setup.
+# Hold at the lanes' inputs needs more than the margin. The trunk's
+# estimate from placement puts the lanes' clock earlier than its extraction
+# does, and the lanes' views read hold at their inputs kinder than flat
+# timing: the release build met hold here and missed it by 26.4 ps in
+# sign-off and by 41.9 ps in flat timing, at FF, into lanes 0 and 1. The
+# lanes' clock pins therefore carry REPAIR_LANE_HOLD_MARGIN more hold
+# uncertainty for this repair. A pin's uncertainty replaces its clock's, so
+# the pins repeat the flow mode's setup uncertainty of their clocks.
+set lane_clock_pins [get_pins {u_lane*/core_clk u_lane*/lane_clk}]
+set_clock_uncertainty -setup 30 $lane_clock_pins
+set_clock_uncertainty -hold [expr {10 + $::env(REPAIR_LANE_HOLD_MARGIN)}] $lane_clock_pins
+report_state "with the lanes' hold margin"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_passes $::env(REPAIR_HOLD_PASSES) -max_buffer_percent 10 -verbose
 set_dont_use [get_lib_cells */HB*]
 reroute hold
 report_state "after hold repair"
+unset_clock_uncertainty -setup -hold $lane_clock_pins
 
 # transitions again
 # The setup repair removes buffers on the scan enable's tree, whose pins are

@@ -184,7 +184,9 @@ top-views-handoff:
 # and the result is finished as flow variant VARIANT_eco, which sign-off
 # reads with -D variant=VARIANT_eco. make signoff does not run it: its
 # route leaves signal wires beside the core trunk that break the LEF's
-# spacing, and long new nets on M2 (runs/cal_top_eco.rst). Its thread
+# spacing, and long new nets on M2 (runs/cal_top_eco.rst), and the flow
+# itself now buffers the scan_out ports (scan_outputs.tcl) and repairs
+# hold into the lanes with a margin (grt_repair.tcl). Its thread
 # counts are pinned, so that its result does not depend on the machine's.
 ECO_CORES ?= 8
 ECO_ROUTE_CORES ?= 12
@@ -224,9 +226,11 @@ top-eco-route:
 	$(ECO_FLOW) do-gds
 
 # threshold ECO on the routed top
-# Setup repair by threshold swaps alone on the routed database of VARIANT,
-# with its extraction, finished as variant VARIANT_vt. The swaps keep every
-# footprint, so no wire changes and only the GDS is written again.
+# Setup and transition repair by threshold swaps alone on the routed
+# database of VARIANT, with its extraction, finished as variant VARIANT_vt.
+# The swaps keep every footprint, so no wire changes and only the GDS is
+# written again. The setup margin of 25 ps covers flat timing, which read
+# the release build's top 14.4 ps worse at SS than sign-off's lane views.
 VT_VARIANT = $(VARIANT)_vt
 VT_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(VT_VARIANT)
 VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(VT_VARIANT) LANE_VIEW_SET=_limited
@@ -235,7 +239,7 @@ VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(VT_VARIANT) LANE_VIEW_SET=_limited
 top-vt-eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(VT_RESULTS)
 	rm -f $(VT_RESULTS)/5_route.odb
-	$(VT_FLOW) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SETUP_MARGIN=10 ECO_PASSES=10 \
+	$(VT_FLOW) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SETUP_MARGIN=25 ECO_SLEW_MARGIN=3 ECO_PASSES=10 \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	test -f $(VT_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(VT_RESULTS)/5_route.sdc

@@ -80,7 +80,54 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     break
   }
 }
+report_state "after setup swaps"
+
+# transitions
+# A pin over the transition limit less ECO_SLEW_MARGIN percent gets the
+# driver of its net swapped to its LVT twin, which drives the same wire
+# with a sharper edge. The limit is the libraries' 320 ps; the routed
+# release build missed it by 2.2 ps at one pin behind an RVT buffer. The
+# violators are read from the checker's report, and a line that names a
+# violation and does not parse stops the stage.
+set slew_limit [expr {320.0 * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set_max_transition $slew_limit [current_design]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match {*VIOLATED*} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)(?:\s+\([^)]*\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      utl::error FLW 996 "unparsed transition report line: $line"
+    }
+    lappend pins $pin
+  }
+  set swaps 0
+  foreach pin [lsort -unique $pins] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      regsub {/[^/]+$} [get_full_name $driver] {} name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set twin [faster [$inst getMaster]]
+      if {$twin ne ""} {
+        $inst swapMaster $twin
+        incr swaps
+      }
+    }
+  }
+  utl::info FLW 997 "transition pass $pass: [llength [lsort -unique $pins]] pins over [format %.1f $slew_limit] ps, $swaps drivers swapped"
+  if {!$swaps} {
+    break
+  }
+}
 report_state after
+report_check_types -max_slew -violators
 
 # every change a swap of flavour
 proc stem {name} {
