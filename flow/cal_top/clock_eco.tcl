@@ -1,0 +1,86 @@
+# clock skew ECO on the routed top, by threshold swaps of clock buffers
+# The routed top's extraction puts the lanes' core flops 64 ps (SS) and
+# 76 ps (FF) after the top's registers in the mean, where the tree step,
+# from its estimates, had padded the top's registers to the lanes. At FF
+# this misses hold into lanes 0 and 1: scan_in[3] and scan_in[7] and the
+# weight bus, whose launch follows the top's registers and whose capture
+# follows the trunk. The trunk buffers and the delay chains at the tree's
+# root carry no data, so swapping their flavour moves clock arrivals alone,
+# and every footprint and wire stays as routed.
+#
+# CLOCK_ECO_SWAPS lists instance:flavour pairs. Each instance must hold the
+# LVT master of its cell, or the stage stops. The list in the make target:
+#  - SLVT on the trunk buffers from the root down to lanes 0 to 3
+#    (core_trunk_0 to _7): lanes 0 to 3 come earlier, 17 ps at FF;
+#  - RVT on the buffers that feed lanes 4 to 7 alone (core_trunk_8 to _11),
+#    which gives them back what the shared stages took, plus about 10 ps at
+#    SS, since lane 7's outputs and weight bus carry the top's least setup
+#    slack;
+#  - RVT on two buffers of each delay chain, core_gated_clk's and lms_clk's,
+#    which moves the top's registers and lms_clk alike, 4 ps later at FF.
+# These were chosen by timing the routed top of the sign-off run at SS and
+# FF with its extraction and the lanes' views, one step at a time.
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(ECO_ODB)
+
+# The routed database holds only the flavours that the flow used; SLVT's
+# abstract comes from the platform's list, which ASAP7_USE_VT extends.
+set block [ord::get_db_block]
+set lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) *_SL_1x_*.lef]
+if {$lef eq ""} {
+  utl::error FLW 980 "no SLVT cell abstract in ADDITIONAL_LEFS; the stage needs ASAP7_USE_VT with SLVT"
+}
+if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $lef
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(CAL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc report_state {stage} {
+  puts "clock_eco $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach pin {u_lane0/core_clk u_lane3/core_clk u_lane4/core_clk u_lane7/core_clk {u_align/data_in[406]$_DFF_P_/CLK}} {
+    puts [format "clock arrival, latest corner: %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+  }
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+}
+report_state before
+
+set swaps 0
+foreach pair $::env(CLOCK_ECO_SWAPS) {
+  if {![regexp {^([^:]+):(SL|R)$} $pair -> name flavour]} {
+    utl::error FLW 981 "unparsed swap $pair"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 982 "no instance $name in the routed top"
+  }
+  set master [$inst getMaster]
+  if {![regsub {_ASAP7_75t_L$} [$master getName] "_ASAP7_75t_$flavour" twin_name]} {
+    utl::error FLW 983 "$name is [$master getName], not an LVT cell"
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+    utl::error FLW 984 "no twin $twin_name of the same width for $name"
+  }
+  $inst swapMaster $twin
+  incr swaps
+}
+utl::info FLW 985 "$swaps clock buffers swapped to another threshold flavour"
+report_state after
+write_db $::env(RESULTS_DIR)/5_route.odb
