@@ -180,14 +180,15 @@ size:
 # placement and the lane's checks CHECK_CORES, the top's sign-off
 # TOP_CHECK_CORES. SIGNOFF_FLAGS goes to both sign-off runs; with --record
 # they write their figures to runs/signoff.csv, which make release then
-# compares. The top is signed off as VARIANT_vt, the routed top after its
-# threshold ECO. The ECO stage of port buffers, transitions, setup and hold
-# (make top-eco VARIANT=VARIANT_vt) is not part of it: its route broke the
-# trunk's spacing (runs/cal_top_eco.rst), and the flow itself now buffers
-# the scan_out ports and repairs hold into the lanes with a margin.
+# compares. The top is signed off as VARIANT_vt_ck, the routed top after
+# its threshold ECO and its clock skew ECO, both swaps of flavour that leave
+# every wire as routed. The ECO stage of port buffers, transitions, setup
+# and hold (make top-eco VARIANT=VARIANT_vt) is not part of it: its route
+# broke the trunk's spacing (runs/cal_top_eco.rst), and the flow itself now
+# buffers the scan_out ports and repairs hold into the lanes with a margin.
 CHECK_CORES ?= 4
 TOP_CHECK_CORES ?= 9
-SIGNED_TOP = $(VARIANT)_vt
+SIGNED_TOP = $(VARIANT)_vt_ck
 SIGNED_TOP_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(SIGNED_TOP)
 .PHONY: signoff signoff-lane-route signoff-lane-checks signoff-top-place signoff-top-build
 signoff:
@@ -219,6 +220,7 @@ signoff-top-build:
 	$(MAKE) --no-print-directory top-final-views
 	$(MAKE) --no-print-directory top-finish
 	$(MAKE) --no-print-directory top-vt-eco
+	$(MAKE) --no-print-directory top-clock-eco
 
 # release bars of both levels, against the recorded figures
 .PHONY: release

@@ -128,7 +128,7 @@ top-cts-estimate: $(TOP_RESULTS)/4_cts.odb
 # flat timing
 # The top with every lane as its netlist and parasitics, one session a corner,
 # after both levels are routed. The Liberty lists are the flow's, without the
-# lane's own views.
+# lane's own views, with SLVT added for the trunk of the clock skew ECO.
 LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
@@ -143,7 +143,7 @@ flat-timing:
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  list=$$(echo $$corner | sed 's/slow/SLOW_LIB_FILES/; s/fast/FAST_LIB_FILES/'); \
-	  libs="$$({ $(LANE_FLOW) print-$$list; $(TOP_FLOW) print-$$list; } | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/cal_lane_[a-z_]*\.lib$$')"; \
+	  libs="$$({ $(LANE_FLOW) print-$$list; $(TOP_FLOW) ASAP7_USE_VT="LVT RVT SLVT" print-$$list; } | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/cal_lane_[a-z_]*\.lib$$')"; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
 	    FLAT_TOP_SPEF="$(TOP_SPEF)" FLAT_LANE_SPEF="$(LANE_SPEF)" FLAT_SDC=constraints/cal_top.sdc \
 	    FLAT_OUT=$(FLAT_OUT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
