@@ -74,3 +74,12 @@ cal_top_eco_drt_12t,2026-12-22,cal_top,eco (detailed route),,,,,12,,"12 threads,
 cal_top_eco_restore,2026-12-22,cal_top,eco (trunk wire restored),,,,,,,"core_trunk_5_clk's source wire copied back: 23 shorts with signal nets laid in its row; step taken out of the flow"
 cal_top_eco_signoff_12t,2026-12-22,cal_top,sign-off (whole; not kept),-0.0218,,,,83,,"base_vt_eco: SIGNOFF FAIL, 24 passed; hold met everywhere; setup -21.8 ps SS (net16954 167 um on M2 from the incremental global route); 1 pin 348.5 ps; routing 83 (trunk nets vs signal nets on M6/M7), lvs 1 short, drc 8 M7 markers at the copied trunk wire; parasitics pass; scan shift pass"
 cal_top_eco_flat_12t,2026-12-22,cal_top,flat timing,-0.0275,,0.0089,,,,"base_vt_eco: FF hold +8.9 ps core_clk (release -41.9), every group met at FF; SS setup -27.5 and -1.6 ps on 2 core_clk endpoints"
+cal_lane_signoff_38c2919,2026-12-22,cal_lane,sign-off (whole),0.129,0.000,0.0087,0,0,3822.6,"make signoff at 38c2919 from a clean clone: SIGNOFF PASS 26 checks with --record; figures equal the release build's"
+cal_top_grt_38c2919,2026-12-22,cal_top,global route,-0.0719,,0.0109,0,,,"make signoff at 38c2919: repair in the step with 35 ps more hold uncertainty at the lanes' clock pins; setup -71.8 ps after the setup repair; 743 cells"
+cal_top_drt_38c2919,2026-12-22,cal_top,detailed route,,,,,0,,"make signoff at 38c2919: 14656 2092 1283 82 49 46 46 then 0; 46 min at 12 threads"
+cal_top_vt_eco_38c2919,2026-12-22,cal_top,threshold ECO,-0.0074,,-0.0182,,,,"base_vt: 1843 swaps; flow mode setup -165.3 to -7.4 ps"
+cal_top_signoff_38c2919,2026-12-22,cal_top,sign-off (whole),0.0197,,-0.0182,,0,3453.4,"base_vt: SIGNOFF FAIL 27 passed, slack alone (hold at FF, scan_in[3] into lane 0 and scan_in[7] into lane 1); electrical, routing, lvs, drc pass"
+cal_top_flat_38c2919,2026-12-22,cal_top,flat timing (routed),0.0073,,-0.0321,,,,"base_vt: SS setup +7.3 hold +14.7; FF hold -32.1 ps on 16 core_clk endpoints into lanes 0 and 1"
+cal_top_clock_eco_7617fb1,2026-12-22,cal_top,clock skew ECO,-0.0194,,0.0019,,,,"base_vt_ck: SLVT on core_trunk_0..7, RVT on core_trunk_8..11 and core_delay_1 2 16 17; flow mode setup -19.4 ps on u_lane7/core_rst_n"
+cal_top_signoff_base_vt_ck,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0019,,0,3453.4,"base_vt_ck: SIGNOFF PASS 28 checks with --record; 130.3 mW; IR 1.78%"
+cal_top_flat_base_vt_ck,2026-12-22,cal_top,flat timing (routed),0.0063,,-0.0120,,,,"base_vt_ck: SS setup +6.3 hold +13.0; FF hold -12.0 ps on scan_in[3] into lane 0; top registers mean 525.6 ps at SS"
