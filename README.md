@@ -11,18 +11,20 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 
 ![routed top of the release build (variant base_vt) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**The design is not signed off.** The lane signs off (`SIGNOFF PASS`, with
-the release bars) from a clean checkout. The top is built by the same run
-to GDS, and its whole sign-off run fails on hold at FF (3 endpoints, up to
-26.4 ps) and electrical (one pin 2.2 ps over the transition limit, and the
-`scan_out` ports without a port buffer), while its routing, LVS and DRC
-are clean. Setup is met at every corner. Flat timing and the top's clock
-targets are missed as listed under "Open". An ECO stage on the routed top
-(`make top-eco`) repairs the hold, transition and port-buffer misses in its
-session. Its second route on the release build's top meets hold in sign-off
-and in flat timing at FF, but it breaks the LEF's spacing beside the core
-trunk and leaves one new long net on M2, so it is not part of `make
-signoff` ([record](runs/cal_top_eco.rst)).
+**Both levels pass `signoff`; flat timing still misses one hold endpoint.**
+`make signoff` from a clean clone of commit `38c2919` built both levels.
+The lane passed (`SIGNOFF PASS`, 26 checks). The top failed only on hold
+at FF (-18.2 ps, 2 endpoints). The clock skew ECO (`make top-clock-eco`,
+threshold swaps of clock buffers, no wire changed) was then run on the same
+databases and followed by the top's checks, at commit `7617fb1`. The result
+is `SIGNOFF PASS cal_top: 28 passed` (variant `base_vt_ck`), with setup
++19.5 ps at SS and hold +1.9 ps at FF. Flat timing of that top misses
+hold at FF by 12.0 ps on one endpoint (`scan_in[3]` into lane 0). The
+lanes' views read hold 11 to 19 ps kinder than flat timing does, so
+sign-off passes on views that are known to be kind there. The top's core
+clock targets are still missed ([record](runs/cal_top_closure.rst)).
+`make signoff` at `7617fb1` runs these stages in this order, but nobody has
+run it in one go from a clean checkout.
 
 ## Release 1.0
 
@@ -46,24 +48,24 @@ figures are in the records of `runs/`. RTL freeze stands at `ac7cde9`.
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; `--release`: `SIGNOFF PASS`, 28 passed, record within its bars | release build, `make lane-signoff SIGNOFF_FLAGS=--record` and `signoff run --release` |
-| top sign-off | `SIGNOFF PASS` | not signed off. `--release`: `SIGNOFF FAIL`, 25 checks passed; slack fails on hold at FF and electrical on one transition and the `scan_out` port buffers; routing, LVS and DRC pass and failed only on pending rows that still described v6b (since removed) | release build, `signoff run --release -D variant=base_vt`, [record](runs/release.rst) |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, with `--record` (variant `base_vt_ck`, after the clock skew ECO); before the ECO (`base_vt` of `make signoff` at `38c2919`): `SIGNOFF FAIL`, slack alone | `make signoff-top-checks SIGNED_TOP=base_vt_ck` on the clean clone's databases, commit `7617fb1`, [record](runs/cal_top_closure.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, release build |
 | bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% | sign-off runs of the release build |
 | mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); with the bench of `3be049c`, lane 28/30 and 17/20, top 29/30 and 18/20 | `signoff run --only mutants` at both levels, and the release build's sign-off runs |
 | gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of the release build |
 | lane setup and hold, every mode and corner, routed | met | setup +129.0 ps at SS, hold +8.7 ps at FF (a converter input in `scan_shift`, with its -30 ps minimum input delay) | lane sign-off run of the release build |
-| top setup and hold, routed (lane models), both modes | met | setup +10.3 ps at SS, +222.4 ps at TT, +327.8 ps at FF; hold -26.4 ps at FF (3 of 8,872 endpoints), +10.4 ps at TT, +20.4 ps at SS | release build, top sign-off with `--record` |
-| top transitions | 320 ps | 1 pin over at SS (322.2 ps), none at TT and FF | release build, top sign-off |
-| flat timing across the hierarchy | met at SS and FF | SS: setup -4.1 ps (4 endpoints), hold +20.4 ps; FF: setup +316.4 ps, hold -41.9 ps (21 `core_clk` endpoints into lanes 0 and 1) and -6.3 ps (one `lane0_clk` scan input) | `make flat-timing` in the release build |
+| top setup and hold, routed (lane models), both modes | met | setup +19.5 ps at SS, +221.0 ps at TT, +326.9 ps at FF; hold +1.9 ps at FF, +9.0 ps at TT, +13.0 ps at SS | `base_vt_ck` sign-off, commit `7617fb1` |
+| top transitions | 320 ps | no pin over at any corner | `base_vt_ck` sign-off |
+| flat timing across the hierarchy | met at SS and FF | SS: setup +6.3 ps, hold +13.0 ps; FF: setup +318.4 ps, hold -12.0 ps on one endpoint (`scan_in[3]` into lane 0) | `make signoff-flat SIGNED_TOP=base_vt_ck`, commit `7617fb1` |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 280.3 to 299.1 ps, `lane_half_clk` 284.7 to 298.0 ps; FF 168.5 to 183.7 ps and 174.3 to 188.0 ps | `make lane-clocks` in the release build, [record](runs/cal_lane_clocks.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 18.8 ps at SS and 15.1 ps at FF; 13.3 ps at exchanging flops at SS, 14.9 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 13.3 ps at SS (means 290.8 and 290.7 ps) | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +11.7 ps at SS, -1.1 ps at FF | the same |
 | lane's own `core_clk` insertion | (part of the 600 ps below) | 170.6 to 180.6 ps at SS, 98.4 to 110.4 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 573.2 to 597.3 ps (eight lanes within 24.1 ps); top registers mean 514.2 ps, latest 526.8 ps; FF: lanes 381.9 to 406.6 ps, top mean 311.7 ps | `make flat-timing` in the release build |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 529.4 to 598.2 ps; top registers mean 525.6 ps; FF: lanes mean 383.0 ps, top 315.4 ps | the same |
 | core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 514.2 ps (top) and 582.5 ps (lanes) at SS, 311.7 and 391.0 ps at FF; the script's all-register skew (566.1 ps) counts the enable flops at the tree's root | the same |
-| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 509.7 to 544.5 ps at SS (mean 527.8 ps, 13.6 ps from `core_clk`'s top mean); FF 302.5 to 340.7 ps | the same |
-| clock transition | 60 ps | 28.7 ps at the top | release build, top sign-off |
+| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 521.3 to 550.0 ps at SS (mean 537.8 ps, 12.2 ps from `core_clk`'s top mean) | the same |
+| clock transition | 60 ps | 26.9 ps at the top | `base_vt_ck` sign-off |
 | top routing, DRC, LVS | clean | routing: no violation (detailed route ended at 0 in its tenth pass); LVS: pass; DRC: no violation in the deck's 303 of 1,512 windows (191,334 markers in rules that stock blocks break too, not judged) | release build, top sign-off |
 | static IR drop | 0.8% lane, 2.2% top | lane 0.42%; top 1.78% | sign-off runs |
 | power | none | lane 10.84 mW; top 130.3 mW, 117.1 mW of it in the macros (TT, bench workload) | sign-off runs |
@@ -95,35 +97,17 @@ views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- Top hold at FF: 3 endpoints miss by up to 26.4 ps in sign-off with the
-  lanes' models (`scan_in[3]` and `scan_in[7]` into lanes 0 and 1, one
-  weight bit into lane 0), and flat timing misses hold by up to 41.9 ps on
-  21 `core_clk` endpoints into lanes 0 and 1. The lanes' models read hold
-  at their inputs 11 to 19 ps kinder than flat timing, because the model
-  writer leaves the derates out of its checks and the clock ports get an
-  ideal edge ([record](runs/cal_top_lane_views.rst)).
-- Top electrical: one pin 2.2 ps over the transition limit at SS, and the
-  37 `scan_out` ports are driven straight by the AND gates with
-  `scan_enable`, with no port buffer after them.
-- Flat timing at SS misses setup by 4.1 ps on 4 `core_clk` endpoints that
-  sign-off with the lanes' models meets (+10.3 ps), for the same two causes.
-- The ECO stage (`make top-eco VARIANT=base_vt`) repairs the three items
-  above in its session on the release build's top (port buffers,
-  transitions, setup with a 20 ps margin, hold with 25 ps more uncertainty
-  at the lanes' clock pins; 91 new and 27 resized cells). The nets that the
-  incremental global route leaves without guides now get guides of their
-  own (`eco_guides.tcl`). Routed again at twelve threads and signed off by
-  hand, the result meets hold at every corner and in flat timing at FF
-  (+8.9 ps), and its port buffers are in place. But it misses setup by
-  21.8 ps at SS and the transition limit on one pin (348.5 ps), both on one
-  new 167 um net that the incremental global route put on M2, and the
-  route over the whole top put signal wires beside the core trunk's wide
-  wires that break the LEF's spacing (83 routing violations, one LVS
-  short after the trunk net's old wire was copied back, a step since
-  removed). The next attempt needs layer assignment for the new nets and a
-  detailed route of the changed nets alone with the trunk held
-  ([record](runs/cal_top_eco.rst)). A corrected model writer is measured
-  but not built ([record](runs/cal_top_lane_views.rst)).
+- Flat timing at FF misses hold by 12.0 ps on one endpoint (`scan_in[3]`
+  into lane 0), which sign-off with the lanes' views meets by 1.9 ps. The
+  views read hold at the lanes' inputs 11 to 19 ps kinder than flat timing
+  ([record](runs/cal_top_lane_views.rst)); the corrected view writer is
+  not built. The skew between the top's registers and the lanes' core
+  flops (64 ps at SS, 76 ps at FF before the ECO) comes from the tree
+  step's estimates and is compensated by the clock skew ECO on the routed
+  database, not fixed at its cause ([record](runs/cal_top_closure.rst)).
+- The ECO stage with new cells (`make top-eco`) is not part of `make
+  signoff`: its route broke the trunk's spacing
+  ([record](runs/cal_top_eco.rst)).
 - Top core clock: the lanes' core flops now meet 600 ps (573.2 to
   597.3 ps), but the top registers are padded to them (mean 514.2 ps against
   350 ps), `lms_clk` reaches 509.7 to 544.5 ps against 420 ps, and at FF
