@@ -1,4 +1,6 @@
-# clock skew ECO on the routed top, by threshold swaps of clock buffers
+# clock skew and hold ECO on the routed top, by swaps of masters that keep
+# every wire: threshold swaps of clock buffers, then hold swaps of port
+# buffers
 # The routed top's extraction puts the lanes' core flops 64 ps (SS) and
 # 76 ps (FF) after the top's registers in the mean, where the tree step,
 # from its estimates, had padded the top's registers to the lanes. At FF
@@ -82,5 +84,78 @@ foreach pair $::env(CLOCK_ECO_SWAPS) {
   incr swaps
 }
 utl::info FLW 985 "$swaps clock buffers swapped to another threshold flavour"
+report_state "after the clock swaps"
+
+# hold swaps on data paths
+# Flat timing of the routed top at FF, after the clock swaps, misses hold by
+# 12.0 ps on scan_in[3] into lane 0's scan flops, and meets scan_in[7] into
+# lane 1 by 1.9 ps and scan_in[34] into u_align by 3.1 ps. The lanes'
+# capture clock comes about 100 ps after the port's reference register, and
+# the lanes' views read these pins 11 to 19 ps kinder than flat timing, so
+# the top's own timing here meets them. Each of the three paths passes its
+# port buffer, a BUFx2, and HB2xp67 has that cell's width and rails and the
+# BUFx2's pin shapes at every point where the router reached these three,
+# so the swap keeps every wire as routed. It moves lane 0's path by 18.5 ps
+# at FF, and flat timing's worst hold at FF to +6.5 ps, with setup at SS
+# unchanged (+6.3 ps).
+#
+# HOLD_ECO_SWAPS lists instance:master pairs. The stage stops unless both
+# masters are buffers in the Liberty read, the new one has the old one's
+# size, and every access point that the router used
+# lies on a shape of the same pin and layer in the new master.
+proc on_pin {mterm layer point} {
+  lassign $point x y
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $layer} continue
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set hold_swaps 0
+foreach pair [expr {[info exists ::env(HOLD_ECO_SWAPS)] ? $::env(HOLD_ECO_SWAPS) : {}}] {
+  if {![regexp {^([^:]+):(\S+)$} $pair -> name master_name]} {
+    utl::error FLW 962 "unparsed hold swap $pair"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 963 "no instance $name in the routed top"
+  }
+  set master [$inst getMaster]
+  set twin [[ord::get_db] findMaster $master_name]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    utl::error FLW 964 "no master $master_name of the size of [$master getName] for $name"
+  }
+  foreach cell [list [$master getName] $master_name] {
+    set liberty [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$liberty eq "" || ![$liberty is_buffer]} {
+      utl::error FLW 961 "$cell is not a buffer in the Liberty read, so $name can't be swapped for hold"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set twin_mterm [$twin findMTerm [$mterm getName]]
+    if {$twin_mterm eq "NULL"} {
+      utl::error FLW 965 "$master_name has no pin [$mterm getName] for $name"
+    }
+    set points [$iterm getPrefAccessPoints]
+    if {![llength $points] && [$iterm getNet] ne "NULL"} {
+      utl::error FLW 966 "$name/[$mterm getName] has no access point of the router"
+    }
+    foreach point $points {
+      if {![on_pin $twin_mterm [$point getLayer] [$point getPoint]]} {
+        utl::error FLW 967 "$name/[$mterm getName]: the access point at [$point getPoint] is off the pin of $master_name"
+      }
+    }
+  }
+  utl::info FLW 968 "$name: [$master getName] to $master_name"
+  $inst swapMaster $twin
+  incr hold_swaps
+}
+utl::info FLW 969 "$hold_swaps data-path cells swapped for hold"
 report_state after
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -246,21 +246,25 @@ top-vt-eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 	$(VT_FLOW) do-finish
 	$(VT_FLOW) do-gds
 
-# clock skew ECO on the routed top
-# Threshold swaps of trunk and delay-chain buffers on VARIANT_vt, with its
-# extraction, finished as VARIANT_vt_ck (clock_eco.tcl gives the cause and
-# the list). The variant adds SLVT to the flavours, for the trunk's cells.
+# clock skew and hold ECO on the routed top
+# Threshold swaps of trunk and delay-chain buffers, then hold swaps of three
+# port buffers, on VARIANT_vt with its extraction, finished as VARIANT_vt_ck
+# (clock_eco.tcl gives the causes and the checks). The variant adds SLVT to the flavours, for the trunk's cells.
 CK_VARIANT = $(VT_VARIANT)_ck
 CK_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(CK_VARIANT)
 CK_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(CK_VARIANT) LANE_VIEW_SET=_limited ASAP7_USE_VT="LVT RVT SLVT"
 CLOCK_ECO_SWAPS = $(foreach n,0 1 2 3 4 5 6 7,core_trunk_$(n):SL) $(foreach n,8 9 10 11,core_trunk_$(n):R) \
   $(foreach n,1 2 16 17,core_delay_$(n):R)
+# Port buffers of the scan_in ports that flat timing at FF finds short of
+# hold or within 4 ps of it (scan_in[3], [7] and [34]), swapped for the delay
+# cell of their width.
+HOLD_ECO_SWAPS = $(foreach n,1089 1093 1086,input$(n):HB2xp67_ASAP7_75t_R)
 
 .PHONY: top-clock-eco
 top-clock-eco: $(VT_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(CK_RESULTS)
 	rm -f $(CK_RESULTS)/5_route.odb
-	$(CK_FLOW) run ECO_ODB=$(VT_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_ECO_SWAPS="$(CLOCK_ECO_SWAPS)" \
+	$(CK_FLOW) run ECO_ODB=$(VT_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_ECO_SWAPS="$(CLOCK_ECO_SWAPS)" HOLD_ECO_SWAPS="$(HOLD_ECO_SWAPS)" \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco
 	test -f $(CK_RESULTS)/5_route.odb
 	cp $(VT_RESULTS)/5_route.sdc $(CK_RESULTS)/5_route.sdc
