@@ -95,9 +95,11 @@ report_state "after the clock swaps"
 # the top's own timing here meets them. Each of the three paths passes its
 # port buffer, a BUFx2, and HB2xp67 has that cell's width and rails and the
 # BUFx2's pin shapes at every point where the router reached these three,
-# so the swap keeps every wire as routed. It moves lane 0's path by 18.5 ps
-# at FF, and flat timing's worst hold at FF to +6.5 ps, with setup at SS
-# unchanged (+6.3 ps).
+# so the swap keeps every wire as routed. On scan_in[3], which drives lane
+# 0's pin directly, the lane's limit of 60 ps of input transition at SS
+# allows the LVT cell alone (59.6 ps; the RVT one gives 73.4 ps). With it,
+# flat timing's worst hold at FF moves from -12.0 to +1.0 ps, with setup at
+# SS unchanged (+6.3 ps); the RVT cell would give +6.5 ps.
 #
 # HOLD_ECO_SWAPS lists instance:master pairs. The stage stops unless both
 # masters are buffers in the Liberty read, the new one has the old one's

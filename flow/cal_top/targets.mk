@@ -257,8 +257,10 @@ CLOCK_ECO_SWAPS = $(foreach n,0 1 2 3 4 5 6 7,core_trunk_$(n):SL) $(foreach n,8 
   $(foreach n,1 2 16 17,core_delay_$(n):R)
 # Port buffers of the scan_in ports that flat timing at FF finds short of
 # hold or within 4 ps of it (scan_in[3], [7] and [34]), swapped for the delay
-# cell of their width.
-HOLD_ECO_SWAPS = $(foreach n,1089 1093 1086,input$(n):HB2xp67_ASAP7_75t_R)
+# cell of their width. scan_in[3]'s drives lane 0's pin, whose views allow
+# 60 ps of transition at SS: the RVT cell gives 73.4 ps there, the LVT one
+# 59.6 ps.
+HOLD_ECO_SWAPS = input1089:HB2xp67_ASAP7_75t_L input1093:HB2xp67_ASAP7_75t_R input1086:HB2xp67_ASAP7_75t_R
 
 .PHONY: top-clock-eco
 top-clock-eco: $(VT_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
