@@ -101,12 +101,14 @@ not exist yet.
      - Clock-gate dividers with a twin gate on the source branch.
      - ``make lane-clocks`` on the release build's routed lane: the
        exchanging flops of ``lane_clk`` and ``lane_half_clk`` lie within
-       13.3 ps of each other at SS and 14.9 ps at FF. Pass. The top's pair ``core_clk`` and ``lms_clk``, by flat
-       timing of the release build's routed top (variant base_vt) at SS:
-       ``core_clk`` registers at a mean of 514.2 ps, ``lms_clk`` registers
-       at 509.7 to 544.5 ps (mean 527.8 ps), within 80 ps of each other.
-       Pass for the pair; ``lms_clk``'s insertion is over its own limit
-       (see R12).
+       13.3 ps of each other at SS and 14.9 ps at FF. Pass. The top's pair
+       ``core_clk`` and ``lms_clk``, by flat timing of the routed top of
+       ``make signoff`` (variant base_vt_ck, after the clock skew ECO) at
+       SS: ``core_clk`` top registers at a mean of 525.6 ps, ``lms_clk``
+       registers at 521.3 to 550.0 ps (mean 537.8 ps), within 80 ps of
+       each other; at FF 315.4 ps and 307.5 to 337.7 ps. Pass for the
+       pair; ``lms_clk``'s insertion is over its own limit at SS (see
+       R12).
    * - R9
      - An even IR split left the top short. The SRAMs put 2.4 W/mm2 into the
        left leg, which drops about 2 to 4% at the top.
@@ -140,14 +142,16 @@ not exist yet.
      - minor
      - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
        350 ps, lane core flops at 330 to 400 ps.
-     - Flat timing of the release build's routed top (variant base_vt) at
-       SS: the LVT trunk of ``BUFx16f`` at five times the minimum width on
-       M6 and M7 brings the eight lanes' core flops to 573.2 to 597.3 ps,
-       within 600 ps, and the top registers to a mean of 514.2 ps, padded
-       to the lanes (mean 582.5 ps), so that exchanging flops are within
-       100 ps in the mean at SS (68.3 ps) and FF (79.3 ps). Top flops miss
-       300 to 350 ps, and ``lms_clk`` misses 420 ps (509.7 to 544.5 ps).
-       Open (``signoff/pending``, row ``top_core_clock``).
+     - Flat timing of the routed top of ``make signoff`` (variant
+       base_vt_ck) at SS: the trunk of ``BUFx16f`` at five times the
+       minimum width on M6 and M7, SLVT from the root to lanes 0 to 3 and
+       RVT on the branch to lanes 4 to 7 after the clock skew ECO, brings
+       the eight lanes' core flops to 529.4 to 598.2 ps, within 600 ps,
+       and the top registers to a mean of 525.6 ps, padded to the lanes
+       (mean 562.1 ps), so that exchanging flops are within 100 ps in the
+       mean at SS (36.5 ps) and FF (67.6 ps: 315.4 and 383.0 ps). Top
+       flops miss 300 to 350 ps, and ``lms_clk`` misses 420 ps (521.3 to
+       550.0 ps). Open (``signoff/pending``, row ``top_core_clock``).
    * - R13
      - Taken from the ideal edge, the output budget left -28 ps after an RVT
        flop (1,000 - 500 - 30 ps).
@@ -155,10 +159,10 @@ not exist yet.
      - None needed. Port budgets count from the mean clock arrival at the
        port registers, which leaves 470 ps, and the output register lines
        the notch edge.
-     - Sign-off constraint and slack checks of the release build's top
-       (variant base_vt) in ``func``: the constraints pass, and setup is met
-       at every corner (+10.3 ps at SS), the output ports of the stream
-       included. Pass.
+     - Sign-off constraint and slack checks of the routed top of ``make
+       signoff`` (variant base_vt_ck) in ``func``: the constraints pass, and
+       setup is met at every corner (+19.5 ps at SS, on a path from lane 7
+       into ``u_align``), the stream's output ports included. Pass.
    * - R14
      - ``adc_half_clk`` has no timing relation to the capture registers, so
        input hold can pass sign-off and fail in silicon when it runs ahead of

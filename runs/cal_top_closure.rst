@@ -205,3 +205,6 @@ What failed or was not checked
   ``lms_clk``) stay missed (``signoff/pending``, ``top_core_clock``).
 - ``make signoff`` at ``7617fb1`` was not run in one go from a clean
   checkout; its stages were, in two runs on one clone.
+
+Afterwards: the flat hold miss at FF was closed by hold swaps of three port
+buffers in the same ECO stage (runs/cal_top_hold_eco.rst).

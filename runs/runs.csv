@@ -83,3 +83,9 @@ cal_top_flat_38c2919,2026-12-22,cal_top,flat timing (routed),0.0073,,-0.0321,,,,
 cal_top_clock_eco_7617fb1,2026-12-22,cal_top,clock skew ECO,-0.0194,,0.0019,,,,"base_vt_ck: SLVT on core_trunk_0..7, RVT on core_trunk_8..11 and core_delay_1 2 16 17; flow mode setup -19.4 ps on u_lane7/core_rst_n"
 cal_top_signoff_base_vt_ck,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0019,,0,3453.4,"base_vt_ck: SIGNOFF PASS 28 checks with --record; 130.3 mW; IR 1.78%"
 cal_top_flat_base_vt_ck,2026-12-22,cal_top,flat timing (routed),0.0063,,-0.0120,,,,"base_vt_ck: SS setup +6.3 hold +13.0; FF hold -12.0 ps on scan_in[3] into lane 0; top registers mean 525.6 ps at SS"
+cal_lane_signoff_00c0e06,2026-12-22,cal_lane,sign-off (whole),,,,,0,,"run A, make signoff from a clean clone of 00c0e06: SIGNOFF PASS 26 checks; lane to GDS in 29 min"
+cal_top_signoff_00c0e06,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0019,,0,3453.4,"run A, base_vt_ck: SIGNOFF PASS 28 checks; runs/signoff.csv equal to that of 7617fb1; make signoff 2 h 29 min"
+cal_top_flat_00c0e06,2026-12-22,cal_top,flat timing (routed),0.0063,,-0.0120,,,,"run A, base_vt_ck: FF hold -12.0 ps on scan_in[3] into lane 0's scan flop; SS setup +6.3"
+cal_top_hold_swaps_trial_ae85e0d,2026-12-22,cal_top,clock and hold ECO,0.0195,,,,,,"run B: HB2xp67 RVT on input1089 1093 1086; electrical fails at u_lane0/scan_in[3] 73.4 ps against 60; flat FF hold +6.5; stopped"
+cal_top_signoff_1a6b88d,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0103,,0,3453.4,"run C on run A's databases: HB2xp67 LVT on input1089, RVT on input1093 and input1086; SIGNOFF PASS 28 checks with --record; transition 59.6 ps at u_lane0/scan_in[3]"
+cal_top_flat_1a6b88d,2026-12-22,cal_top,flat timing (routed),0.0063,,0.0010,,,,"run C: FF hold +1.0 setup +318.4; SS setup +6.3 hold +28.7; fails on the clock rows alone (top_core_clock)"

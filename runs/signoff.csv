@@ -19,7 +19,7 @@ cal_top,core_area_um2,143652
 cal_top,die_area_um2,144639
 cal_top,excepted_endpoints,4528
 cal_top,exceptions,13
-cal_top,hold_slack_ns,0.001907
+cal_top,hold_slack_ns,0.010282
 cal_top,max_delays_ns,11
 cal_top,multicycles,3
 cal_top,period_ns,1

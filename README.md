@@ -11,20 +11,20 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 
 ![routed top of the release build (variant base_vt) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**Both levels pass `signoff`; flat timing still misses one hold endpoint.**
-`make signoff` from a clean clone of commit `38c2919` built both levels.
-The lane passed (`SIGNOFF PASS`, 26 checks). The top failed only on hold
-at FF (-18.2 ps, 2 endpoints). The clock skew ECO (`make top-clock-eco`,
-threshold swaps of clock buffers, no wire changed) was then run on the same
-databases and followed by the top's checks, at commit `7617fb1`. The result
-is `SIGNOFF PASS cal_top: 28 passed` (variant `base_vt_ck`), with setup
-+19.5 ps at SS and hold +1.9 ps at FF. Flat timing of that top misses
-hold at FF by 12.0 ps on one endpoint (`scan_in[3]` into lane 0). The
-lanes' views read hold 11 to 19 ps kinder than flat timing does, so
-sign-off passes on views that are known to be kind there. The top's core
-clock targets are still missed ([record](runs/cal_top_closure.rst)).
-`make signoff` at `7617fb1` runs these stages in this order, but nobody has
-run it in one go from a clean checkout.
+**Both levels pass `signoff`, and flat timing meets setup and hold at SS
+and FF; the top's core clock insertion targets are still missed.**
+`make signoff` from a clean clone of commit `00c0e06`, with `build/` empty,
+ran in one go in 2 h 29 min (run A). The lane passed (`SIGNOFF PASS`, 26
+checks) and the top passed (`SIGNOFF PASS`, 28 checks, variant
+`base_vt_ck`, after its clock skew ECO), with the same figures as the run
+of `7617fb1`. The clock matrix, scan shift, size, views and SLVT checks
+passed too. Flat timing missed hold at FF by 12.0 ps on one endpoint
+(`scan_in[3]` into lane 0). The ECO stage then swapped three `scan_in`
+port buffers for delay cells of the same width, with every wire kept
+(commit `1a6b88d`). It ran on run A's databases, followed by every top
+check (run C). The top again ended `SIGNOFF PASS` (28 checks), with hold at FF now +10.3 ps, and flat timing now meets setup and hold at both corners (FF hold +1.0 ps, SS setup +6.3 ps). Its clock rows still fail on the listed core clock targets ([record](runs/cal_top_hold_eco.rst)).
+`make signoff` at `1a6b88d` runs these stages in this order, but has not
+been run in one go from a clean checkout.
 
 ## Release 1.0
 
@@ -35,48 +35,51 @@ under "Open" listed, not as a signed-off design. The flow at later commits
 differs from that build in the lane's transition margin at the global
 route repair, which every lane built since carries, and in the top's ECO
 stage, which `make signoff` does not run. `make signoff` from a clean
-checkout has not been run since the release build.
+checkout has run since then at `38c2919` and at `00c0e06` (run A above).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "Release build" is the
-run above (lane variant `base`, top variant `base_vt`, commit `3be049c`).
-The top's sign-off runs were made by hand on the release build's databases
+Figures come from the runs named in the last column. Run A is `make
+signoff` from a clean clone of `00c0e06`, run C the hold swaps and the top's
+checks on run A's databases at `1a6b88d` ([record](runs/cal_top_hold_eco.rst)).
+"Release build" is the run above (lane variant `base`, top variant
+`base_vt`, commit `3be049c`).
+The release build's top sign-off runs were made by hand on its databases
 ([record](runs/release.rst)). Earlier variants of the top and their
 figures are in the records of `runs/`. RTL freeze stands at `ac7cde9`.
 
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; `--release`: `SIGNOFF PASS`, 28 passed, record within its bars | release build, `make lane-signoff SIGNOFF_FLAGS=--record` and `signoff run --release` |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, with `--record` (variant `base_vt_ck`, after the clock skew ECO); before the ECO (`base_vt` of `make signoff` at `38c2919`): `SIGNOFF FAIL`, slack alone | `make signoff-top-checks SIGNED_TOP=base_vt_ck` on the clean clone's databases, commit `7617fb1`, [record](runs/cal_top_closure.rst) |
+| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (run A, lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed, record within its bars | run A (`make signoff`, clean clone of `00c0e06`); release build |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, with `--record` (variant `base_vt_ck`, after the clock skew and hold ECO); run A, before the hold swaps: `SIGNOFF PASS`, 28 passed | run C (`make signoff-top-checks` on run A's databases, commit `1a6b88d`), [record](runs/cal_top_hold_eco.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, release build |
 | bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% | sign-off runs of the release build |
 | mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); with the bench of `3be049c`, lane 28/30 and 17/20, top 29/30 and 18/20 | `signoff run --only mutants` at both levels, and the release build's sign-off runs |
 | gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of the release build |
 | lane setup and hold, every mode and corner, routed | met | setup +129.0 ps at SS, hold +8.7 ps at FF (a converter input in `scan_shift`, with its -30 ps minimum input delay) | lane sign-off run of the release build |
-| top setup and hold, routed (lane models), both modes | met | setup +19.5 ps at SS, +221.0 ps at TT, +326.9 ps at FF; hold +1.9 ps at FF, +9.0 ps at TT, +13.0 ps at SS | `base_vt_ck` sign-off, commit `7617fb1` |
-| top transitions | 320 ps | no pin over at any corner | `base_vt_ck` sign-off |
-| flat timing across the hierarchy | met at SS and FF | SS: setup +6.3 ps, hold +13.0 ps; FF: setup +318.4 ps, hold -12.0 ps on one endpoint (`scan_in[3]` into lane 0) | `make signoff-flat SIGNED_TOP=base_vt_ck`, commit `7617fb1` |
+| top setup and hold, routed (lane models), both modes | met | setup +19.5 ps at SS, +221.0 ps at TT, +326.9 ps at FF; hold +10.3 ps at FF (`apb_pstrb[2]`), +21.3 ps at TT, +37.7 ps at SS; `scan_shift` met | run C |
+| top transitions | 320 ps (60 ps at the lanes' data pins, from their views) | no pin over at any corner; worst 59.6 ps at SS at `u_lane0/scan_in[3]`, against the lane pin's 60 ps | run C |
+| flat timing across the hierarchy | met at SS and FF | SS: setup +6.3 ps, hold +28.7 ps; FF: setup +318.4 ps, hold +1.0 ps (`scan_in[3]` into lane 0); before the hold swaps (run A) FF hold -12.0 ps on that endpoint | `make signoff-flat` in run C; run A |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 280.3 to 299.1 ps, `lane_half_clk` 284.7 to 298.0 ps; FF 168.5 to 183.7 ps and 174.3 to 188.0 ps | `make lane-clocks` in the release build, [record](runs/cal_lane_clocks.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 18.8 ps at SS and 15.1 ps at FF; 13.3 ps at exchanging flops at SS, 14.9 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 13.3 ps at SS (means 290.8 and 290.7 ps) | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +11.7 ps at SS, -1.1 ps at FF | the same |
 | lane's own `core_clk` insertion | (part of the 600 ps below) | 170.6 to 180.6 ps at SS, 98.4 to 110.4 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 529.4 to 598.2 ps; top registers mean 525.6 ps; FF: lanes mean 383.0 ps, top 315.4 ps | the same |
-| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 514.2 ps (top) and 582.5 ps (lanes) at SS, 311.7 and 391.0 ps at FF; the script's all-register skew (566.1 ps) counts the enable flops at the tree's root | the same |
-| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 521.3 to 550.0 ps at SS (mean 537.8 ps, 12.2 ps from `core_clk`'s top mean) | the same |
-| clock transition | 60 ps | 26.9 ps at the top | `base_vt_ck` sign-off |
-| top routing, DRC, LVS | clean | routing: no violation (detailed route ended at 0 in its tenth pass); LVS: pass; DRC: no violation in the deck's 303 of 1,512 windows (191,334 markers in rules that stock blocks break too, not judged) | release build, top sign-off |
-| static IR drop | 0.8% lane, 2.2% top | lane 0.42%; top 1.78% | sign-off runs |
-| power | none | lane 10.84 mW; top 130.3 mW, 117.1 mW of it in the macros (TT, bench workload) | sign-off runs |
-| SLVT share at each level | at most 25% | lane 0%; top 0% (LVT 32.6%, lane LVT 52.1%) | `scripts/check_vt_share.py` on the final databases |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 529.4 to 598.2 ps; top registers mean 525.6 ps (missed); FF: lanes mean 383.0 ps, top 315.4 ps | flat timing, run C |
+| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 525.6 ps (top) and 562.1 ps (lanes) at SS, 315.4 and 383.0 ps at FF; the script's all-register skew (567.1 ps at SS) counts the enable flops at the tree's root and fails | flat timing, run C |
+| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 521.3 to 550.0 ps at SS (mean 537.8 ps, 12.2 ps from `core_clk`'s top mean; missed); FF 307.5 to 337.7 ps | flat timing, run C |
+| clock transition | 60 ps | 26.9 ps at the top (TT) | run C |
+| top routing, DRC, LVS | clean | routing: 0 opens, shorts and rule violations; LVS: pass; DRC: no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run C |
+| static IR drop | 0.8% lane, 2.2% top | lane 0.42%; top 1.78% | run A (lane), run C (top) |
+| power | none | lane 10.84 mW; top 130.3 mW, 117.1 mW of it in the macros (TT, bench workload) | run A (lane), run C (top) |
+| SLVT share at each level | at most 25% | lane 0% (LVT 52.1%); top 8 cells, 0.0% (LVT 33.3%) | `scripts/check_vt_share.py`, run A (lane), run C (top) |
 | lane utilization | plan 54% at placement | 53.9% placed, 65.7% routed (cells without fill) | lane sign-off run of the release build |
 | channels between lanes | 12 um (plan), lane pitch 91 um | 11.7 um, lane pitch 90.3 um | the top's floorplan |
 | die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs |
-| cells | about 190,000 placed cells and 8 SRAMs | 206,080 placed cells (8 lanes of 22,710 and the top's 24,400, with 18,338 buffers and 30,722 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size` |
+| cells | about 190,000 placed cells and 8 SRAMs | 206,092 placed cells (8 lanes of 22,710 and the top's 24,412, with 18,340 buffers and 30,732 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run A |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
 | crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass (on the crossing report of the top's release run) | sign-off crossings, then `scripts/check_clock_matrix.py` |
-| scan chains shift | every chain | 37 of 37 chains, 42,686 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py` |
+| scan chains shift | every chain | 37 of 37 chains, 42,686 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run C |
 
 The lane misses the requirements' estimate of about 22,000 cells: it has
 17,708 cells after synthesis, before scan and timing repair, about 20% under
@@ -97,22 +100,30 @@ views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- Flat timing at FF misses hold by 12.0 ps on one endpoint (`scan_in[3]`
-  into lane 0), which sign-off with the lanes' views meets by 1.9 ps. The
-  views read hold at the lanes' inputs 11 to 19 ps kinder than flat timing
-  ([record](runs/cal_top_lane_views.rst)); the corrected view writer is
-  not built. The skew between the top's registers and the lanes' core
-  flops (64 ps at SS, 76 ps at FF before the ECO) comes from the tree
-  step's estimates and is compensated by the clock skew ECO on the routed
-  database, not fixed at its cause ([record](runs/cal_top_closure.rst)).
+- `make signoff` at the current flow (`1a6b88d`) has not run in one go
+  from a clean checkout: run A ran it at `00c0e06`, and run C the changed
+  ECO stage and every top check after it on run A's databases. `make
+  signoff` exits with an error as long as flat timing's clock rows fail
+  (next item), though every sign-off run in it passes.
+- Flat timing meets setup and hold with thin margins (FF hold +1.0 ps on
+  `scan_in[3]` into lane 0, whose transition is 59.6 ps against the lane
+  pin's 60 ps). The lanes' views read hold at the lanes' inputs 11 to 19 ps
+  kinder than flat timing ([record](runs/cal_top_lane_views.rst)), and the
+  corrected view writer is not built, so the top's sign-off alone would not
+  have seen the miss. The skew between the top's registers and the lanes'
+  core flops comes from the tree step's estimates and is compensated on
+  the routed database by the clock skew ECO, not fixed at its cause
+  ([record](runs/cal_top_closure.rst)).
 - The ECO stage with new cells (`make top-eco`) is not part of `make
   signoff`: its route broke the trunk's spacing
   ([record](runs/cal_top_eco.rst)).
-- Top core clock: the lanes' core flops now meet 600 ps (573.2 to
-  597.3 ps), but the top registers are padded to them (mean 514.2 ps against
-  350 ps), `lms_clk` reaches 509.7 to 544.5 ps against 420 ps, and at FF
-  the lanes' flops come 79 ps after the top registers in the mean. The
-  trunk is LVT; the wire's resistance, not the stage count, sets its delay.
+- Top core clock: the lanes' core flops meet 600 ps (529.4 to 598.2 ps at
+  SS), but the top registers are padded to them (mean 525.6 ps against
+  350 ps), `lms_clk` reaches 521.3 to 550.0 ps against 420 ps, and flat
+  timing's all-register skew row (567.1 ps against 100 ps) counts the
+  enable flops at the tree's root. Flat timing therefore fails on its
+  clock rows (run C). The wire's resistance, not the stage count, sets the
+  trunk's delay.
 - The last transition repair after global routing gives back setup on the
   far lanes' weight bus (+0.4 to -55.1 ps in the repair session); the
   threshold ECO on the routed top wins it back.
@@ -140,10 +151,6 @@ Open (the misses are rows of `signoff/pending` with their figures):
   limit, because the placer's rebuffering of the 21.5 fF `test_mode` pins
   stops (RSZ-2008); the tree step and everything after it read the limited
   models.
-- `make signoff` itself ended with errors: its two sign-off runs were
-  refused (`--release` with `--record`) and made by hand on the same
-  databases, and with the top's sign-off refused, the top's clock matrix
-  check had no crossing report (it was then run on the release run's).
 - The bench's reset edges: from random starts, asynchronous clears whose
   reset input started low saw no edge; the bench drives every reset high at
   time 0, and all 240 run and seed pairs pass.
@@ -166,14 +173,17 @@ The whole sign-off, from a clean checkout with `build/` empty, is
 
 It builds the lane to GDS, places the top while the lane is routed, then
 builds the top's tree and route with the routed lane's views, repairs the
-routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`), and
+routed top by threshold swaps (`make top-vt-eco`, variant `base_vt`), then
+by swaps of clock buffers and of three port buffers that keep every wire
+(`make top-clock-eco`, variant `base_vt_ck`, the one signed off), and
 runs the lane's clock report, both levels' whole sign-off, the clock matrix
 check on both crossing reports, flat timing, scan shift, the SLVT share,
 the size count and the hand-off views. It fails if any of them fails.
 `SIGNOFF_FLAGS` is optional; with `--record` each sign-off run writes its
 figures to `runs/signoff.csv`, and `make release` then runs the release bars
 of both levels against them. The release build took 4 hours 56 minutes on
-15 cores, most of it in the two detailed routes.
+15 cores, most of it in the two detailed routes; run A took 2 hours 29
+minutes.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
