@@ -9,7 +9,7 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 `fakeram7_256x32` SRAMs, writes the weights back and sends a 512-bit stream of
 32 samples per core clock. Control is APB4.
 
-![routed top of the release build (variant base_vt) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
+![routed top of run C (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
 **Both levels pass `signoff`, and flat timing meets setup and hold at SS
 and FF; the top's core clock insertion targets are still missed.**
