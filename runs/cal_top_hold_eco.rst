@@ -190,3 +190,9 @@ What failed or was not checked
   views, which the top's sign-off reads, stay 11 to 19 ps kind at the
   lanes' inputs; flat timing is the check that sees these paths.
 - Flat timing's clock rows stay failed (``top_core_clock``).
+- The swap lists name instances of this build. ``make signoff`` pins its
+  thread counts, and run A repeated the earlier build, but a build made
+  another way can name or place these cells differently; the stage then
+  stops on a missing instance or an access point off the new pin, or, for
+  a same-named cell on another path, swaps a buffer that needs no delay.
+  Flat timing would show any path left short.
