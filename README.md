@@ -22,7 +22,10 @@ passed too. Flat timing missed hold at FF by 12.0 ps on one endpoint
 (`scan_in[3]` into lane 0). The ECO stage then swapped three `scan_in`
 port buffers for delay cells of the same width, with every wire kept
 (commit `1a6b88d`). It ran on run A's databases, followed by every top
-check (run C). The top again ended `SIGNOFF PASS` (28 checks), with hold at FF now +10.3 ps, and flat timing now meets setup and hold at both corners (FF hold +1.0 ps, SS setup +6.3 ps). Its clock rows still fail on the listed core clock targets ([record](runs/cal_top_hold_eco.rst)).
+check (run C). The top again ended `SIGNOFF PASS` (28 checks), with hold
+at FF now +10.3 ps. Flat timing now meets setup and hold at both corners
+(FF hold +1.0 ps, SS setup +6.3 ps); its clock rows still fail on the
+listed core clock targets ([record](runs/cal_top_hold_eco.rst)).
 `make signoff` at `1a6b88d` runs these stages in this order, but has not
 been run in one go from a clean checkout.
 
