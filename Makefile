@@ -297,6 +297,10 @@ ci-bad-inputs:
 	  LANE_SPEF=tests/cases/flat_timing_one_net.spef FLAT_CORNERS=slow FLAT_OUT=$(ROOT)/build/flat/bad_reference > build/flat/bad_reference.log 2>&1
 	grep "flat_timing: apb_clk reaches no register of the top" build/flat/bad_reference.log
 	! python3 scripts/check_clock_matrix.py --config signoff/cal_lane.toml tests/cases/crossings_unsynchronized.tsv
+	tclsh scripts/clock_rows.tcl tests/cases/clock_rows_open.txt tests/cases/clock_rows_listed.pending
+	! tclsh scripts/clock_rows.tcl tests/cases/clock_rows_open.txt tests/cases/clock_rows_unlisted.pending
+	! tclsh scripts/clock_rows.tcl tests/cases/clock_rows_met.txt tests/cases/clock_rows_listed.pending
+	! tclsh scripts/clock_rows.tcl tests/cases/clock_rows_lane_missed.txt tests/cases/clock_rows_listed.pending
 	$(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run RUN_SCRIPT=$(ROOT)/tests/cases/clocks_deep_tree.tcl RUN_LOG_NAME_STEM=build
 	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow INSERTION_LIMITS="lane_clk 350" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_insertion
 	! $(ORFS) DESIGN_CONFIG=$(ROOT)/tests/cases/clocks_deep_tree.mk WORK_HOME=$(ROOT)/build/matrix/clocks_case run VIEW_CORNER=slow FORWARDED="adc_half_clk lane_clk u_stage_*" RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_forwarded

@@ -3,6 +3,8 @@
 # lanes' Liberty views, so only this run sees the paths and the clock arrivals
 # that cross a lane's edge.
 
+source [file join [file dirname [info script]] clock_rows.tcl]
+
 proc stop {message} {
   puts "flat_timing: $message"
   exit 1
@@ -49,6 +51,7 @@ file mkdir $out
 set report $out/flat_timing_$corner.rpt
 set channel [open $report w]
 set failures {}
+set pending_file [input_files FLAT_PENDING]
 
 # libraries
 # The cells' Liberty must come first: the first library read sets the units
@@ -351,6 +354,7 @@ foreach n $lane_numbers {
 set clock_lines [list [format "%-20s %9s %8s %8s %8s %8s %9s %6s %s" clock registers least mean most skew insertion skew ""] \
   [format "%-20s %9s %8s %8s %8s %8s %9s %6s" "" "" ps ps ps ps limit limit]]
 set clock_misses 0
+set judged {}
 foreach row $rows {
   lassign $row label clock unit insertion_limit skew_limit
   set units [expr {$unit eq "lanes" ? [lmap n $lane_numbers {string cat u_lane $n}] : [list $unit]}]
@@ -375,12 +379,17 @@ foreach row $rows {
   }
   if {$verdict ne ""} {
     incr clock_misses
-    lappend failures "$label:$verdict"
   }
+  lappend judged [list $label [string trim $verdict]]
   lappend clock_lines [format "%-20s %9d %8s %8s %8s %8s %9s %6s %s" $label [llength $group] \
     [ps $least] [ps $mean] [ps $most] [ps $skew] $insertion_limit $skew_limit [string trim $verdict]]
 }
 set core [lsort -real [dict get $times {core_clk all}]]
+if {[catch {judge_clock_rows $judged $pending_file} result]} {
+  stop $result
+}
+lassign $result clock_failures opens
+lappend failures {*}$clock_failures
 
 # port references
 set reference_lines [list [format "%-10s %9s %8s %8s %s" clock registers mean off register] \
@@ -400,7 +409,11 @@ set summary [list "flat timing, corner $corner, func mode" "" \
   "port references, the top's registers only" {*}$reference_lines ""]
 if {[llength $failures]} {
   lappend summary "FAIL" {*}[lmap failure $failures {string cat "  " $failure}]
-} else {
+}
+if {[llength $opens]} {
+  lappend summary "OPEN" {*}[lmap open $opens {string cat "  " $open}]
+}
+if {![llength $failures] && ![llength $opens]} {
   lappend summary "PASS"
 }
 puts [join $summary \n]
@@ -437,7 +450,7 @@ if {[file exists $csv]} {
 lappend lines [join [list $corner [ps [lindex [dict get $worst setup] 0]] [ps [dict get $total setup]] \
   [ps [lindex [dict get $worst hold] 0]] [ps [dict get $total hold]] $unannotated_nets [llength $spef_misses] \
   [ps [lindex $core 0]] [ps [lindex $core end]] [ps [expr {[lindex $core end] - [lindex $core 0]}]] $clock_misses \
-  [expr {[llength $failures] ? "fail" : "pass"}]] ,]
+  [expr {[llength $failures] ? "fail" : [llength $opens] ? "open" : "pass"}]] ,]
 set channel [open $csv w]
 puts $channel [join [list $header {*}[lsort $lines]] \n]
 close $channel

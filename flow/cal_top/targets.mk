@@ -136,6 +136,7 @@ TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_OUT ?= $(ROOT)/build/flat
 FLAT_CORNERS ?= slow fast
 FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_PENDING ?= signoff/pending
 
 .PHONY: flat-timing top-cts-estimate
 flat-timing:
@@ -146,7 +147,7 @@ flat-timing:
 	  libs="$$({ $(LANE_FLOW) print-$$list; $(TOP_FLOW) ASAP7_USE_VT="LVT RVT SLVT" print-$$list; } | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/cal_lane_[a-z_]*\.lib$$')"; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
 	    FLAT_TOP_SPEF="$(TOP_SPEF)" FLAT_LANE_SPEF="$(LANE_SPEF)" FLAT_SDC=constraints/cal_top.sdc \
-	    FLAT_OUT=$(FLAT_OUT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	    FLAT_OUT=$(FLAT_OUT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_PENDING=$(FLAT_PENDING) \
 	    sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status

@@ -182,6 +182,11 @@ by swaps of clock buffers and of three port buffers that keep every wire
 runs the lane's clock report, both levels' whole sign-off, the clock matrix
 check on both crossing reports, flat timing, scan shift, the SLVT share,
 the size count and the hand-off views. It fails if any of them fails.
+Flat timing reports a miss of its rows `core_clk, top`, `core_clk, all`
+and `lms_clk` as open, and passes, while `signoff/pending` lists
+`top_core_clock`, as sign-off does with its own pending rows
+(`scripts/clock_rows.tcl`). A miss of any other row fails, and so does the
+listed row once all three are met.
 `SIGNOFF_FLAGS` is optional; with `--record` each sign-off run writes its
 figures to `runs/signoff.csv`, and `make release` then runs the release bars
 of both levels against them. The release build took 4 hours 56 minutes on
@@ -196,7 +201,7 @@ top-picture-gds` run those steps alone.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 with pytest.
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, Tcl.
 
 | folder | contents |
 |---|---|
