@@ -151,9 +151,14 @@ Open (the misses are rows of `signoff/pending` with their figures):
   bench of sign-off's coverage and mutant checks, which a release does not
   count.
 - The top's placement reads the lanes' models without the input transition
-  limit, because the placer's rebuffering of the 21.5 fF `test_mode` pins
-  stops (RSZ-2008); the tree step and everything after it read the limited
-  models.
+  limit; the tree step and everything after it read the limited models.
+  With the limits, the timing-driven placer stops (RSZ-2008) because its
+  rebuffering picks from the resizer's pruned buffer list (BUFx2 to BUFx6f,
+  RVT), none of which drives a lane's 21 to 26 fF `test_mode` pin under
+  60 ps at SS. Global placement with pruning off ran through and took the
+  placed top from -257.3 to +85.3 ps of func setup, but its tree step ended
+  8.1 ps short with 1,363 hold buffers; the change is not in the flow
+  ([record](runs/cal_top_place_limited.rst)).
 - The bench's reset edges: from random starts, asynchronous clears whose
   reset input started low saw no edge; the bench drives every reset high at
   time 0, and all 240 run and seed pairs pass.
