@@ -217,7 +217,7 @@ close $stream
 if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> lane_insertion]} {
   utl::error FLW 960 "no max_clock_tree_path on core_clk in $view"
 }
-utl::info FLW 961 "lane core flops [format %.1f $lane_insertion] ps after the lane pin"
+utl::info FLW 978 "lane core flops [format %.1f $lane_insertion] ps after the lane pin"
 # The placement estimate knows no wire width, and the trunk's width takes
 # most of its wire delay away. From here to the end of the tree step, the
 # clock nets are therefore estimated on M6 and M7 at a fifth of their

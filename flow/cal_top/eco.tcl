@@ -105,7 +105,7 @@ foreach bterm [$block getBTerms] {
     -buffer_name $name -net_name $name
   incr port_buffers
 }
-utl::info FLW 980 "eco: $port_buffers output ports buffered"
+utl::info FLW 942 "eco: $port_buffers output ports buffered"
 
 # transitions and capacitance
 # The resizer judges a routed net by its own estimate of the wire, which
@@ -162,9 +162,9 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 981 "eco: [dict size $changed] cells new or resized, [dict size $nets] nets changed"
+utl::info FLW 943 "eco: [dict size $changed] cells new or resized, [dict size $nets] nets changed"
 if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
-  utl::info FLW 982 "eco: repairs only, nothing written"
+  utl::info FLW 944 "eco: repairs only, nothing written"
   return
 }
 
@@ -221,7 +221,7 @@ dict for {name value} $nets {
     incr destroyed
   }
 }
-utl::info FLW 983 "eco: $destroyed wires destroyed"
+utl::info FLW 945 "eco: $destroyed wires destroyed"
 global_route -end_incremental -infinite_cap -allow_congestion -verbose
 
 # The incremental router routes only nets that it had routed before, so a
@@ -234,5 +234,5 @@ foreach net [$block getNets] {
     incr bare
   }
 }
-utl::info FLW 984 "eco: $bare nets have neither wire nor guide"
+utl::info FLW 946 "eco: $bare nets have neither wire nor guide"
 write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb

@@ -74,7 +74,7 @@ foreach net [$block getNets] {
   }
   set shapes [pin_shapes $net]
   if {![llength $shapes]} {
-    utl::error FLW 990 "eco guides: [$net getName] has no pin shapes"
+    utl::error FLW 948 "eco guides: [$net getName] has no pin shapes"
   }
   set top [$floor getRoutingLevel]
   set x0 {}
@@ -104,7 +104,7 @@ foreach net [$block getNets] {
   }
   incr guided
 }
-utl::info FLW 991 "eco guides: $guided nets given guides"
+utl::info FLW 949 "eco guides: $guided nets given guides"
 
 set bare {}
 foreach net [$block getNets] {
@@ -114,6 +114,6 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $bare]} {
-  utl::error FLW 984 "eco guides: [llength $bare] nets have neither wire nor guide: [lrange $bare 0 9]"
+  utl::error FLW 947 "eco guides: [llength $bare] nets have neither wire nor guide: [lrange $bare 0 9]"
 }
 write_db $::env(RESULTS_DIR)/5_3_eco_guides.odb

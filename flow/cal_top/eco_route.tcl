@@ -24,7 +24,7 @@ proc report_nets {report} {
       set name [string map {\\ {}} $name]
       set net [$block findNet $name]
       if {$net eq "NULL"} {
-        utl::error FLW 985 "eco route: net $name of $report not found"
+        utl::error FLW 950 "eco route: net $name of $report not found"
       }
       if {![$net isSpecial]} {
         dict set nets $name 1
