@@ -5,8 +5,8 @@ The lanes' limited models give each data input of the lane a transition
 limit of 60 ps. The top's tree step and every stage after it read them, but
 the placement reads the models without limits, because the timing-driven
 placer stopped on them. This record gives the cause and a change that lets
-the placement read them too. The change was taken to the tree step only and
-is not in the flow.
+the placement read them too. The change was taken through global route and
+its repair, and is not in the flow.
 
 Cause
 -----
@@ -85,13 +85,94 @@ cells after the tree step       23,640             23,363             23,600
 
 The placement's own checks passed in func and ``scan_shift``.
 
+Tree step and global route
+--------------------------
+
+The placement without pruning then went through the top's tree step and
+global route, with the flow's repair after it, as ``make top-cts`` and
+``make top-grt`` run them, with the views of run D's routed lane and four
+threads. Run D (Clean sign-off run at 8be94a3) made the same stages from
+the placement without limits, the same as run A's, with twelve threads.
+Both logs report the flow's mode only. Func figures come from the written
+databases, timed again at SS and FF with the parasitics of the stage's own
+session. Timed so, the global route databases gave their logs' flow figures
+again within 0.3 ps.
+
+The tree step gave the trial's figures again. The trunk and the padding
+came out close to run D's, with the core registers padded to 569.0 ps
+against 570.3 ps and the lms registers to 567.6 ps against 576.6 ps. The
+transition repair found no pin over its limit, where run D's put 350
+buffers on 221 nets. The setup repair went from -142.7 ps to -8.1 ps, where
+run D's went from -165.1 ps to +0.3 ps.
+
+The setup repair ended short on ``u_lane7/core_rst_n`` and, by its table,
+on ``u_align/group_good[1]``. Both paths start at the lms reset
+synchronizer, pass the test_mode bypass of ``u_lms_reset`` and then that of
+``u_core_reset``, and run through the core reset's eleven BUFx12f repeaters
+across the top. The first bypass passes the synchronizer only with
+test_mode at 0 and the second passes its input only with test_mode at 1, so
+no value of test_mode sensitizes these paths. The flow's mode leaves
+test_mode free and times them, func and scan_shift do not. In the written
+database the path to lane 7 misses by 3.2 ps, and in run D's it meets by
+5.8 ps. The repeaters take 475 ps in the trial and 476 ps in run D, the
+synchronizer and the bypass gates 180 ps and 160 ps. The written database's
+worst endpoint, in func too, is ``u_engine/record[16]`` at -8.1 ps, a path
+from core_clk to lms_clk through two delay cells of the hold repair.
+
+The resizer's hold table of the tree step ends at 1,363 buffers in the
+trial and at 3 in run D, but its buffer column starts again from zero
+during the repair. The trial's tree database holds 1,800 delay cells and
+run D's 1,826, and the placed databases none.
+
+The global route met its capacity in both runs after 12 of its 30 extra
+passes. The repair then took the trial's database to a worse setup in the
+flow's mode. Its setup repair removed two of the reset repeaters and left
+42 pins over their limit, 40 of them lane pins (run D's left 135, 3 of them
+lane pins). The last transition repair then put three RVT buffers of 46 ps
+each into the reset chain, and the path to lane 7 went from -12.1 ps to
+-109.5 ps. In func the trial ends 10.2 ps better in WNS and 164 ps worse in
+TNS, on 14 endpoints against 8, all of them data pins of lanes 6 and 7.
+
+==========================================  ======================  ======================
+figure                                      run D (without limits)  limits, no pruning
+==========================================  ======================  ======================
+tree step setup repair (ps)                 -165.1 to +0.3          -142.7 to -8.1
+tree step transition buffers                350                     0
+delay cells after the tree step             1,826                   1,800
+tree database, func setup WNS, TNS (ps)     -0.3, -0.3              -8.1, -27.9
+tree database, func hold WNS (ps)           +12.9                   +14.6
+global route overflow, extra passes         0, 12                   0, 12
+overflowed gcells at passes 5 and 10        10,078, 49              9,966, 33
+global route wire length (um), vias         695,807, 278,822        686,368, 273,546
+before repair, setup WNS, TNS (ps)          -95.2, -6,573.0         -72.1, -1,796.7
+before repair, hold WNS (ps)                +8.0                    -6.8
+before repair, pins over their limit        267                     75
+after setup repair, setup WNS, TNS (ps)     -71.8, -127.0           -53.3, -76.5
+last transition repair, buffers (nets)      47 (28)                 62 (38)
+after repair, setup WNS, TNS (ps)           -71.9, -229.7           -109.5, -692.1
+after repair, func setup WNS, TNS (ps)      -71.9, -229.7           -61.7, -394.1
+after repair, hold WNS (ps)                 +10.9                   +6.0
+after repair, pins over their limit         1                       0
+cells added by the repair                   743                     560
+cells after global route, LVT               24,383, 6,265           23,923, 9,848
+==========================================  ======================  ======================
+
+Timing before and after the repair is the flow's mode unless marked func,
+at SS for setup and FF for hold. Pins over their limit are pins over the
+limits of the Liberty and the lanes' views, as the repair reports them.
+
+The placement without pruning is not a better start for the detailed route
+than run D's. It routes with 1.4% less wire and 460 fewer cells, and the
+repair starts from much less, but the repair ends with more setup endpoints
+and less hold margin in both modes, and its worst path in the flow's mode
+is the false reset path above.
+
 Not done
 --------
 
-The tree step ran once on each placement, with the routed lane's models.
-After a placement with the limited models it ended 8.1 ps short on two
-endpoints (the core reset into lane 7) where run A's met, and its
-hold repair put 1,363 hold buffers where run A's put 3. Global
-routing, its repair, detailed routing and sign-off were not run with the
-change, and neither was a placement from synthesis. The LVT buffers were
-not judged for power.
+The placement with test_mode buffers was not taken past the tree step.
+Detailed routing and sign-off were not run on either trial, and neither was
+a placement from synthesis. No exception was written for the false reset
+path, which only the flow's mode times. Scan_shift and the fast corner's
+setup were not timed on these databases, and the LVT buffers were not
+judged for power.

@@ -89,5 +89,6 @@ cal_top_flat_00c0e06,2026-12-22,cal_top,flat timing (routed),0.0063,,-0.0120,,,,
 cal_top_hold_swaps_trial_ae85e0d,2026-12-22,cal_top,clock and hold ECO,0.0195,,,,,,"run B: HB2xp67 RVT on input1089 1093 1086; electrical fails at u_lane0/scan_in[3] 73.4 ps against 60; flat FF hold +6.5; stopped"
 cal_top_signoff_1a6b88d,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0103,,0,3453.4,"run C on run A's databases: HB2xp67 LVT on input1089, RVT on input1093 and input1086; SIGNOFF PASS 28 checks with --record; transition 59.6 ps at u_lane0/scan_in[3]"
 cal_top_flat_1a6b88d,2026-12-22,cal_top,flat timing (routed),0.0063,,0.0010,,,,"run C: FF hold +1.0 setup +318.4; SS setup +6.3 hold +28.7; fails on the clock rows alone (top_core_clock)"
-cal_top_place_limited_nopruning,2026-12-22,cal_top,placement (trial),,,,,,,"limited lane models with buffer pruning off in global placement: RSZ-2008 gone; func setup +85.3 ps placed (run A: -257.3); tree step ends -8.1 ps on 2 endpoints with 1363 hold buffers; not in the flow"
+cal_top_place_limited_nopruning,2026-12-22,cal_top,placement (trial),,,,,,,"limited lane models with buffer pruning off in global placement: RSZ-2008 gone; func setup +85.3 ps placed (run A: -257.3); tree step ends -8.1 ps on 2 endpoints (flow mode); not in the flow"
 cal_top_place_limited_test_mode_buffers,2026-12-22,cal_top,placement (trial),,,,,,,"limited lane models with a BUFx12f at each lane test_mode pin held from the placer: func setup -259.7 ps placed; tree step ends -37.4 ps; not in the flow"
+cal_top_grt_limited_nopruning,2026-12-22,cal_top,global route (trial),-0.1095,-0.6921,0.0060,0,,,"placement with limited lane models and no buffer pruning through make top-cts and top-grt (run D's routed lane views, 4 threads): flow setup -109.5 ps on the false test_mode reset path into lane 7 after the last transition repair, func -61.7 ps on 14 lane 6 and 7 pins (run D: -71.9 ps on 8); 686368 um, 0 overflow; 560 cells; not in the flow"

@@ -156,9 +156,10 @@ Open (the misses are rows of `signoff/pending` with their figures):
   rebuffering picks from the resizer's pruned buffer list (BUFx2 to BUFx6f,
   RVT), none of which drives a lane's 21 to 26 fF `test_mode` pin under
   60 ps at SS. Global placement with pruning off ran through and took the
-  placed top from -257.3 to +85.3 ps of func setup, but its tree step ended
-  8.1 ps short with 1,363 hold buffers; the change is not in the flow
-  ([record](runs/cal_top_place_limited.rst)).
+  placed top from -257.3 to +85.3 ps of func setup, but after the repair
+  at global route it ended worse than run D (func setup -61.7 ps on 14
+  endpoints against -71.9 ps on 8, hold +6.0 against +10.9 ps), so the
+  change is not in the flow ([record](runs/cal_top_place_limited.rst)).
 - The bench's reset edges: from random starts, asynchronous clears whose
   reset input started low saw no edge; the bench drives every reset high at
   time 0, and all 240 run and seed pairs pass.
