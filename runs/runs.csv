@@ -92,3 +92,6 @@ cal_top_flat_1a6b88d,2026-12-22,cal_top,flat timing (routed),0.0063,,0.0010,,,,"
 cal_top_place_limited_nopruning,2026-12-22,cal_top,placement (trial),,,,,,,"limited lane models with buffer pruning off in global placement: RSZ-2008 gone; func setup +85.3 ps placed (run A: -257.3); tree step ends -8.1 ps on 2 endpoints (flow mode); not in the flow"
 cal_top_place_limited_test_mode_buffers,2026-12-22,cal_top,placement (trial),,,,,,,"limited lane models with a BUFx12f at each lane test_mode pin held from the placer: func setup -259.7 ps placed; tree step ends -37.4 ps; not in the flow"
 cal_top_grt_limited_nopruning,2026-12-22,cal_top,global route (trial),-0.1095,-0.6921,0.0060,0,,,"placement with limited lane models and no buffer pruning through make top-cts and top-grt (run D's routed lane views, 4 threads): flow setup -109.5 ps on the false test_mode reset path into lane 7 after the last transition repair, func -61.7 ps on 14 lane 6 and 7 pins (run D: -71.9 ps on 8); 686368 um, 0 overflow; 560 cells; not in the flow"
+cal_lane_signoff_8be94a3,2026-12-22,cal_lane,sign-off (whole),,,,,0,,"run D, make signoff from a clean clone of 8be94a3: SIGNOFF PASS 26 checks; lane_clk 299.1 ps at SS"
+cal_top_signoff_8be94a3,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0103,,0,3453.4,"run D: SIGNOFF PASS 28 checks (base_vt_ck); databases equal to runs A and C; make signoff 2 h 10 min, exit 2 on flat timing's clock rows"
+cal_top_flat_8be94a3,2026-12-22,cal_top,flat timing (routed),0.0063,,0.0010,,,,"run D's databases, script of 4ab5576: OPEN at SS and FF (top_core_clock rows), every path group met; FF hold +1.0 setup +318.4; SS setup +6.3 hold +28.7"

@@ -11,23 +11,21 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 
 ![routed top of run C (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**Both levels pass `signoff`, and flat timing meets setup and hold at SS
-and FF; the top's core clock insertion targets are still missed.**
-`make signoff` from a clean clone of commit `00c0e06`, with `build/` empty,
-ran in one go in 2 h 29 min (run A). The lane passed (`SIGNOFF PASS`, 26
-checks) and the top passed (`SIGNOFF PASS`, 28 checks, variant
-`base_vt_ck`, after its clock skew ECO), with the same figures as the run
-of `7617fb1`. The clock matrix, scan shift, size, views and SLVT checks
-passed too. Flat timing missed hold at FF by 12.0 ps on one endpoint
-(`scan_in[3]` into lane 0). The ECO stage then swapped three `scan_in`
-port buffers for delay cells of the same width, with every wire kept
-(commit `1a6b88d`). It ran on run A's databases, followed by every top
-check (run C). The top again ended `SIGNOFF PASS` (28 checks), with hold
-at FF now +10.3 ps. Flat timing now meets setup and hold at both corners
-(FF hold +1.0 ps, SS setup +6.3 ps); its clock rows still fail on the
-listed core clock targets ([record](runs/cal_top_hold_eco.rst)).
-`make signoff` at `1a6b88d` runs these stages in this order, but has not
-been run in one go from a clean checkout.
+**Both levels pass `signoff` from a clean checkout, and flat timing meets
+setup and hold at SS and FF; the top's core clock insertion targets are
+missed and listed in `signoff/pending`.** `make signoff` from a clean clone
+of commit `8be94a3`, with `build/` empty, ran in one go in 2 h 10 min (run
+D). The lane passed (`SIGNOFF PASS`, 26 checks) and the top passed
+(`SIGNOFF PASS`, 28 checks, variant `base_vt_ck`, after its clock skew and
+hold ECO), and the clock matrix, scan shift, size, views and SLVT checks
+passed. Every database came out equal to those of runs A and C
+([record](runs/cal_top_hold_eco.rst)). Flat timing met every path group
+(FF hold +1.0 ps, SS setup +6.3 ps), but its script at that commit failed
+on the three clock rows of the listed core clock targets, so `make signoff`
+exited with an error. From `816c930` on, the script reports those rows as
+open while `signoff/pending` lists `top_core_clock`, as sign-off does with
+its own pending rows; on run D's databases it ends `OPEN` with exit 0
+([record](runs/clean_signoff.rst)).
 
 ## Release 1.0
 
@@ -103,11 +101,10 @@ views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- `make signoff` at the current flow (`1a6b88d`) has not run in one go
-  from a clean checkout: run A ran it at `00c0e06`, and run C the changed
-  ECO stage and every top check after it on run A's databases. `make
-  signoff` exits with an error as long as flat timing's clock rows fail
-  (next item), though every sign-off run in it passes.
+- `make signoff` exits without error only since `816c930`, whose flat
+  timing reports the listed core clock rows as open; run D at `8be94a3`
+  exited with an error on them, and flat timing ran again on its
+  databases with the new script.
 - Flat timing meets setup and hold with thin margins (FF hold +1.0 ps on
   `scan_in[3]` into lane 0, whose transition is 59.6 ps against the lane
   pin's 60 ps). The lanes' views read hold at the lanes' inputs 11 to 19 ps
@@ -124,9 +121,10 @@ Open (the misses are rows of `signoff/pending` with their figures):
   SS), but the top registers are padded to them (mean 525.6 ps against
   350 ps), `lms_clk` reaches 521.3 to 550.0 ps against 420 ps, and flat
   timing's all-register skew row (567.1 ps against 100 ps) counts the
-  enable flops at the tree's root. Flat timing therefore fails on its
-  clock rows (run C). The wire's resistance, not the stage count, sets the
-  trunk's delay.
+  enable flops at the tree's root. Flat timing reports these rows as open
+  (run D). The wire's resistance, not the stage count, sets the trunk's
+  delay; three attempts on the trunk are listed in the
+  [record](runs/clean_signoff.rst).
 - The last transition repair after global routing gives back setup on the
   far lanes' weight bus (+0.4 to -55.1 ps in the repair session); the
   threshold ECO on the routed top wins it back.
