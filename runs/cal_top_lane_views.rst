@@ -82,3 +82,98 @@ outputs keeps at least 96 ps), and the transitions are constants measured on
 this top. The change alters the views from which the top's tree step
 onwards is built, so it waits for the next rebuild of the top and is not in
 the repository.
+
+Corrected view writer
+---------------------
+
+The writer on branch ``lane-views-corrected`` (its
+``flow/cal_top/lane_views.tcl``) writes models whose checks carry the
+lane constraints' derates and whose checks and clock arcs are tables over
+the transitions that the top brings to the lane's pins. It was measured on
+the databases of run C, the routed lane and the signed top (``base_vt_ck``)
+with its SPEF read for each corner, against flat timing of the same
+databases. Flat timing gave the recorded FF hold of +1.0 ps and SS setup of
++6.3 ps, and the top with the present models gave sign-off's slacks (FF hold
++10.3 ps, SS setup +19.5 ps).
+
+Writing the model with every derate at 1.0 gave the same file byte for byte,
+so write_timing_model ignores them. The top, however, derates a model's arcs
+like any cell's. At FF the arc from ``core_clk`` to ``out_valid`` of lane 5
+reads 163.0 ps in the table and 171.2 ps in the top's path, 5% more. The
+arcs are therefore written underated, and the whole difference at the lane
+outputs came from the clock edge. The checks, which the top does not derate,
+are taken again with the derates. Each check is found as write_timing_model
+finds it, from an unclocked edge at the input, which with the derates at 1.0
+gave its 619 checks within 0.0001 ps.
+
+On the signed top the trunk brings 35 to 51 ps of ``core_clk`` to the lanes
+at FF, 37 to 53 ps at TT and 42 to 60 ps at SS, different for each lane, and
+19, 25 and 38 ps of ``lane_clk``. No single transition fits every lane. The
+lane's own assumption, the edge of its BUFx4 driving cell, 19 to 20 ps at FF
+and 37 to 40 ps at SS, left hold at the inputs of lanes 0 and 1 up to 4.3 ps
+kind. A budget of 60 ps made it up to 4.5 ps pessimistic, and lane 5's
+``core_clk`` pin brings 60.3 ps at SS. The model is therefore written at
+clock transitions of 0 to 80 ps, and the top looks up the edge that it
+computes at each pin. The clock pins carry a limit of 80 ps, which the top
+must meet and which ends the tables.
+
+The checks also depend on the data edge. At FF the hold check of
+``scan_in[3]`` falls from 48.1 ps at a 10 ps edge to 33.3 ps at 60 ps. With
+scalars taken behind the constraints' BUFx4, the model read hold on that pin
+at -2.7 ps where flat timing has +1.0 ps. The checks are therefore tables
+over the data and the clock transition, 4 by 6 points, up to the 60 ps limit
+that the limited model keeps.
+
+With a realistic clock edge, the late path's clock-to-output left hold at
+the lane outputs 3.1 to 8.5 ps kind at FF (190 outputs). With the ideal edge
+of the present models the two errors cancel. Each clocked output now has a
+second arc from the early path, which OpenSTA keeps apart from the first by
+an ``sdf_cond`` of its own. ``adc_half_clk`` keeps one arc.
+
+Worst slack through the pin in ps, flat timing, the present models and the
+corrected ones, a selection of the 108 pins compared:
+
+==========================  =====  =======  =========
+pin                         flat   present  corrected
+==========================  =====  =======  =========
+FF hold, 0 scan_in[3]       1.0    11.1     2.9
+FF hold, 0 wt_data[2]       8.7    25.2     9.2
+FF hold, 0 wt_valid         36.0   53.8     36.7
+FF hold, 1 scan_in[3]       21.8   35.3     22.4
+FF hold, 1 wt_valid         14.2   32.1     15.0
+FF hold, 7 wt_valid         290.0  304.9    290.8
+SS setup, 5 rec_data[15]    6.4    25.3     10.3
+SS setup, 5 out_data[20]    8.8    24.6     9.7
+SS setup, 7 out_data[22]    6.3    19.5     6.9
+==========================  =====  =======  =========
+
+Over the 60 inputs of lanes 0, 1 and 7 the present models read FF hold 10.1
+to 17.9 ps kinder than flat timing and the corrected ones -0.1 to 1.9 ps.
+Over the 48 lane outputs with less than 40 ps of SS setup the figures are
+10.0 to 18.9 ps and -4.9 to 4.0 ps. Hold at the lane outputs stays within
+-3.2 to 2.0 ps at FF (190 outputs).
+
+The top with the corrected limited models:
+
+======  ==================  ==================
+corner  hold, ps            setup, ps
+======  ==================  ==================
+FF      +2.9 (was +10.3)    +320.4 (was +326.9)
+TT      +21.3 (was +21.3)   +212.2 (was +221.0)
+SS      +37.7 (was +37.7)   +6.9 (was +19.5)
+======  ==================  ==================
+
+FF hold ends at ``u_lane0/scan_in[3]`` and SS setup at
+``u_align/data_in[470]``, and no pin exceeds its transition limit.
+
+The models are still -0.1 to 1.9 ps kind for FF hold and 2.0 to 2.5 ps
+kind for SS setup at the lane inputs. This is most likely the split of the
+nets at the pins. The model hands the top a lumped pin capacitance where
+flat timing sees the lane's wire: lane 5's last trunk buffer drives 27.9 fF
+with the model and 25.5 fF flat. This was not proven. Writing takes 7 to 10
+minutes a corner on two threads instead of 10 s. The hand-off views, the
+converter inputs and the top's flow were not run with the change, which is
+why it is not in the main flow, and the ECO's margins at the lane pins were
+not revisited. Per-pin slacks of flat timing
+come from the paths, because the pin slack property read 146.3 ps on
+``u_lane1/rec_credit``, whose worst path has 104.0 ps.

@@ -108,9 +108,13 @@ Open (the misses are rows of `signoff/pending` with their figures):
 - Flat timing meets setup and hold with thin margins (FF hold +1.0 ps on
   `scan_in[3]` into lane 0, whose transition is 59.6 ps against the lane
   pin's 60 ps). The lanes' views read hold at the lanes' inputs 11 to 19 ps
-  kinder than flat timing ([record](runs/cal_top_lane_views.rst)), and the
-  corrected view writer is not built, so the top's sign-off alone would not
-  have seen the miss. The skew between the top's registers and the lanes'
+  kinder than flat timing ([record](runs/cal_top_lane_views.rst)), so the
+  top's sign-off alone would not have seen the miss. A corrected writer
+  (derated checks, tables over the transitions at the pins, an early
+  clock-to-output arc), kept on branch `lane-views-corrected`, brought the
+  top's timing of run C's databases within 2 ps of flat timing at the lane
+  inputs (sign-off's FF hold +2.9 ps against flat +1.0 ps); the top has not
+  been built with it. The skew between the top's registers and the lanes'
   core flops comes from the tree step's estimates and is compensated on
   the routed database by the clock skew ECO, not fixed at its cause
   ([record](runs/cal_top_closure.rst)).
