@@ -177,3 +177,106 @@ why it is not in the main flow, and the ECO's margins at the lane pins were
 not revisited. Per-pin slacks of flat timing
 come from the paths, because the pin slack property read 146.3 ps on
 ``u_lane1/rec_credit``, whose worst path has 104.0 ps.
+
+Top to global route with the corrected lane views
+-------------------------------------------------
+
+The corrected view writer (the section above) was used to build the top for the first time. Run E is a
+clone of ``b7cf3fe`` with that writer and run D's lane databases. It wrote
+the placed lane's views for the top's placement and the routed lane's for
+the tree step and global route, as ``make signoff`` does, and ran
+``make top-place``, ``top-cts`` and ``top-grt`` at four threads. Run D
+(Clean sign-off run at 8be94a3) is the baseline, with three threads for the
+placement and twelve for the rest. Synthesis, floorplan and pin placement
+came out equal to run D's.
+
+The routed lane's views came out byte for byte equal to the measured ones.
+The placed lane's views have the new tables, but their clock columns are
+flat, because the placed lane's clocks are ideal. Each corner took 7.7 to
+7.9 minutes from the placed lane and 12.2 to 12.5 minutes from the routed
+lane on one thread.
+
+The placement and the tree step came out close to run D's. The global
+route met its capacity after 14 extra passes where run D needed 12, with
+3.4% less wire and 10% fewer vias. The repair after it reached -1.5 ps of
+setup in the flow's mode after its setup repair, against -71.8 ps in run D.
+The last transition repair then gave back setup on the far lanes' weight
+bus, as in run D, and the database ends at -52.1 ps of func setup at SS on
+6 endpoints, against -71.9 ps on 8.
+
+==========================================  ======================  ======================
+figure                                      run D                   run E
+==========================================  ======================  ======================
+placement, func setup WNS, TNS (ps)         -257.3, -286.0          -258.3, -284.8
+placed repair, flow WNS (ps)                -31.7 to +18.4          -30.3 to +0.9
+tree step setup repair (ps)                 -165.1 to +0.3          -166.4 to +1.5
+tree step transition buffers (nets)         350 (221)               345 (219)
+tree step hold repair (ps)                  -125.6 to +12.0         -157.0 to +15.0
+core, lms registers padded to (ps)          570.3, 576.6            572.1, 579.2
+tree database, func SS setup, FF hold       -0.3, +12.9             +2.5, +15.0
+global route extra passes, overflow         12, 0                   14, 0
+overflowed gcells at passes 5 and 10        10,078, 49              9,193, 140
+wire length (um), vias                      695,807, 278,822        671,799, 251,357
+before repair, setup WNS, TNS (ps)          -95.2, -6,573.0         -68.6, -3,946.2
+before repair, hold WNS (ps)                +8.0                    -6.9
+after setup repair, setup WNS (ps)          -71.8                   -1.5
+with the lanes' hold margin, hold (ps)      -13.1                   -66.1
+after hold repair, hold (ps)                +10.9                   +11.0
+last transition repair, buffers (nets)      47 (28)                 31 (22)
+after repair, setup WNS, TNS (ps)           -71.9, -229.7           -105.3, -260.2
+after repair, pins over their limit         1                       3
+cells added by the repair                   743                     524
+cells after global route, LVT               24,383, 6,265           24,131, 6,217
+func, SS setup WNS, TNS (ps), endpoints     -71.9, -229.7, 8        -52.1, -109.5, 6
+func, FF hold WNS (ps)                      +10.9                   +11.0
+func, worst lane pin FF hold (ps)           +57.0                   +50.7
+scan_shift, FF hold WNS (ps)                +13.6                   +15.0
+==========================================  ======================  ======================
+
+Timing in the logs is the flow's mode, setup at SS and hold over both
+corners. Func and scan_shift come from the global route databases timed
+again with the parasitics of the repair session and each run's own views.
+Timed so, both databases gave their logs' last figures in the flow's mode
+within 0.03 ps.
+
+The flow's mode ends on ``u_align/group_good[1]`` at -105.3 ps and on the
+core reset pins of lanes 6 and 7 at -20.9 and -24.5 ps. These paths run
+from the lms reset synchronizer through both test_mode bypasses, which no
+value of test_mode sensitizes, and func and scan_shift do not time them.
+Func ends on the weight bus into lanes 6 and 7:
+
+.. code-block:: text
+
+   -52.06  u_lane7/wt_slice[2]  from u_writeback/wt_slice[2]
+   -33.08  u_lane6/wt_slice[2]  from u_writeback/wt_slice[2]
+   -22.75  u_lane7/out_flush    from u_align/out_flush
+    -1.45  u_lane7/wt_data[14]  from u_writeback/wt_data[14]
+
+The views alone move setup little at this stage. Run D's database with the
+new views reads -75.5 ps of func setup instead of -71.9 ps, and 42.4 ps of FF
+hold at lane 0's ``scan_in[2]`` instead of 57.0 ps, the 10 to 18 ps that the
+earlier views were kind at the lanes' inputs. The lanes' ``core_clk`` pins
+see 65.9 to 68.8 ps at SS in the estimate, under the views' 80 ps limit.
+
+The last transition repair left three pins over their limit. One is
+serious: ``u_align/_2608_/C`` gets 510.2 ps against 320 ps, from a BUFx3
+(``u_align/place13479``) 100 um away on the path from lane 0's
+``sts_fifo_error``, which was not over its limit before that repair. The
+others are ``u_align/group_good[1]/D`` at 339.9 ps, on the false reset
+path, and lane 4's ``rec_credit`` at 61.35 ps against 60 ps.
+
+The global route database is a sound start for the detailed route: its
+func timing is better than run D's, which was routed and then signed off
+after its threshold and clock ECOs. The 510 ps transition has to be
+repaired first, or checked after the route, because the threshold ECO
+keeps each cell's footprint.
+
+Not done with the corrected views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route, the ECOs, sign-off and flat timing were not run with the
+corrected views. The placed database was timed only with the flow's report,
+and the fast corner's setup and the slow corner's hold were not judged. The
+cause of the transition at ``u_align/_2608_/C`` was not traced. The thread
+counts differ from run D's, so a part of the differences may come from
+them rather than from the views.

@@ -113,8 +113,10 @@ Open (the misses are rows of `signoff/pending` with their figures):
   (derated checks, tables over the transitions at the pins, an early
   clock-to-output arc), kept on branch `lane-views-corrected`, brought the
   top's timing of run C's databases within 2 ps of flat timing at the lane
-  inputs (sign-off's FF hold +2.9 ps against flat +1.0 ps); the top has not
-  been built with it. The skew between the top's registers and the lanes'
+  inputs (sign-off's FF hold +2.9 ps against flat +1.0 ps). Built with it
+  to global route (run E), the top ended at func SS setup -52.1 ps against
+  run D's -71.9 ps, with FF hold +11.0 ps, but with one 510 ps transition
+  left by the last transition repair; it has not been routed in detail. The skew between the top's registers and the lanes'
   core flops comes from the tree step's estimates and is compensated on
   the routed database by the clock skew ECO, not fixed at its cause
   ([record](runs/cal_top_closure.rst)).
