@@ -1,5 +1,5 @@
-Clean sign-off run at 8be94a3 (run D)
-=====================================
+Clean sign-off runs at 8be94a3 (run D) and 3f3cfbe (run F)
+==========================================================
 
 Run
 ---
@@ -60,9 +60,45 @@ Results
        (550.0 ps, limit 420) at SS, ``core_clk, all`` at FF; every other
        clock row met
 
-The lane's and the top's GDS, DEF, netlists and the top's routed database
-before the ECO have the same checksums as those of runs A and C, so run D
-repeats them exactly at 12 threads, the hold swaps' instances included.
+The lane's DEF and netlist, the top's final DEF and netlist and its routed
+database before the ECO have the same checksums as those of runs A and C,
+so run D repeats them at 12 threads, the hold swaps' instances included.
+The GDS and SPEF files were not compared beyond their checksums, which
+differ.
+
+Run F
+-----
+
+A fresh clone of commit ``3f3cfbe``, with ``build/`` empty, ran the same
+command in one go, in 2 h 18 min (00:02 to 02:20), beside the trial of
+run E (four threads, runs/cal_top_lane_views.rst). The flow differs from
+``8be94a3`` only in flat timing's verdict on its clock rows and in message
+IDs. ``make signoff`` exited with status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lane sign-off
+     - ``SIGNOFF PASS cal_lane: 26 passed``; ``lane_clk`` 299.1 ps and
+       ``lane_half_clk`` 298.0 ps at SS, 183.7 and 188.0 ps at FF; clock
+       matrix pass; SLVT 0%, LVT 52.1%
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``SIGNOFF PASS cal_top: 28 passed``, with the figures of run D;
+       clock matrix pass
+   * - scan shift, SLVT share, size, views
+     - pass; 37 chains, 42,686 flops; SLVT 8 cells (0.0%); 206,092 placed
+       cells; 10 files a level
+   * - flat timing
+     - ``OPEN`` at SS and FF with run D's figures: SS setup +6.3 ps, hold
+       +28.7 ps; FF setup +318.4 ps, hold +1.0 ps; the rows of
+       ``top_core_clock`` open
+
+The final netlists and DEF of both levels are equal to run D's. The top's
+SPEF differs from run D's only in its date line. The GDS files have the
+same sizes and differ in 952 bytes (lane) and 1,480 bytes (top), which were
+not examined further. ``runs/signoff.csv`` came out unchanged again.
 
 Core clock targets
 ------------------

@@ -96,3 +96,6 @@ cal_lane_signoff_8be94a3,2026-12-22,cal_lane,sign-off (whole),,,,,0,,"run D, mak
 cal_top_signoff_8be94a3,2026-12-22,cal_top,sign-off (whole),0.0195,,0.0103,,0,3453.4,"run D: SIGNOFF PASS 28 checks (base_vt_ck); databases equal to runs A and C; make signoff 2 h 10 min, exit 2 on flat timing's clock rows"
 cal_top_flat_8be94a3,2026-12-22,cal_top,flat timing (routed),0.0063,,0.0010,,,,"run D's databases, script of 4ab5576: OPEN at SS and FF (top_core_clock rows), every path group met; FF hold +1.0 setup +318.4; SS setup +6.3 hold +28.7"
 cal_top_grt_views_corrected,2026-12-23,cal_top,global route (trial),-0.0521,-0.1095,0.0110,0,,,"run E: top to global route with the corrected lane views (branch lane-views-corrected, run D's lane, 4 threads): func SS setup -52.1 ps on 6 weight-bus endpoints (run D -71.9 on 8), FF hold +11.0; 671799 um; u_align/_2608_/C 510.2 ps transition after the last repair; not routed"
+cal_lane_signoff_3f3cfbe,2026-12-23,cal_lane,sign-off (whole),,,,,0,,"run F, make signoff from a clean clone of 3f3cfbe, exit 0: SIGNOFF PASS 26 checks"
+cal_top_signoff_3f3cfbe,2026-12-23,cal_top,sign-off (whole),0.0195,,0.0103,,0,3453.4,"run F: SIGNOFF PASS 28 checks (base_vt_ck); netlists and DEF equal to run D's; make signoff 2 h 18 min, exit 0"
+cal_top_flat_3f3cfbe,2026-12-23,cal_top,flat timing (routed),0.0063,,0.0010,,,,"run F: OPEN at SS and FF (top_core_clock rows), every path group met"

@@ -14,18 +14,17 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 **Both levels pass `signoff` from a clean checkout, and flat timing meets
 setup and hold at SS and FF; the top's core clock insertion targets are
 missed and listed in `signoff/pending`.** `make signoff` from a clean clone
-of commit `8be94a3`, with `build/` empty, ran in one go in 2 h 10 min (run
-D). The lane passed (`SIGNOFF PASS`, 26 checks) and the top passed
-(`SIGNOFF PASS`, 28 checks, variant `base_vt_ck`, after its clock skew and
-hold ECO), and the clock matrix, scan shift, size, views and SLVT checks
-passed. Every database came out equal to those of runs A and C
-([record](runs/cal_top_hold_eco.rst)). Flat timing met every path group
-(FF hold +1.0 ps, SS setup +6.3 ps), but its script at that commit failed
-on the three clock rows of the listed core clock targets, so `make signoff`
-exited with an error. From `816c930` on, the script reports those rows as
-open while `signoff/pending` lists `top_core_clock`, as sign-off does with
-its own pending rows; on run D's databases it ends `OPEN` with exit 0
-([record](runs/clean_signoff.rst)).
+of commit `3f3cfbe`, with `build/` empty, ran in one go in 2 h 18 min and
+exited with status 0 (run F). The lane passed (`SIGNOFF PASS`, 26 checks)
+and the top passed (`SIGNOFF PASS`, 28 checks, variant `base_vt_ck`, after
+its clock skew and hold ECO). The clock matrix, scan shift, size, views
+and SLVT checks passed, and flat timing met every path group (FF hold
++1.0 ps, SS setup +6.3 ps) and ended `OPEN` on the three clock rows of
+the listed core clock targets, which it reports as open while
+`signoff/pending` lists them, as sign-off does with its own pending rows.
+Run D, the same command at `8be94a3`, gave the same netlists and DEF and
+exited with an error on those rows, which the script then failed. Both
+repeat the databases of runs A and C ([record](runs/clean_signoff.rst)).
 
 ## Release 1.0
 
@@ -36,13 +35,19 @@ under "Open" listed, not as a signed-off design. The flow at later commits
 differs from that build in the lane's transition margin at the global
 route repair, which every lane built since carries, and in the top's ECO
 stage, which `make signoff` does not run. `make signoff` from a clean
-checkout has run since then at `38c2919` and at `00c0e06` (run A above).
+checkout has run since then at `38c2919`, `00c0e06` (run A), `8be94a3`
+(run D) and `3f3cfbe` (run F).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run A is `make
-signoff` from a clean clone of `00c0e06`, run C the hold swaps and the top's
-checks on run A's databases at `1a6b88d` ([record](runs/cal_top_hold_eco.rst)).
+Figures come from the runs named in the last column. Run F is `make
+signoff` from a clean clone of `3f3cfbe`, which exited with status 0, and
+run D the same at `8be94a3` ([record](runs/clean_signoff.rst)). Run A is
+`make signoff` from a clean clone of `00c0e06`, run C the hold swaps and
+the top's checks on run A's databases at `1a6b88d`
+([record](runs/cal_top_hold_eco.rst)). Runs D and F gave the netlists and
+DEF of runs A and C, and every figure that they report equals theirs, so
+figures of runs A and C stand for the current flow.
 "Release build" is the run above (lane variant `base`, top variant
 `base_vt`, commit `3be049c`).
 The release build's top sign-off runs were made by hand on its databases
@@ -51,8 +56,8 @@ figures are in the records of `runs/`. RTL freeze stands at `ac7cde9`.
 
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (run A, lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed, record within its bars | run A (`make signoff`, clean clone of `00c0e06`); release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, with `--record` (variant `base_vt_ck`, after the clock skew and hold ECO); run A, before the hold swaps: `SIGNOFF PASS`, 28 passed | run C (`make signoff-top-checks` on run A's databases, commit `1a6b88d`), [record](runs/cal_top_hold_eco.rst) |
+| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed, record within its bars | run F (`make signoff`, clean clone of `3f3cfbe`), runs D and A; release build |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, with `--record` (variant `base_vt_ck`, after the clock skew and hold ECO); run A, before the hold swaps: `SIGNOFF PASS`, 28 passed | run F; run C (`make signoff-top-checks` on run A's databases, commit `1a6b88d`) with `--record`, [record](runs/cal_top_hold_eco.rst) |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, release build |
 | bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% | sign-off runs of the release build |
 | mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); with the bench of `3be049c`, lane 28/30 and 17/20, top 29/30 and 18/20 | `signoff run --only mutants` at both levels, and the release build's sign-off runs |
@@ -60,7 +65,7 @@ figures are in the records of `runs/`. RTL freeze stands at `ac7cde9`.
 | lane setup and hold, every mode and corner, routed | met | setup +129.0 ps at SS, hold +8.7 ps at FF (a converter input in `scan_shift`, with its -30 ps minimum input delay) | lane sign-off run of the release build |
 | top setup and hold, routed (lane models), both modes | met | setup +19.5 ps at SS, +221.0 ps at TT, +326.9 ps at FF; hold +10.3 ps at FF (`apb_pstrb[2]`), +21.3 ps at TT, +37.7 ps at SS; `scan_shift` met | run C |
 | top transitions | 320 ps (60 ps at the lanes' data pins, from their views) | no pin over at any corner; worst 59.6 ps at SS at `u_lane0/scan_in[3]`, against the lane pin's 60 ps | run C |
-| flat timing across the hierarchy | met at SS and FF | SS: setup +6.3 ps, hold +28.7 ps; FF: setup +318.4 ps, hold +1.0 ps (`scan_in[3]` into lane 0); before the hold swaps (run A) FF hold -12.0 ps on that endpoint | `make signoff-flat` in run C; run A |
+| flat timing across the hierarchy | met at SS and FF | SS: setup +6.3 ps, hold +28.7 ps; FF: setup +318.4 ps, hold +1.0 ps (`scan_in[3]` into lane 0); before the hold swaps (run A) FF hold -12.0 ps on that endpoint | flat timing in run F (`OPEN` on the listed clock rows), run C; run A |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 280.3 to 299.1 ps, `lane_half_clk` 284.7 to 298.0 ps; FF 168.5 to 183.7 ps and 174.3 to 188.0 ps | `make lane-clocks` in the release build, [record](runs/cal_lane_clocks.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 18.8 ps at SS and 15.1 ps at FF; 13.3 ps at exchanging flops at SS, 14.9 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 13.3 ps at SS (means 290.8 and 290.7 ps) | the same |
@@ -95,16 +100,13 @@ matrix; the bit-exact reference model; the RTL of both levels at full size;
 the testbench with twelve runs and its checks of the converter multicycle;
 and the lane, which signs off from a clean checkout (`SIGNOFF PASS`, release
 bars included) with its clock insertion, skew and `adc_half_clk` window met.
-`make signoff` builds both levels from a clean checkout and runs every
-check, and the hand-off views build from the routed databases (`make
-views`).
+`make signoff` builds both levels from a clean checkout, runs every check
+and ends with status 0 (run F at `3f3cfbe`), with both levels `SIGNOFF
+PASS` and the core clock's insertion targets open as listed; the hand-off
+views build from the routed databases (`make views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- `make signoff` exits without error only since `816c930`, whose flat
-  timing reports the listed core clock rows as open; run D at `8be94a3`
-  exited with an error on them, and flat timing ran again on its
-  databases with the new script.
 - Flat timing meets setup and hold with thin margins (FF hold +1.0 ps on
   `scan_in[3]` into lane 0, whose transition is 59.6 ps against the lane
   pin's 60 ps). The lanes' views read hold at the lanes' inputs 11 to 19 ps
@@ -128,7 +130,7 @@ Open (the misses are rows of `signoff/pending` with their figures):
   350 ps), `lms_clk` reaches 521.3 to 550.0 ps against 420 ps, and flat
   timing's all-register skew row (567.1 ps against 100 ps) counts the
   enable flops at the tree's root. Flat timing reports these rows as open
-  (run D). The wire's resistance, not the stage count, sets the trunk's
+  (runs D and F). The wire's resistance, not the stage count, sets the trunk's
   delay; three attempts on the trunk are listed in the
   [record](runs/clean_signoff.rst).
 - The last transition repair after global routing gives back setup on the
@@ -200,8 +202,8 @@ listed row once all three are met.
 `SIGNOFF_FLAGS` is optional; with `--record` each sign-off run writes its
 figures to `runs/signoff.csv`, and `make release` then runs the release bars
 of both levels against them. The release build took 4 hours 56 minutes on
-15 cores, most of it in the two detailed routes; run A took 2 hours 29
-minutes.
+15 cores, most of it in the two detailed routes; runs A, D and F took
+2 hours 29, 10 and 18 minutes.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
