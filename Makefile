@@ -145,13 +145,19 @@ lane-views-handoff:
 	cp $(HANDOFF_LANE_RESULTS)/6_final.spef $(HANDOFF)/cal_lane/cal_lane.spef
 	VIEW_DATABASE=$(HANDOFF_LANE_RESULTS)/6_final.odb VIEW_ABSTRACT=$(HANDOFF)/cal_lane/cal_lane.lef \
 	  $(OPENROAD) flow/common/handoff_views.tcl > $(HANDOFF)/cal_lane/models/abstract.log
+	jobs=""; \
 	for view in $(HANDOFF_CORNERS); do \
 	  corner=$${view%%:*}; \
 	  libs="$$($(LANE_FLOW) print-$${view#*:} | sed -n 's/^[A-Z_]*: //p')"; \
 	  LANE_DATABASE=$(HANDOFF_LANE_RESULTS)/6_final.odb LANE_SPEF=$(HANDOFF_LANE_RESULTS)/6_final.spef VIEW_LIBS="$$libs" \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/cal_lane/models \
-	    $(OPENROAD) flow/cal_top/lane_views.tcl > $(HANDOFF)/cal_lane/models/$$corner.log || exit 1; \
-	  cp $(HANDOFF)/cal_lane/models/cal_lane_$${corner}_limited.lib $(HANDOFF)/cal_lane/cal_lane_$$corner.lib; \
+	    $(VIEW_OPENROAD) flow/cal_top/lane_views.tcl > $(HANDOFF)/cal_lane/models/$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	test $$status -eq 0
+	for corner in slow typical fast; do \
+	  cp $(HANDOFF)/cal_lane/models/cal_lane_$${corner}_limited.lib $(HANDOFF)/cal_lane/cal_lane_$$corner.lib || exit 1; \
 	done
 	cp constraints/cal_lane.sdc $(HANDOFF)/cal_lane/cal_lane.sdc
 	for mode in func scan_shift; do \

@@ -47,15 +47,9 @@ export HOLD_SLACK_MARGIN = 12
 # this estimate put over 200 ps, and 320.5 ps against 304.8 ps on an output
 # FIFO net of 73 loads, over the 320 ps limit. That repair therefore aims
 # 10% below the limit. ORFS would give SLEW_MARGIN to the placement repair
-# as well, so pre_global_route.tcl sets it for this step alone. The
-# position-order lane, which the top integrates, meets the limit without
-# the margin (worst 302.9 ps at SS in the release build's sign-off), and
-# its flow is kept as the release build ran it, so the margin applies to
-# the gate order alone.
-ifeq ($(SCAN_ORDER),gate)
+# as well, so pre_global_route.tcl sets it for this step alone.
 export GLOBAL_ROUTE_SLEW_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
-endif
 
 # scan: three chains on lane_clk, one on core_clk
 export SCAN_CHAINS = lane_clk 3 core_clk 1

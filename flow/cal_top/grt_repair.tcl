@@ -93,9 +93,24 @@ unset_clock_uncertainty -setup -hold $lane_clock_pins
 # transitions again
 # The setup repair removes buffers on the scan enable's tree, whose pins are
 # on shift paths in the flow mode, and left 90 flop SE pins at about 390 ps
-# against the 320 ps limit (v9).
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
-reroute final
+# against the 320 ps limit (v9). The reroute after this repair can itself
+# lengthen a net: with the corrected lane views (run E) it left 510.2 ps at
+# u_align/_2608_/C, a 100 um net of a BUFx3 that the repair had not touched
+# and that met its limit before the reroute. The repair therefore runs again
+# on the new routes, up to REPAIR_DESIGN_ROUNDS times, until no pin is over
+# its limit.
+set round 0
+while 1 {
+  incr round
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+  reroute final_$round
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  utl::info FLW 995 "transition repair round $round: $slew_misses transition and $cap_misses capacitance misses after the reroute"
+  if {$slew_misses + $cap_misses == 0 || $round >= $::env(REPAIR_DESIGN_ROUNDS)} {
+    break
+  }
+}
 report_state "after the last transition repair"
 puts "repair cells: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] added"
 global_connect

@@ -5,11 +5,14 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/cal_top/config.mk WORK_HOME=$(TOP_
 
 # lane views
 # The abstract and the timing models are written from the lane's database,
-# each corner in a session of its own.
+# each corner in a session of its own. The three sessions run side by side
+# on one thread each: the writer's path searches take 8 to 13 minutes a
+# corner and gain nothing from more threads (runs/cal_top_lane_views.rst).
 LANE_VIEW_SOURCE ?= $(LANE_RESULTS)/3_place.odb
 LANE_VIEW_SPEF ?=
 TOP_LANE_VIEWS ?= $(TOP_WORK)/lane_views
 export TOP_LANE_VIEWS
+VIEW_OPENROAD = openroad -no_init -exit -threads 1
 
 # the slow views of the top's macros, for the checks outside the flow
 TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_LANE_VIEWS)/cal_lane_slow.lib
@@ -25,12 +28,16 @@ top-views: $(TOP_LANE_VIEWS)/cal_lane.lef
 
 $(TOP_LANE_VIEWS)/cal_lane.lef: $(LANE_VIEW_SOURCE) flow/cal_top/lane_views.tcl constraints/cal_lane.sdc
 	mkdir -p $(TOP_LANE_VIEWS)
+	jobs=""; \
 	for view in slow:SLOW_LIB_FILES typical:TC_NLDM_LIB_FILES fast:FAST_LIB_FILES; do \
 	  corner=$${view%%:*}; \
 	  libs="$$($(LANE_FLOW) print-$${view#*:} | sed -n 's/^[A-Z_]*: //p')"; \
 	  LANE_DATABASE=$(LANE_VIEW_SOURCE) LANE_SPEF=$(LANE_VIEW_SPEF) VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(TOP_LANE_VIEWS) \
-	    $(OPENROAD) flow/cal_top/lane_views.tcl > $(TOP_LANE_VIEWS)/$$corner.log || exit 1; \
-	done
+	    $(VIEW_OPENROAD) flow/cal_top/lane_views.tcl > $(TOP_LANE_VIEWS)/$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 top-synth: $(TOP_LANE_VIEWS)/cal_lane.lef
 	$(TOP_FLOW) synth
@@ -256,12 +263,15 @@ CK_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(CK_VARIANT)
 CK_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(CK_VARIANT) LANE_VIEW_SET=_limited ASAP7_USE_VT="LVT RVT SLVT"
 CLOCK_ECO_SWAPS = $(foreach n,0 1 2 3 4 5 6 7,core_trunk_$(n):SL) $(foreach n,8 9 10 11,core_trunk_$(n):R) \
   $(foreach n,1 2 16 17,core_delay_$(n):R)
-# Port buffers of the scan_in ports that flat timing at FF finds short of
-# hold or within 4 ps of it (scan_in[3], [7] and [34]), swapped for the delay
-# cell of their width. scan_in[3]'s drives lane 0's pin, whose views allow
-# 60 ps of transition at SS: the RVT cell gives 73.4 ps there, the LVT one
-# 59.6 ps.
-HOLD_ECO_SWAPS = input1089:HB2xp67_ASAP7_75t_L input1093:HB2xp67_ASAP7_75t_R input1086:HB2xp67_ASAP7_75t_R
+# Port buffers to swap for the delay cell of their width, as
+# instance:master pairs. Builds with the earlier lane views, whose hold
+# checks at the lane inputs were 10 to 18 ps kinder than flat timing, needed
+# three (input1089:HB2xp67_ASAP7_75t_L input1093:HB2xp67_ASAP7_75t_R
+# input1086:HB2xp67_ASAP7_75t_R, on scan_in[3], [7] and [34]), found by
+# flat timing at FF. The corrected views read those checks within 2 ps of
+# flat timing, so the flow's own hold repair sees these paths and the list
+# is empty. The names hold for one build only.
+HOLD_ECO_SWAPS ?=
 
 .PHONY: top-clock-eco
 top-clock-eco: $(VT_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef

@@ -28,8 +28,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
 
 # scan
-# SCAN_ORDER=gate orders each chain by clock gate group (scan_stitch.tcl).
-export SCAN_ORDER ?= position
+# Each chain is ordered by clock gate group (scan_stitch.tcl), which took
+# the lane's hold cells from 3,639 to 1,154 (runs/cal_lane_scan_order.rst).
+# SCAN_ORDER=position gives the earlier order, by position alone.
+export SCAN_ORDER ?= gate
 export POST_FLOORPLAN_TCL ?= $(COMMON_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL ?= $(COMMON_FLOW)/scan_stitch.tcl
 
