@@ -790,7 +790,11 @@ and ``scan_enable`` are 1 by case analysis and every clock is 10 ns. Scan
 ports are declared in the RTL with their outputs tied low and are stitched
 by the flow. Clock gates are ``ICGx1`` with the test enable on
 ``scan_enable``, except the two root gates of the top, which the flow makes
-``ICGx4``. A chain holds flops of one clock only. In ``scan_shift``
+``ICGx4``. A chain holds flops of one clock only. A lane chain takes them
+one clock gate group at a time (the flops under one gate, or the ungated
+flops of the clock), so that neighbours in a chain share their last clock
+branch and shift paths need few hold cells; the top's chains follow
+position. In ``scan_shift``
 the ``lane_clk`` and ``lane_half_clk`` branches pass every edge of
 ``lane_clk`` and count as one clock.
 

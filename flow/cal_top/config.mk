@@ -22,11 +22,13 @@ export SDC_FILE = $(TOP_ROOT)/constraints/cal_top.sdc
 # The lanes are hardened blocks, read from the views that lane_views.tcl
 # writes from the lane's database. The SRAM has one typical view, which
 # serves both corners.
-# From the tree step on, LANE_VIEW_SET = _limited selects the views whose
-# data inputs carry a transition limit (lane_views.tcl), and the tree step
-# repairs transitions against them.
+# LANE_VIEW_SET = _limited selects the views whose data inputs carry a
+# transition limit (lane_views.tcl). Every step reads them, placement
+# included, as the top's sign-off does, and the tree step repairs
+# transitions against them. An empty LANE_VIEW_SET selects the views
+# without the limit, for comparison.
 TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/cal_top/lane_views
-LANE_VIEW_SET ?=
+LANE_VIEW_SET ?= _limited
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/cal_lane.lef
 # The lanes' layout is the routed lane's GDS, merged into the top's.

@@ -284,20 +284,44 @@ file delete {*}$parts
 # model, was met. A second model,
 # cal_lane_CORNER_limited.lib, therefore gives each data input a transition
 # limit, which the top's tree step meets. 60 ps took that miss to -35.4 ps
-# in flat timing of the top's tree database. The top's placement keeps the
-# model without limits: with them, the timing-driven placer's rebuffering
+# in flat timing of the top's tree database.
+# The limit stands on the data inputs alone, the inputs that the model
+# times. The mode inputs that the constraints hold by case analysis,
+# test_mode and scan_enable, have no arc or check in the model, so no table
+# ends at their transition; they keep the Liberty limits of the top's cells.
+# With the limit on every input, the timing-driven placer's rebuffering
 # stopped on the net into the lanes' test_mode pins (RSZ-2008), whose
 # 21.5 fF no arrangement of the buffers left after pruning brought under
-# 60 ps. repair_design alone met it.
+# 60 ps. With the limit on the data inputs alone, the top's placement reads
+# the limited model too.
 set input_transition [lindex $data_transitions end]
+set data_names [lmap port $data_inputs {get_full_name $port}]
 set file [open $views/cal_lane_$corner.lib]
 set model [read $file]
 close $file
-set pattern {(\n    pin\("[^"]+"\) \{\n      direction : input;\n)(?!      clock : true;)}
-set limited [regsub -all $pattern $model "\\1      max_transition : $input_transition;\n" model]
-if {!$limited} {
-  error "no data input found in $views/cal_lane_$corner.lib"
+set pattern {\n    pin\("([^"]+)"\) \{\n      direction : input;\n(?!      clock : true;)}
+set limited 0
+set held {}
+set offset 0
+set parts {}
+while {[regexp -start $offset -indices $pattern $model match name]} {
+  lassign $match first last
+  set pin [string range $model {*}$name]
+  lappend parts [string range $model $offset $last]
+  if {$pin in $data_names} {
+    lappend parts "      max_transition : $input_transition;\n"
+    incr limited
+  } else {
+    lappend held $pin
+  }
+  set offset [expr {$last + 1}]
 }
+lappend parts [string range $model $offset end]
+set model [join $parts ""]
+if {$limited != [llength $data_names]} {
+  error "lane_views: $limited of [llength $data_names] data inputs found in $views/cal_lane_$corner.lib"
+}
+puts "lane_views: inputs without the limit: [lsort $held]"
 set file [open $views/cal_lane_${corner}_limited.lib w]
 puts -nonewline $file $model
 close $file

@@ -15,7 +15,7 @@ export TOP_LANE_VIEWS
 VIEW_OPENROAD = openroad -no_init -exit -threads 1
 
 # the slow views of the top's macros, for the checks outside the flow
-TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_LANE_VIEWS)/cal_lane_slow.lib
+TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_LANE_VIEWS)/cal_lane_slow_limited.lib
 
 # views of the routed lane, with its extracted parasitics, in place of the
 # placed lane's, ahead of the top's tree
