@@ -98,7 +98,13 @@ export REPAIR_SLEW_MARGIN = 20
 export REPAIR_DESIGN_ROUNDS = 3
 export REPAIR_HOLD_PASSES = 200
 # more hold margin at the lanes' clock pins (grt_repair.tcl), in ps
-export REPAIR_LANE_HOLD_MARGIN = 35
+# At FF, the repair's estimate put lane 0's core_clk pin 59 ps earlier than
+# the routed top's extraction did (264.6 against 323.8 ps) and the weight
+# registers' clock 28 ps later (319.5 against 291.5 ps), so that it read
+# hold at lane 0's weight inputs at +51.5 ps where the routed top gave
+# -38.7 ps (run H). The margin covers those 90 ps with the repair's own
+# 15 ps hold margin.
+export REPAIR_LANE_HOLD_MARGIN = 80
 # Signal wires keep off a band along the notch (notch_band.tcl) and off the
 # core trunk's rows (trunk_reserve.tcl), and the trunk's nets get planned
 # guides in those rows after the repair (trunk_guides.tcl).

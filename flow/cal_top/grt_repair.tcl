@@ -72,11 +72,12 @@ report_state "after setup repair"
 # one lane costs the far lanes setup.
 # Hold at the lanes' inputs needs more than the margin. The trunk's
 # estimate from placement puts the lanes' clock earlier than its extraction
-# does, and the lanes' views read hold at their inputs kinder than flat
-# timing: the release build met hold here and missed it by 26.4 ps in
-# sign-off and by 41.9 ps in flat timing, at FF, into lanes 0 and 1. The
-# lanes' clock pins therefore carry REPAIR_LANE_HOLD_MARGIN more hold
-# uncertainty for this repair. A pin's uncertainty replaces its clock's, so
+# does, and the register tree's estimate from global routing puts the top's
+# registers later: the release build met hold here and missed it by 26.4 ps
+# in sign-off and by 41.9 ps in flat timing, at FF, into lanes 0 and 1, and
+# run H read +51.5 ps here for -38.7 ps on the routed top. The lanes' clock
+# pins therefore carry REPAIR_LANE_HOLD_MARGIN more hold uncertainty for
+# this repair. A pin's uncertainty replaces its clock's, so
 # the pins repeat the flow mode's setup uncertainty of their clocks.
 set lane_clock_pins [get_pins {u_lane*/core_clk u_lane*/lane_clk}]
 set_clock_uncertainty -setup 30 $lane_clock_pins

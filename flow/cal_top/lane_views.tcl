@@ -23,7 +23,10 @@ if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
 # below.
 set ::env(SIGNOFF_MODE) func
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+set ::driving_cells {}
+proc set_driving_cell {args} {
+  lappend ::driving_cells $args
+}
 read_sdc constraints/cal_lane.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -285,22 +288,41 @@ file delete {*}$parts
 # cal_lane_CORNER_limited.lib, therefore gives each data input a transition
 # limit, which the top's tree step meets. 60 ps took that miss to -35.4 ps
 # in flat timing of the top's tree database.
-# The limit stands on the data inputs alone, the inputs that the model
-# times. The mode inputs that the constraints hold by case analysis,
-# test_mode and scan_enable, have no arc or check in the model, so no table
-# ends at their transition; they keep the Liberty limits of the top's cells.
-# With the limit on every input, the timing-driven placer's rebuffering
-# stopped on the net into the lanes' test_mode pins (RSZ-2008), whose
-# 21.5 fF no arrangement of the buffers left after pruning brought under
-# 60 ps. With the limit on the data inputs alone, the top's placement reads
-# the limited model too.
+# The mode inputs that the constraints hold by case analysis, test_mode and
+# scan_enable, have no arc or check in the model, so no table ends at their
+# transition. The lane's own sign-off takes them from the constraints'
+# driving cell, and test_mode reaches twelve cells of the lane without an
+# input buffer. Each gets the transition that the lane's sign-off gives it
+# at this corner, but not less than the data inputs' limit. Without a limit
+# there (run H), the top's repairs left its scan_enable net at up to
+# 1,175 ps and its test_mode net at 401 ps at the lanes' pins, which no
+# check at the top reads. With 60 ps on test_mode, the timing-driven
+# placer's rebuffering stopped on the net into the lanes' test_mode pins
+# (RSZ-2008), whose 21.5 fF no buffer of its pruned list brought under
+# 60 ps.
 set input_transition [lindex $data_transitions end]
 set data_names [lmap port $data_inputs {get_full_name $port}]
+foreach call $::driving_cells {
+  sdc_set_driving_cell {*}$call
+}
+set mode_limits {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_names || $name in $data_names} {
+    continue
+  }
+  set slew [get_property $port slew_max]
+  if {![string is double -strict $slew] || $slew <= 0} {
+    error "lane_views: no transition at the mode input $name"
+  }
+  dict set mode_limits $name [format %.1f [expr {max($slew, $input_transition)}]]
+}
 set file [open $views/cal_lane_$corner.lib]
 set model [read $file]
 close $file
 set pattern {\n    pin\("([^"]+)"\) \{\n      direction : input;\n(?!      clock : true;)}
 set limited 0
+set mode_limited 0
 set held {}
 set offset 0
 set parts {}
@@ -311,6 +333,9 @@ while {[regexp -start $offset -indices $pattern $model match name]} {
   if {$pin in $data_names} {
     lappend parts "      max_transition : $input_transition;\n"
     incr limited
+  } elseif {[dict exists $mode_limits $pin]} {
+    lappend parts "      max_transition : [dict get $mode_limits $pin];\n"
+    incr mode_limited
   } else {
     lappend held $pin
   }
@@ -321,7 +346,11 @@ set model [join $parts ""]
 if {$limited != [llength $data_names]} {
   error "lane_views: $limited of [llength $data_names] data inputs found in $views/cal_lane_$corner.lib"
 }
-puts "lane_views: inputs without the limit: [lsort $held]"
+if {$mode_limited != [dict size $mode_limits]} {
+  error "lane_views: $mode_limited of [dict size $mode_limits] mode inputs found in $views/cal_lane_$corner.lib"
+}
+puts "lane_views: mode input limits (ps): $mode_limits"
+puts "lane_views: inputs without a limit: [lsort $held]"
 set file [open $views/cal_lane_${corner}_limited.lib w]
 puts -nonewline $file $model
 close $file
