@@ -303,12 +303,14 @@ file delete {*}$parts
 set input_transition [lindex $data_transitions end]
 set data_names [lmap port $data_inputs {get_full_name $port}]
 foreach call $::driving_cells {
-  sdc_set_driving_cell {*}$call
+  set_driving_cell {*}$call
 }
 set mode_limits {}
+set block [ord::get_db_block]
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name in $clock_names || $name in $data_names} {
+  set bterm [$block findBTerm $name]
+  if {$name in $clock_names || $name in $data_names || ($bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND})} {
     continue
   }
   set slew [get_property $port slew_max]
