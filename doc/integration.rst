@@ -307,16 +307,18 @@ the clock ports, so that the port's driver is not counted into every arc.
 Their checks are tables over the transitions at the clock pin and at the
 data pin, which end at 60 ps at the data pin, beyond which a reader would
 extrapolate them, so the lane's handed-off models limit the transition at
-each data input to 60 ps, and at the clock pins to 80 ps. Every step of the
-top's flow, placement included, and the top's sign-off read these models,
-and the top holds its nets into the lanes to the limit. The mode inputs
+each data input to 60 ps, and at the clock pins to 80 ps. The mode inputs
 ``test_mode`` and ``scan_enable``, which the constraints hold by case
-analysis, have no arc or check in the models and carry no limit there; the
-Liberty limits of the top's cells that drive them apply. The lane's own
-sign-off takes every input from a ``BUFx4`` driver. With the limit on every
-input, the placer's rebuffering found no solution for the 21.5 fF of the
-lanes' ``test_mode`` pin with the buffers it keeps after pruning
-(RSZ-2008). Without the limit, a 291 ps transition at a lane's weight input
+analysis, have no arc or check in the models; they carry the transition
+that the lane's own sign-off gives them from its ``BUFx4`` driver, but not
+less than 60 ps (85.8 ps at ``test_mode`` at SS, where it reaches twelve
+cells of the lane without an input buffer). The top's flow from its tree
+step on and the top's sign-off read these models, and the top holds its
+nets into the lanes to the limits. The top's synthesis and placement read
+models without the limits, because the placer's rebuffering found no
+solution for the 21.5 fF of the lanes' ``test_mode`` pin with the buffers
+it keeps after pruning (RSZ-2008), at 60 ps and at 85.8 ps.
+Without the limit, a 291 ps transition at a lane's weight input
 made the lane's input hold buffer take 173 ps at SS, and flat timing missed
 setup there by 145.7 ps (35.4 ps with the limit) while the top's own
 timing, with the views, was met.

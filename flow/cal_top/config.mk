@@ -22,13 +22,14 @@ export SDC_FILE = $(TOP_ROOT)/constraints/cal_top.sdc
 # The lanes are hardened blocks, read from the views that lane_views.tcl
 # writes from the lane's database. The SRAM has one typical view, which
 # serves both corners.
-# LANE_VIEW_SET = _limited selects the views whose data inputs carry a
-# transition limit (lane_views.tcl). Every step reads them, placement
-# included, as the top's sign-off does, and the tree step repairs
-# transitions against them. An empty LANE_VIEW_SET selects the views
-# without the limit, for comparison.
+# From the tree step on, LANE_VIEW_SET = _limited selects the views whose
+# inputs carry a transition limit (lane_views.tcl), as the top's sign-off
+# does, and the tree step repairs transitions against them. Synthesis and
+# placement read the views without the limits: with them, the timing-driven
+# placer stops on the lanes' test_mode pins (RSZ-2008), at a limit of 60 ps
+# and at the 85.8 ps that the lane's own sign-off gives that pin at SS.
 TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/cal_top/lane_views
-LANE_VIEW_SET ?= _limited
+LANE_VIEW_SET ?=
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/cal_lane.lef
 # The lanes' layout is the routed lane's GDS, merged into the top's.

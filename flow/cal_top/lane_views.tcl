@@ -296,10 +296,11 @@ file delete {*}$parts
 # at this corner, but not less than the data inputs' limit. Without a limit
 # there (run H), the top's repairs left its scan_enable net at up to
 # 1,175 ps and its test_mode net at 401 ps at the lanes' pins, which no
-# check at the top reads. With 60 ps on test_mode, the timing-driven
-# placer's rebuffering stopped on the net into the lanes' test_mode pins
-# (RSZ-2008), whose 21.5 fF no buffer of its pruned list brought under
-# 60 ps.
+# check at the top reads. With 60 ps on test_mode, and again with the
+# 85.8 ps of the lane's sign-off at SS (run I), the timing-driven placer's
+# rebuffering stopped on the net into the lanes' test_mode pins (RSZ-2008),
+# whose 21.5 fF no buffer of its pruned list brought under the limit, so
+# the top's placement reads the model without limits.
 set input_transition [lindex $data_transitions end]
 set data_names [lmap port $data_inputs {get_full_name $port}]
 foreach call $::driving_cells {

@@ -15,7 +15,7 @@ export TOP_LANE_VIEWS
 VIEW_OPENROAD = openroad -no_init -exit -threads 1
 
 # the slow views of the top's macros, for the checks outside the flow
-TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_LANE_VIEWS)/cal_lane_slow_limited.lib
+TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_LANE_VIEWS)/cal_lane_slow.lib
 
 # views of the routed lane, with its extracted parasitics, in place of the
 # placed lane's, ahead of the top's tree
@@ -115,8 +115,8 @@ top-drt:
 	$(TOP_FLOW) LANE_VIEW_SET=_limited do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-finish: $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) do-gds
+	$(TOP_FLOW) LANE_VIEW_SET=_limited do-finish
+	$(TOP_FLOW) LANE_VIEW_SET=_limited do-gds
 
 SIGNOFF_VARIANT ?= $(VARIANT)
 top-signoff:
@@ -239,9 +239,11 @@ top-eco-route:
 # The swaps keep every footprint, so no wire changes and only the GDS is
 # written again. The setup margin of 25 ps covers flat timing, which read
 # the release build's top 14.4 ps worse at SS than sign-off's lane views.
+# The variant adds SLVT to the flavours, for drivers of nets over their
+# transition limit that are LVT already.
 VT_VARIANT = $(VARIANT)_vt
 VT_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(VT_VARIANT)
-VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(VT_VARIANT) LANE_VIEW_SET=_limited
+VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(VT_VARIANT) LANE_VIEW_SET=_limited ASAP7_USE_VT="LVT RVT SLVT"
 
 .PHONY: top-vt-eco
 top-vt-eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef

@@ -85,10 +85,26 @@ report_state "after setup swaps"
 # transitions
 # A pin over the transition limit less ECO_SLEW_MARGIN percent gets the
 # driver of its net swapped to its LVT twin, which drives the same wire
-# with a sharper edge. The limit is the libraries' 320 ps; the routed
+# with a sharper edge, or to its SLVT twin if it is LVT already. The limit
+# is the libraries' 320 ps; the routed
 # release build missed it by 2.2 ps at one pin behind an RVT buffer. The
 # violators are read from the checker's report, and a line that names a
 # violation and does not parse stops the stage.
+# A driver that is LVT already gets its SLVT twin: in run H, two pins stayed
+# over their limits behind LVT buffers after the RVT swaps, one at 381 ps
+# behind a BUFx3 that drives 189 um of wire. Only these drivers become
+# SLVT, so the share stays far under its limit.
+proc sharper {master} {
+  set twin [faster $master]
+  if {$twin ne ""} {
+    return $twin
+  }
+  if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $name]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
 set slew_limit [expr {320.0 * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set_max_transition $slew_limit [current_design]
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -114,7 +130,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       if {$inst eq "NULL"} {
         continue
       }
-      set twin [faster [$inst getMaster]]
+      set twin [sharper [$inst getMaster]]
       if {$twin ne ""} {
         $inst swapMaster $twin
         incr swaps
