@@ -185,3 +185,18 @@ buffers there.
 
 The hold margin at lower values, lock-up latches and the top with this
 lane were not run.
+
+Gate order as the default (run H)
+---------------------------------
+
+From ``29c2584`` on, ``SCAN_ORDER`` defaults to ``gate`` and the lane's
+global route repair carries the 10% transition margin. The clean build of
+``4399cf3`` (run H, runs/clean_signoff.rst) built this lane from the RTL at
+twelve threads and gave ``hc2``'s figures again: sign-off ``SIGNOFF PASS``
+(26 checks), setup +133.2 ps at SS, hold +5.9 ps at FF, 20,219 cells and
+1,154 hold cells, cell area 3,564.2 um2, SLVT 0% and LVT 58.5%.
+``lane_clk`` reached its registers within 297.3 ps at SS. With ``--record``
+the lane's row of runs/signoff.csv takes these figures, so ``record``
+compares later builds with the gate order's lane. The scan shift passed
+through every chain at both levels on the routed top of that build
+(37 chains, 42,686 flops).

@@ -176,3 +176,59 @@ a placement from synthesis. No exception was written for the false reset
 path, which only the flow's mode times. Scan_shift and the fast corner's
 setup were not timed on these databases, and the LVT buffers were not
 judged for power.
+
+Limit on the data inputs alone (run H)
+--------------------------------------
+
+The limit was then put on the data inputs alone, the 156 inputs that the
+models time, and left off ``test_mode`` and ``scan_enable``, which the
+constraints hold by case analysis (``lane_views.tcl`` at ``4399cf3``).
+With the placement reading those views, the clean build of ``4399cf3``
+(run H, runs/clean_signoff.rst) placed the top without RSZ-2008, at three
+threads:
+
+==========================================  ======================  ======================
+figure                                      run G, views without    run H, data inputs
+                                            limits at placement     limited
+==========================================  ======================  ======================
+placed, func setup WNS, TNS (ps)            -224.7, -284.0          -220.2, -480.9
+after the placed repair, func WNS (ps)      -227.3                  -222.9
+global route, before repair (ps)            -72.2                   -70.9
+after setup repair (ps)                     -71.8                   -24.9
+after hold repair, hold (ps)                +11.1                   +13.6
+after the last transition repair (ps)       -53.2                   -68.6
+cells added by the repair                   579                     665
+==========================================  ======================  ======================
+
+Run G is the same flow with the placement on the views without limits
+(``29c2584``), stopped by the machine's restart during its detailed
+route; its figures come from its logs, which were lost with the machine.
+The extra TNS of the placement is the ``u_align/group_good[1]`` reset path
+at -110 ps with ideal clocks. Global route figures are the flow's mode.
+
+That top failed sign-off, and part of the cause is this change: with no
+limit at the mode inputs, no repair buffered the nets into the lanes'
+``scan_enable`` and ``test_mode`` pins, which the threshold ECO's report,
+holding unlimited pins to the cells' 320 ps, showed at up to 1,175 ps and
+401 ps at lane 7. The lane's own sign-off takes them from a ``BUFx4``
+driver, and ``test_mode`` reaches twelve cells of the lane without an
+input buffer, so the top broke an assumption of the lane's sign-off that
+no check at the top reads.
+
+Mode inputs at the lane's own transition (run I)
+------------------------------------------------
+
+``lane_views.tcl`` now gives each mode input the transition that the lane's
+own sign-off gives it from the constraints' driving cell at that corner,
+but not less than the data inputs' 60 ps. From the placed lane's database
+these were 85.8 ps for ``test_mode`` at SS and 60 ps for ``scan_enable``
+at SS and for both at TT and FF. With these views the top's global
+placement stopped again, in its first timing-driven iteration, as before::
+
+   [CRITICAL RSZ-2008] buffering pin input1096/Y: wire step options empty
+
+So the top's synthesis and placement read the views without limits again,
+and the tree step and everything after it read the limited views with the
+mode inputs' limits, which its transition repair meets with
+``repair_design``. Buffer pruning was not turned off again, since that
+trial ended worse after global route (above).

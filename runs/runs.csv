@@ -99,3 +99,7 @@ cal_top_grt_views_corrected,2026-12-23,cal_top,global route (trial),-0.0521,-0.1
 cal_lane_signoff_3f3cfbe,2026-12-23,cal_lane,sign-off (whole),,,,,0,,"run F, make signoff from a clean clone of 3f3cfbe, exit 0: SIGNOFF PASS 26 checks"
 cal_top_signoff_3f3cfbe,2026-12-23,cal_top,sign-off (whole),0.0195,,0.0103,,0,3453.4,"run F: SIGNOFF PASS 28 checks (base_vt_ck); netlists and DEF equal to run D's; make signoff 2 h 18 min, exit 0"
 cal_top_flat_3f3cfbe,2026-12-23,cal_top,flat timing (routed),0.0063,,0.0010,,,,"run F: OPEN at SS and FF (top_core_clock rows), every path group met"
+cal_lane_signoff_4399cf3,2026-12-23,cal_lane,sign-off (whole),0.1332,,0.0059,,0,3564.2,"run H, make signoff from a clean clone of 4399cf3: SIGNOFF PASS 26 checks; chains by clock gate group (default); 20219 cells, 1154 hold cells; figure for figure the lane of variant hc2"
+cal_top_grt_4399cf3,2026-12-23,cal_top,global route,-0.0686,-0.3549,0.0136,0,,,"run H: placement on views limited at the data inputs alone; flow mode after the repair; setup -24.9 after its setup repair, lost to the last transition repair (2 rounds, 0 pins over); 665 cells added; 668339 um"
+cal_top_signoff_4399cf3,2026-12-23,cal_top,sign-off (whole),0.0143,,-0.0205,,0,3418.2,"run H: SIGNOFF FAIL 26 passed; slack: FF hold -20.5 ps into lane 0 (16 endpoints); electrical: place14915/A 381 ps, u_lane7/wt_data[6] 70.4 ps; mode pins without limit reached 1175 ps unseen"
+cal_top_flat_4399cf3,2026-12-23,cal_top,flat timing (routed),0.0132,,-0.0210,,,,"run H: FAIL, FF hold -21.0 ps on core_clk (16 endpoints into lane 0); SS setup +13.2 hold +32.2; FF setup +304.2"

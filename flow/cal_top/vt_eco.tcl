@@ -7,6 +7,16 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(ECO_ODB)
+# The routed database holds only the flavours that the flow used; SLVT's
+# abstract comes from the platform's list, which ASAP7_USE_VT extends, for
+# the transition pass.
+set lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) *_SL_1x_*.lef]
+if {$lef eq ""} {
+  utl::error FLW 979 "no SLVT cell abstract in ADDITIONAL_LEFS; the stage needs ASAP7_USE_VT with SLVT"
+}
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $lef
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics and constraints
