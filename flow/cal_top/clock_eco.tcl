@@ -14,14 +14,21 @@
 # LVT master of its cell, or the stage stops. The list in the make target:
 #  - SLVT on the trunk buffers from the root down to lanes 0 to 3
 #    (core_trunk_0 to _7): lanes 0 to 3 come earlier, 17 ps at FF;
-#  - RVT on the buffers that feed lanes 4 to 7 alone (core_trunk_8 to _11),
-#    which gives them back what the shared stages took, plus about 10 ps at
-#    SS, since lane 7's outputs and weight bus carry the top's least setup
-#    slack;
+#  - RVT on the two buffers that feed lanes 4 to 7 alone ahead of their
+#    branches (core_trunk_8 and _9), which gives them back part of what the
+#    shared stages took. Lane 7's outputs into u_align and u_merge and the
+#    weight bus into lane 7 carry the top's least setup slack, the first
+#    wanting lanes 4 to 7 early and the second late. On run I's routed top,
+#    RVT on all four of core_trunk_8 to _11 put lanes 4 to 7 at 465 to
+#    472 ps at SS, their core flops at up to 606.6 ps against 600 ps and
+#    lane 7's outputs at -5.5 ps; none put them at 429 to 434 ps and the
+#    weight bus at -8.7 ps in the flow's mode; the two put them at 453 to
+#    459 ps, with +7.1 and +12.8 ps;
 #  - RVT on two buffers of each delay chain, core_gated_clk's and lms_clk's,
 #    which moves the top's registers and lms_clk alike, 4 ps later at FF.
-# These were chosen by timing the routed top of the sign-off run at SS and
-# FF with its extraction and the lanes' views, one step at a time.
+# These were chosen by timing the routed top of a sign-off run at SS and FF
+# with its extraction and the lanes' views, one step at a time: run D's
+# top for the first and last, run I's for the second.
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners {*}$::env(CORNERS)
