@@ -280,3 +280,14 @@ and the fast corner's setup and the slow corner's hold were not judged. The
 cause of the transition at ``u_align/_2608_/C`` was not traced. The thread
 counts differ from run D's, so a part of the differences may come from
 them rather than from the views.
+
+Built with the corrected views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corrected writer is in the flow from ``29c2584`` on. The clean build
+of ``4399cf3`` (run H, runs/clean_signoff.rst) routed and signed off the
+top with it: sign-off read hold at FF into lane 0 at -20.5 ps and flat
+timing at -21.0 ps on the same path, where the earlier views were 11 to
+19 ps kinder. Run I, with the lanes' hold margin at the global route
+repair raised to 80 ps, met hold at FF at +9.9 ps in sign-off and +4.4 ps
+in flat timing.

@@ -1,5 +1,5 @@
-Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F) and 4399cf3 (run H)
-============================================================================
+Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F) and 4399cf3 (runs H and I)
+==================================================================================
 
 Run
 ---
@@ -203,6 +203,116 @@ assumption of the lane's sign-off that sign-off does not see
 The placement and global route figures beside run G's, the same flow with
 the placement on the views without limits, are in
 runs/cal_top_place_limited.rst.
+
+Run I
+-----
+
+Run I built the top again in run H's clone, from its synthesis on, with
+the lane's databases of run H kept (the lane's finish and sign-off ran
+again and gave its figures again; its fill database has run H's
+checksum). It ran in this order:
+
+- ``make signoff`` at ``229019d`` through the top's placement and the
+  lane's finish. Placement read the views without limits. An attempt at
+  ``107e409`` with the placement on the limited views had stopped in global
+  placement (RSZ-2008, runs/cal_top_place_limited.rst).
+- The routed lane's views, written at ``229019d`` beside the placement, in
+  place of ``make signoff``'s own ``top-final-views``, which would have
+  written the same files after it; then the steps of ``make signoff`` in
+  its order, by hand: the lane's checks, ``top-finish`` (tree, global
+  route, route, finish), ``top-vt-eco``, ``top-clock-eco`` and
+  ``signoff-top-checks``, at the command's thread counts.
+- The threshold ECO ran again at ``de1e5cf``, whose only change reads the
+  SLVT abstract for its transition pass; at ``229019d`` that pass found no
+  SLVT master and swapped nothing.
+
+The flow differs from run H's in the mode inputs' limits in the lanes'
+views (test_mode 80.8 ps at SS from the routed lane, scan_enable 60 ps),
+the placement on the views without limits, the lanes' hold margin of 80 ps
+at the global route repair and the transition pass's SLVT swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lane sign-off, clocks, clock matrix, SLVT share
+     - ``SIGNOFF PASS cal_lane: 26 passed`` with run H's figures; clock
+       matrix pass; SLVT 0%, LVT 58.5%
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``SIGNOFF FAIL cal_top: 26 passed; failed: slack, electrical``.
+       Setup at SS -5.5 ps on one of 8,891 endpoints,
+       ``u_lane7/out_data[21]`` into ``u_align/data_in[469]``; hold met at
+       every corner, +9.9 ps at FF. Three pins over 320 ps at every corner,
+       348.1 ps at SS at worst, ``u_align/place10560/A``,
+       ``u_align/_2585_/A`` and ``place10564/A``
+   * - flat timing
+     - ``FAIL``: SS setup -3.6 ps on one ``core_clk`` endpoint, hold
+       +36.7 ps; FF setup +280.3 ps, hold +4.4 ps; the lanes' core flops
+       at up to 606.6 ps at SS against 600 ps (lanes 4, 5 and 7); the rows
+       of ``top_core_clock`` open
+   * - scan shift, SLVT share, size, views
+     - pass; 37 chains, 42,686 flops; top SLVT 9 cells (0.0%), LVT 32.6%;
+       185,972 placed cells against about 190,000; 10 files a level
+
+Stage by stage, in the flow's mode at SS for setup and FF for hold:
+
+=======================================  ============================
+stage                                    figure
+=======================================  ============================
+placement, func WNS, TNS                 -224.7, -284.0 ps (run G's)
+tree: core registers, lms, lane pins     571.9, 579.6, 409.5 ps (run G's)
+global route, before repair              -72.2 ps setup
+with the lanes' 80 ps hold margin        -89.1 ps hold
+after hold repair                        +11.1 ps hold, -59.5 ps setup
+after the last transition repair         -41.9 ps setup (1 round, no
+                                         pin over), 623 cells added
+detailed route                           13,991 violations to 0 in 7
+                                         iterations, 624,852 um
+routed, before the ECOs                  -202.1 ps setup, +6.4 ps hold
+threshold ECO                            1,655 cells to LVT, -84.9 ps;
+                                         one driver to SLVT, three pins
+                                         left over 310.4 ps
+clock ECO, lane pins at SS               lanes 0 to 3 460 to 412 ps,
+                                         lanes 4 to 7 456 to 465 and 462
+                                         to 472 ps
+=======================================  ============================
+
+The lanes' hold margin did its work: hold at the lanes' inputs is met at
+FF in sign-off (+9.9 ps) and in flat timing (+4.4 ps).
+
+Causes
+~~~~~~
+
+Setup and the lanes' core flops. The clock ECO's list was chosen on run
+D's top, whose least setup slack was on the weight bus into lane 7: it
+sets RVT on the four buffers that feed lanes 4 to 7 alone
+(``core_trunk_8`` to ``_11``) to bring those lanes later. In this build
+every one of the five worst setup paths at SS starts in lane 7 and ends in
+``u_align`` or ``u_merge``, and lanes 4 to 7 came 9 to 10 ps later from the
+swaps, which took their core flops to 606.6 ps. The same ECO on run I's
+threshold database without the four RVT swaps put lanes 4 to 7 at 428.6 to
+434.4 ps, 37 ps earlier, and moved the worst setup to the weight bus into
+lane 7 (-8.7 ps in the flow's mode).
+
+Transitions. The three pins are loads of one net, ``net10559``: a
+``BUFx12f`` (SLVT after the ECO) drives eleven pins over 245 um, and the
+router took 236 um of it with most of its length on M2 to M5. The
+threshold swap took 4.7 ps off; the rest is the wire's resistance, which
+the global routing estimate of the repair had left under its 20% margin.
+This is the third net of its kind after run H's two.
+
+Fixes after run I
+~~~~~~~~~~~~~~~~~
+
+Two changes followed, neither measured on a routed top at the time of
+this record. ``7dbf2fd`` sets RVT on the two shared buffers of lanes 4 to 7
+(``core_trunk_8`` and ``_9``) alone: on run I's threshold database that put
+lanes 4 to 7 at 453.1 to 458.9 ps at SS, 12 ps earlier, with lane 7's
+outputs into ``u_align`` at +7.1 ps and the weight bus into lane 7 at
++12.8 ps in the flow's mode, which is about 12 ps under 606.6 ps for their
+core flops. ``3d8518c`` buffers every signal wire longer than 150 um at the
+global route repair (``REPAIR_MAX_WIRE_LENGTH``).
 
 Core clock targets
 ------------------

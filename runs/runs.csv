@@ -103,3 +103,8 @@ cal_lane_signoff_4399cf3,2026-12-23,cal_lane,sign-off (whole),0.1332,,0.0059,,0,
 cal_top_grt_4399cf3,2026-12-23,cal_top,global route,-0.0686,-0.3549,0.0136,0,,,"run H: placement on views limited at the data inputs alone; flow mode after the repair; setup -24.9 after its setup repair, lost to the last transition repair (2 rounds, 0 pins over); 665 cells added; 668339 um"
 cal_top_signoff_4399cf3,2026-12-23,cal_top,sign-off (whole),0.0143,,-0.0205,,0,3418.2,"run H: SIGNOFF FAIL 26 passed; slack: FF hold -20.5 ps into lane 0 (16 endpoints); electrical: place14915/A 381 ps, u_lane7/wt_data[6] 70.4 ps; mode pins without limit reached 1175 ps unseen"
 cal_top_flat_4399cf3,2026-12-23,cal_top,flat timing (routed),0.0132,,-0.0210,,,,"run H: FAIL, FF hold -21.0 ps on core_clk (16 endpoints into lane 0); SS setup +13.2 hold +32.2; FF setup +304.2"
+cal_top_place_mode_limits_107e409,2026-12-23,cal_top,placement,,,,,,,"run I's first attempt: views with the mode inputs limited (test_mode 85.8 ps at SS) read by the placement; global placement stopped with RSZ-2008 on input1096 (test_mode)"
+cal_top_grt_229019d,2026-12-23,cal_top,global route,-0.0419,-0.1937,0.0111,0,,,"run I: placement on views without limits; lanes' hold margin 80 ps; flow mode after the repair, hold with the margin; 1 transition round, 0 pins over; 623 cells added; 671286 um"
+cal_top_signoff_229019d,2026-12-23,cal_top,sign-off (whole),-0.0055,,0.0099,,0,3410.2,"run I (top rebuilt in run H's clone, threshold ECO at de1e5cf): SIGNOFF FAIL 26 passed; setup -5.5 ps u_lane7/out_data[21] to u_align (1 endpoint); 3 pins of net10559 at 348.1 ps; hold met"
+cal_top_flat_229019d,2026-12-23,cal_top,flat timing (routed),-0.0036,,0.0044,,,,"run I: FAIL, SS setup -3.6 ps (1 endpoint), lane core flops up to 606.6 ps at SS (lanes 4 5 7); FF hold +4.4 setup +280.3; SS hold +36.7"
+cal_top_clock_eco_trial_7dbf2fd,2026-12-23,cal_top,clock ECO (trial),0.0071,,0.0099,,,,"on run I's threshold database, RVT on core_trunk_8 and _9 only: lanes 4 to 7 at 453.1 to 458.9 ps at SS; lane 7 outputs +7.1 ps, weight bus into lane 7 +12.8 ps, flow mode; hold +9.9 with all swaps"
