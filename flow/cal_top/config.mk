@@ -95,8 +95,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # incrementally while the trunk's rows are still held free.
 export SKIP_INCREMENTAL_REPAIR = 1
 export REPAIR_SLEW_MARGIN = 20
-# longest wire, in um, that the repairs after global routing leave unbuffered
-export REPAIR_MAX_WIRE_LENGTH = 150
 # rounds of the last transition repair, each followed by its reroute
 export REPAIR_DESIGN_ROUNDS = 3
 export REPAIR_HOLD_PASSES = 200

@@ -56,17 +56,8 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # transitions and capacitance
 # The global router's parasitics fall short of the extraction on long nets,
-# so the limits carry a margin. On the longest nets the margin is not
-# enough: the detailed router takes long stretches of them on M2 to M4, and
-# the routed top read 1.4 to 2.1 times the estimate's transition on three
-# nets of 190 to 245 um between their pins (runs H and I), at 348 to 381 ps
-# against 320 ps. Only 22 signal nets of the routed top span more than
-# 150 um, so REPAIR_MAX_WIRE_LENGTH buffers those instead.
-proc repair_transitions {} {
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) \
-    -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH) -verbose
-}
-repair_transitions
+# so the limits carry a margin.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 reroute design
 report_state "after design repair"
 
@@ -112,7 +103,7 @@ unset_clock_uncertainty -setup -hold $lane_clock_pins
 set round 0
 while 1 {
   incr round
-  repair_transitions
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN) -verbose
   reroute final_$round
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
