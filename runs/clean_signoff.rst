@@ -302,17 +302,26 @@ threshold swap took 4.7 ps off; the rest is the wire's resistance, which
 the global routing estimate of the repair had left under its 20% margin.
 This is the third net of its kind after run H's two.
 
-Fixes after run I
-~~~~~~~~~~~~~~~~~
+Changes after run I
+~~~~~~~~~~~~~~~~~~~
 
-Two changes followed, neither measured on a routed top at the time of
-this record. ``7dbf2fd`` sets RVT on the two shared buffers of lanes 4 to 7
+``7dbf2fd`` sets RVT on the two shared buffers of lanes 4 to 7
 (``core_trunk_8`` and ``_9``) alone: on run I's threshold database that put
 lanes 4 to 7 at 453.1 to 458.9 ps at SS, 12 ps earlier, with lane 7's
 outputs into ``u_align`` at +7.1 ps and the weight bus into lane 7 at
 +12.8 ps in the flow's mode, which is about 12 ps under 606.6 ps for their
-core flops. ``3d8518c`` buffers every signal wire longer than 150 um at the
-global route repair (``REPAIR_MAX_WIRE_LENGTH``).
+core flops.
+
+``3d8518c`` put a limit of 150 um on every signal wire at the global route
+repair (``repair_design -max_wire_length``) for the transitions. From run
+I's tree database, its first repair found 709 long wires and put 959
+buffers on 733 nets, which took the flow's mode from -72.2 to -156.4 ps of
+setup; after 220 passes the setup repair stood at -21.7 ns of TNS on 228
+endpoints, against -8.3 ns before the repair, and the run was stopped
+there. Run I's routed top has 543 signal nets over 150 um of wire and 75
+over 200 um, and only ``net10559`` missed its limit, so wire length alone
+does not pick out the nets that miss. ``4aa606d`` withdrew the limit; the
+transition miss has no fix in the flow.
 
 Core clock targets
 ------------------

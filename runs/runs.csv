@@ -108,3 +108,4 @@ cal_top_grt_229019d,2026-12-23,cal_top,global route,-0.0419,-0.1937,0.0111,0,,,"
 cal_top_signoff_229019d,2026-12-23,cal_top,sign-off (whole),-0.0055,,0.0099,,0,3410.2,"run I (top rebuilt in run H's clone, threshold ECO at de1e5cf): SIGNOFF FAIL 26 passed; setup -5.5 ps u_lane7/out_data[21] to u_align (1 endpoint); 3 pins of net10559 at 348.1 ps; hold met"
 cal_top_flat_229019d,2026-12-23,cal_top,flat timing (routed),-0.0036,,0.0044,,,,"run I: FAIL, SS setup -3.6 ps (1 endpoint), lane core flops up to 606.6 ps at SS (lanes 4 5 7); FF hold +4.4 setup +280.3; SS hold +36.7"
 cal_top_clock_eco_trial_7dbf2fd,2026-12-23,cal_top,clock ECO (trial),0.0071,,0.0099,,,,"on run I's threshold database, RVT on core_trunk_8 and _9 only: lanes 4 to 7 at 453.1 to 458.9 ps at SS; lane 7 outputs +7.1 ps, weight bus into lane 7 +12.8 ps, flow mode; hold +9.9 with all swaps"
+cal_top_grt_wire_limit_3d8518c,2026-12-23,cal_top,global route (trial),,,,,,,"run I's tree database with a 150 um wire length limit at the repair: 959 buffers on 733 nets, setup -72.2 to -156.4 ps; setup repair at -21.7 ns TNS (228 endpoints) after 220 passes; stopped, limit withdrawn in 4aa606d"

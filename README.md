@@ -14,8 +14,8 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 **The lane passes `signoff` from a clean checkout; the top, as the flow at
 this commit builds it, misses sign-off on one setup endpoint (-5.5 ps at
 SS) and three pins of one net over their transition limit (348.1 ps
-against 320 ps) in its latest complete build (run I), and the flow's
-fixes for both are built but not yet signed off. The last flow whose top
+against 320 ps) in its latest complete build (run I); the flow at this
+commit carries a fix for the setup miss, and none for the transitions. The last flow whose top
 passed is that of `3f3cfbe` (run F).** The flow changed in three ways
 since run F, each of which moved the top:
 
@@ -27,15 +27,14 @@ since run F, each of which moved the top:
   views were 11 to 19 ps kinder, and which limits the transition at the
   lanes' mode inputs to what the lane's own sign-off gives them;
 - the top's global route repair carries the hold margin at the lanes' pins
-  and the longest-wire limit that its estimate needs, and its clock ECO
-  balances lanes 4 to 7 against lane 7's outputs.
+  that its estimate needs, and its clock ECO balances lanes 4 to 7 against
+  lane 7's outputs.
 
 `make signoff` from a clean clone of `4399cf3` (run H) passed the lane
 (`SIGNOFF PASS`, 26 checks) and failed the top on hold at FF into lane 0
 (-20.5 ps) and on transitions; the same command then rebuilt the top in
 that clone at `229019d` and `de1e5cf` (run I), which met hold everywhere
-(+9.9 ps at FF, flat timing +4.4 ps) and failed as above. The flow at this
-commit adds the fixes of run I's two misses
+(+9.9 ps at FF, flat timing +4.4 ps) and failed as above
 ([record](runs/clean_signoff.rst)).
 
 ## Release 1.0
@@ -132,11 +131,12 @@ Open (the misses are rows of `signoff/pending` with their figures):
   later for a weight bus that no longer binds, and the global routing
   estimate left long nets that the router took on M2 to M5 under their
   margin. The flow at this commit sets RVT on two of those four trunk
-  buffers and buffers every wire over 150 um at the global route repair;
-  that build has not finished, so neither fix is measured on a routed top.
-  Until one is, `make signoff` at this commit is expected to end with an
-  error, and `3f3cfbe` (run F) is the last commit whose `make signoff`
-  passed both levels.
+  buffers. A limit of 150 um on every wire at the global route repair was
+  tried for the transitions and withdrawn (it buffered 733 nets and the
+  setup repair after it stood at -21.7 ns of TNS); the transition miss has
+  no fix in the flow yet, so `make signoff` at this commit is expected to
+  end with an error, and `3f3cfbe` (run F) is the last commit whose `make
+  signoff` passed both levels.
 - The hold margin at the lanes' pins in the global route repair (80 ps)
   stands in for the repair's estimate, which put lane 0's clock pin 59 ps
   early and the weight registers' clock 28 ps late at FF against the
