@@ -1,5 +1,5 @@
-Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F) and 4399cf3 (runs H and I)
-==================================================================================
+Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F) and 4399cf3 (runs H to J)
+=================================================================================
 
 Run
 ---
@@ -322,6 +322,35 @@ there. Run I's routed top has 543 signal nets over 150 um of wire and 75
 over 200 um, and only ``net10559`` missed its limit, so wire length alone
 does not pick out the nets that miss. ``4aa606d`` withdrew the limit; the
 transition miss has no fix in the flow.
+
+Run J
+~~~~~
+
+Run J took run I's threshold ECO database through the clock ECO of
+``7dbf2fd`` and the top's checks of ``make signoff`` (``top-clock-eco``,
+then ``signoff-top-checks``, in run I's clone at ``4aa606d``, at the
+command's thread counts); nothing before the clock ECO was built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``SIGNOFF FAIL cal_top: 27 passed; failed: electrical``. Slack
+       passed, 45 of 45: setup +7.1 ps at SS (lane 7 into
+       ``u_align/data_in[469]``; the weight bus into lane 7 +12.8 ps),
+       hold +9.9 ps at FF; electrical failed on run I's three pins
+       (348.1 ps at SS at worst)
+   * - flat timing
+     - ``OPEN`` at both corners: SS setup +8.9 ps, hold +36.7 ps; FF setup
+       +280.3 ps, hold +4.5 ps; the lanes' core flops at 542.2 to 593.6 ps
+       at SS, under 600 ps; only the rows of ``top_core_clock`` open
+   * - scan shift, views
+     - pass; 37 chains, 42,686 flops; 10 files a level
+
+Lanes 4 to 7's clock pins came at 453.1 to 458.9 ps at SS, as in the trial.
+The top misses sign-off on the transitions of ``net10559`` alone.
 
 Core clock targets
 ------------------

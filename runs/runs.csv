@@ -109,3 +109,5 @@ cal_top_signoff_229019d,2026-12-23,cal_top,sign-off (whole),-0.0055,,0.0099,,0,3
 cal_top_flat_229019d,2026-12-23,cal_top,flat timing (routed),-0.0036,,0.0044,,,,"run I: FAIL, SS setup -3.6 ps (1 endpoint), lane core flops up to 606.6 ps at SS (lanes 4 5 7); FF hold +4.4 setup +280.3; SS hold +36.7"
 cal_top_clock_eco_trial_7dbf2fd,2026-12-23,cal_top,clock ECO (trial),0.0071,,0.0099,,,,"on run I's threshold database, RVT on core_trunk_8 and _9 only: lanes 4 to 7 at 453.1 to 458.9 ps at SS; lane 7 outputs +7.1 ps, weight bus into lane 7 +12.8 ps, flow mode; hold +9.9 with all swaps"
 cal_top_grt_wire_limit_3d8518c,2026-12-23,cal_top,global route (trial),,,,,,,"run I's tree database with a 150 um wire length limit at the repair: 959 buffers on 733 nets, setup -72.2 to -156.4 ps; setup repair at -21.7 ns TNS (228 endpoints) after 220 passes; stopped, limit withdrawn in 4aa606d"
+cal_top_signoff_7dbf2fd,2026-12-23,cal_top,sign-off (whole),0.0071,,0.0099,,0,,"run J: run I's threshold database through the clock ECO of 7dbf2fd (RVT on core_trunk_8 and _9) and the top's checks: SIGNOFF FAIL 27 passed, electrical alone (net10559, 348.1 ps at SS); slack 45 of 45"
+cal_top_flat_7dbf2fd,2026-12-23,cal_top,flat timing (routed),0.0089,,0.0045,,,,"run J: OPEN at SS and FF (top_core_clock rows); SS setup +8.9 hold +36.7; FF setup +280.3 hold +4.5; lane core flops 542.2 to 593.6 ps at SS"

@@ -23,8 +23,8 @@ cal_top,hold_slack_ns,0.009913
 cal_top,max_delays_ns,11
 cal_top,multicycles,3
 cal_top,period_ns,1
-cal_top,power_mw,129.36
-cal_top,setup_slack_ns,-0.005463
+cal_top,power_mw,129.363
+cal_top,setup_slack_ns,0.007082
 cal_top,synth_cells,16743
 cal_top,timed_endpoints,18944
 cal_top,wire_length_um,624852

@@ -11,12 +11,12 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 
 ![routed top of run C (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**The lane passes `signoff` from a clean checkout; the top, as the flow at
-this commit builds it, misses sign-off on one setup endpoint (-5.5 ps at
-SS) and three pins of one net over their transition limit (348.1 ps
-against 320 ps) in its latest complete build (run I); the flow at this
-commit carries a fix for the setup miss, and none for the transitions. The last flow whose top
-passed is that of `3f3cfbe` (run F).** The flow changed in three ways
+**The lane passes `signoff` from a clean checkout. The top, as the flow at
+this commit builds it, meets setup and hold in sign-off and in flat timing
+at SS and FF, and misses sign-off on the transition limit at three pins of
+one net (348.1 ps against 320 ps, run J); the flow has no fix for that
+net yet. The last flow whose top passed is that of `3f3cfbe` (run F).**
+The flow changed in three ways
 since run F, each of which moved the top:
 
 - the lane's scan chains follow its clock gate groups, which took the
@@ -34,7 +34,11 @@ since run F, each of which moved the top:
 (`SIGNOFF PASS`, 26 checks) and failed the top on hold at FF into lane 0
 (-20.5 ps) and on transitions; the same command then rebuilt the top in
 that clone at `229019d` and `de1e5cf` (run I), which met hold everywhere
-(+9.9 ps at FF, flat timing +4.4 ps) and failed as above
+(+9.9 ps at FF, flat timing +4.4 ps) and failed on one setup endpoint
+(-5.5 ps) and the transitions. Run J took run I's database through the
+clock ECO of `7dbf2fd` and the top's checks: setup +7.1 ps at SS, hold
++9.9 ps at FF, flat timing met at both corners with the lanes' core flops
+within 593.6 ps, and only the transitions failed
 ([record](runs/clean_signoff.rst)).
 
 ## Release 1.0
@@ -52,9 +56,10 @@ checkout has run since then at `38c2919`, `00c0e06` (run A), `8be94a3`
 ## Targets and results
 
 Figures come from the runs named in the last column. Run H is `make
-signoff` from a clean clone of `4399cf3`, and run I the top built again in
-that clone with run H's lane ([record](runs/clean_signoff.rst)); the lane
-of both is the lane of this commit. Run F is `make signoff` from a clean
+signoff` from a clean clone of `4399cf3`, run I the top built again in
+that clone with run H's lane, and run J run I's top from its clock ECO on
+with the swap list of this commit ([record](runs/clean_signoff.rst)); the
+lane of all three is the lane of this commit. Run F is `make signoff` from a clean
 clone of `3f3cfbe`, which exited with status 0 with both levels passed,
 and run D the same at `8be94a3`; their figures are those of the flow of
 `3f3cfbe` and its earlier lane. Run A is `make signoff` from a clean clone
@@ -69,22 +74,22 @@ figures are in the records of `runs/`. RTL freeze stands at `ac7cde9`.
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed, record within its bars | run H (`make signoff`, clean clone of `4399cf3`), again in run I; release build |
-| top sign-off | `SIGNOFF PASS` | missed: `SIGNOFF FAIL`, 26 passed, slack and electrical failed (variant `base_vt_ck`); the flow of `3f3cfbe`: `SIGNOFF PASS`, 28 passed | run I; run F |
+| top sign-off | `SIGNOFF PASS` | missed: `SIGNOFF FAIL`, 27 passed, electrical failed (variant `base_vt_ck`); run I: `SIGNOFF FAIL`, 26 passed, slack and electrical failed; the flow of `3f3cfbe`: `SIGNOFF PASS`, 28 passed | run J; run I; run F |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, release build |
 | bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% | sign-off runs of the release build |
 | mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); with the bench of `3be049c`, lane 28/30 and 17/20, top 29/30 and 18/20 | `signoff run --only mutants` at both levels, and the release build's sign-off runs |
 | gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of the release build |
 | lane setup and hold, every mode and corner, routed | met | setup +133.2 ps at SS, hold +5.9 ps at FF | run H |
-| top setup and hold, routed (lane models), both modes | met | missed: setup -5.5 ps at SS on 1 of 8,891 endpoints (`u_lane7/out_data[21]` into `u_align`); hold met at every corner, +9.9 ps at FF; the flow of `3f3cfbe`: setup +19.5 ps at SS, hold +10.3 ps at FF | run I; run C |
-| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | missed: 3 pins of one 245 um net over, 348.1 ps at SS at worst; the flow of `3f3cfbe`: none over | run I; run C |
-| flat timing across the hierarchy | met at SS and FF | missed: SS setup -3.6 ps on 1 endpoint, hold +36.7 ps; FF setup +280.3 ps, hold +4.4 ps; the flow of `3f3cfbe`: met (FF hold +1.0 ps, SS setup +6.3 ps) | flat timing in run I; run F |
+| top setup and hold, routed (lane models), both modes | met | setup +7.1 ps at SS (lane 7 into `u_align`), +12.8 ps on the weight bus into lane 7; hold +9.9 ps at FF; run I: setup -5.5 ps at SS on 1 endpoint | run J; run I |
+| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | missed: 3 pins of one 245 um net over, 348.1 ps at SS at worst; the flow of `3f3cfbe`: none over | run J (as run I); run C |
+| flat timing across the hierarchy | met at SS and FF | met: SS setup +8.9 ps, hold +36.7 ps; FF setup +280.3 ps, hold +4.5 ps; `OPEN` on the listed clock rows alone | flat timing in run J |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 277.1 to 297.3 ps, `lane_half_clk` 279.4 to 287.8 ps; FF up to 211.6 ps and 189.3 ps | `make lane-clocks` in run H, [record](runs/clean_signoff.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 20.2 ps at SS and 31.7 ps at FF; 14.7 ps at exchanging flops at SS, 20.9 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 14.7 ps at SS | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +13.2 ps at SS, -0.4 ps at FF | the same |
 | lane's own `core_clk` insertion | (part of the 600 ps below) | 170.5 to 177.7 ps at SS, 102.0 to 111.4 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | missed: lane core flops 542.2 to 606.6 ps (lanes 4, 5 and 7 over 600 ps); top registers mean 526.8 ps (missed, listed); FF: lanes mean 394.0 ps, top 316.7 ps; the flow of `3f3cfbe`: lane flops 529.4 to 598.2 ps | flat timing, run I; run C |
-| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 526.8 ps (top) and 573.7 ps (lanes) at SS, 316.7 and 394.0 ps at FF; the script's all-register skew (574.3 ps at SS) counts the enable flops at the tree's root and fails | flat timing, run I |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 542.2 to 593.6 ps; top registers mean 526.8 ps (missed, listed); FF: lanes mean 391.4 ps, top 316.7 ps; run I: lane flops up to 606.6 ps | flat timing, run J; run I |
+| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 526.8 ps (top) and 567.5 ps (lanes) at SS, 316.7 and 391.4 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run J |
 | `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 527.2 to 557.7 ps at SS (mean 538.7 ps, 11.9 ps from `core_clk`'s top mean; missed, listed); FF 311.7 to 343.8 ps | flat timing, run I |
 | clock transition | 60 ps | the top's `clocks` check passed; 26.9 ps at the top (TT) with the flow of `3f3cfbe` | run I; run C |
 | top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run I; run C |
@@ -121,22 +126,19 @@ views build from the routed databases (`make views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- The top misses sign-off in its latest complete build (run I, at
-  `229019d` with the threshold ECO of `de1e5cf`) on one setup endpoint at
-  SS (-5.5 ps, lane 7's outputs into `u_align`) and on three pins of one
-  245 um net at 348.1 ps against 320 ps; flat timing misses the same setup
-  path by 3.6 ps, and lanes 4, 5 and 7's core flops reach 606.6 ps at SS
-  against 600 ps. The causes are in the [record](runs/clean_signoff.rst):
-  the clock ECO's swap list, chosen on run D's top, brought lanes 4 to 7
-  later for a weight bus that no longer binds, and the global routing
-  estimate left long nets that the router took on M2 to M5 under their
-  margin. The flow at this commit sets RVT on two of those four trunk
-  buffers. A limit of 150 um on every wire at the global route repair was
-  tried for the transitions and withdrawn (it buffered 733 nets and the
-  setup repair after it stood at -21.7 ns of TNS); the transition miss has
-  no fix in the flow yet, so `make signoff` at this commit is expected to
-  end with an error, and `3f3cfbe` (run F) is the last commit whose `make
-  signoff` passed both levels.
+- The top misses sign-off on the transition limit at three loads of one
+  net, `net10559` (348.1 ps at SS against 320 ps), in runs I and J: a
+  `BUFx12f` drives eleven pins over 245 um, and the router took most of
+  its 236 um on M2 to M5, where the global routing estimate of the repair
+  had left it under its 20% margin. A threshold swap of its driver took
+  4.7 ps off. A limit of 150 um on every wire at the global route repair
+  was tried and withdrawn (it buffered 733 nets, and the setup repair after
+  it stood at -21.7 ns of TNS); 543 nets of the routed top are longer than
+  150 um and only this one misses. `make signoff` at this commit is
+  expected to end with an error on this check; `3f3cfbe` (run F) is the
+  last commit whose `make signoff` passed both levels. Run J's clock ECO
+  list (`7dbf2fd`) has been measured on run I's database only, not in a
+  build from a clean checkout.
 - The hold margin at the lanes' pins in the global route repair (80 ps)
   stands in for the repair's estimate, which put lane 0's clock pin 59 ps
   early and the weight registers' clock 28 ps late at FF against the
@@ -163,8 +165,8 @@ Open (the misses are rows of `signoff/pending` with their figures):
   (review case R16, open by decision).
 - No lock-up latch is in the lane's chains: each change of gate group
   meets hold with at most one delay cell.
-- `runs/signoff.csv` holds run I's figures, the top's failing ones
-  included, as its `--record` wrote them.
+- `runs/signoff.csv` holds run J's figures, as its `--record` wrote them,
+  the top's included although its sign-off failed.
 - Two lane mutants (18 and 96) change nothing at the top's ports, which is
   where the bench sees the lane, and top mutant 19 is equivalent (its flop
   has its data input tied to its reset value). They stay alive.
