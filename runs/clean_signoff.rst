@@ -352,6 +352,24 @@ command's thread counts); nothing before the clock ECO was built again.
 Lanes 4 to 7's clock pins came at 453.1 to 458.9 ps at SS, as in the trial.
 The top misses sign-off on the transitions of ``net10559`` alone.
 
+Trial K: a 30% transition margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From run I's tree database, at ``38c9953`` with ``REPAIR_SLEW_MARGIN=30``
+on the command line and ten threads, the global route, route, finish and
+threshold ECO ran (``make top-grt top-drt top-finish top-vt-eco``). The
+last transition repair took three rounds (2, 1, then 0 pins over after the
+reroute) and the repair added 982 cells against run I's 623. The route
+converged with 634,502 um of wire. After the threshold ECO, the flow's
+report held one pin over 310.4 ps, ``u_merge/data_in[58]/D`` at 313.7 ps,
+and none over 320 ps; ``net10559`` was no longer over. Setup in the flow's
+mode stood at -131.7 ps on the false reset path into
+``u_align/group_good[1]`` and at -13.7 ps on ``u_lane7/out_enable``,
+against -77.6 ps and no real path under -5 ps in run I at the same stage;
+hold at +7.7 ps. The clock ECO and the checks were not run, so the margin
+is not in the flow: it fixes the transition on this build at a cost in
+setup that only a sign-off run can weigh.
+
 Core clock targets
 ------------------
 

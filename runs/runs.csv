@@ -111,3 +111,4 @@ cal_top_clock_eco_trial_7dbf2fd,2026-12-23,cal_top,clock ECO (trial),0.0071,,0.0
 cal_top_grt_wire_limit_3d8518c,2026-12-23,cal_top,global route (trial),,,,,,,"run I's tree database with a 150 um wire length limit at the repair: 959 buffers on 733 nets, setup -72.2 to -156.4 ps; setup repair at -21.7 ns TNS (228 endpoints) after 220 passes; stopped, limit withdrawn in 4aa606d"
 cal_top_signoff_7dbf2fd,2026-12-23,cal_top,sign-off (whole),0.0071,,0.0099,,0,,"run J: run I's threshold database through the clock ECO of 7dbf2fd (RVT on core_trunk_8 and _9) and the top's checks: SIGNOFF FAIL 27 passed, electrical alone (net10559, 348.1 ps at SS); slack 45 of 45"
 cal_top_flat_7dbf2fd,2026-12-23,cal_top,flat timing (routed),0.0089,,0.0045,,,,"run J: OPEN at SS and FF (top_core_clock rows); SS setup +8.9 hold +36.7; FF setup +280.3 hold +4.5; lane core flops 542.2 to 593.6 ps at SS"
+cal_top_trial_slew_margin30,2026-12-23,cal_top,threshold ECO (trial),-0.0137,,0.0077,0,,,"trial K: run I's tree database with REPAIR_SLEW_MARGIN=30 at 10 threads, through the threshold ECO: 982 repair cells, 634502 um, no pin over 320 ps (worst 313.7); flow mode setup -13.7 on u_lane7/out_enable (false reset path -131.7); clock ECO and checks not run"

@@ -134,7 +134,10 @@ Open (the misses are rows of `signoff/pending` with their figures):
   4.7 ps off. A limit of 150 um on every wire at the global route repair
   was tried and withdrawn (it buffered 733 nets, and the setup repair after
   it stood at -21.7 ns of TNS); 543 nets of the routed top are longer than
-  150 um and only this one misses. `make signoff` at this commit is
+  150 um and only this one misses. A 30% transition margin at the repair
+  (trial K, from run I's tree database) left no pin over 320 ps after the
+  threshold ECO, with -13.7 ps of setup on lane 7's `out_enable` in the
+  flow's mode before the clock ECO; it was not taken further. `make signoff` at this commit is
   expected to end with an error on this check; `3f3cfbe` (run F) is the
   last commit whose `make signoff` passed both levels. Run J's clock ECO
   list (`7dbf2fd`) has been measured on run I's database only, not in a
