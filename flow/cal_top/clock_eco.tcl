@@ -1,6 +1,7 @@
 # clock skew and hold ECO on the routed top, by swaps of masters that keep
 # every wire: threshold swaps of clock buffers, then hold swaps of port
-# buffers
+# buffers, then threshold swaps on the setup paths that the clock swaps
+# leave short
 # The routed top's extraction puts the lanes' core flops 64 ps (SS) and
 # 76 ps (FF) after the top's registers in the mean, where the tree step,
 # from its estimates, had padded the top's registers to the lanes. At FF
@@ -166,5 +167,53 @@ foreach pair [expr {[info exists ::env(HOLD_ECO_SWAPS)] ? $::env(HOLD_ECO_SWAPS)
   incr hold_swaps
 }
 utl::info FLW 969 "$hold_swaps data-path cells swapped for hold"
+report_state "after the hold swaps"
+
+# threshold swaps on the paths that the clock swaps leave short
+# The clock swaps move the top's registers later and lanes 0 to 3 earlier,
+# so the threshold ECO before them, which timed the tree as routed, can't
+# see what they cost setup. On trial K's routed top they took lane 7's
+# out_enable from -13.7 to -28.1 ps at SS, through a chain of LVT buffers
+# that the threshold ECO could no longer swap; sign-off read -28.0 ps. Each
+# path under ECO_SETUP_MARGIN at SS therefore gets its cells one flavour
+# faster a pass (RVT to LVT, LVT to SLVT; threshold_swaps.tcl). A faster
+# cell also takes hold slack from the paths through it: a swapped cell on a
+# hold path under ECO_HOLD_FLOOR at FF goes back to its master before this
+# step and is left alone in the next round, until a round puts none back.
+source [file join [file dirname [info script]] threshold_swaps.tcl]
+set originals {}
+set frozen {}
+for {set round 1} {$round <= 3} {incr round} {
+  dict for {name master} [setup_swaps $::env(ECO_SETUP_MARGIN) $::env(ECO_PASSES) sharper 998 $frozen] {
+    if {![dict exists $originals $name]} {
+      dict set originals $name $master
+    }
+  }
+  lassign [path_cells min $::env(ECO_HOLD_FLOOR)] paths names
+  set reverted 0
+  foreach name $names {
+    if {![dict exists $originals $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [dict get $originals $name]
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr reverted
+    }
+    dict set frozen $name 1
+  }
+  utl::info FLW 999 "hold guard round $round: $paths hold paths under $::env(ECO_HOLD_FLOOR) ps, $reverted cells put back"
+  if {!$reverted} {
+    break
+  }
+}
+set setup_swaps 0
+dict for {name master} $originals {
+  if {[[$block findInst $name] getMaster] ne $master} {
+    incr setup_swaps
+  }
+}
+utl::info FLW 902 "$setup_swaps data-path cells swapped to a faster flavour for setup"
 report_state after
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -94,7 +94,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # a margin, then setup, then hold with its passes capped, each routed
 # incrementally while the trunk's rows are still held free.
 export SKIP_INCREMENTAL_REPAIR = 1
-export REPAIR_SLEW_MARGIN = 20
+# The margin is 30%: at 20%, the routed top of runs I and J missed the
+# 320 ps limit at three loads of one net (348.1 ps at SS in sign-off), a
+# BUFx12f driving eleven pins over 245 um, which the router took mostly on
+# M2 to M5 where the global routes had it higher. At 30% (trial K, from
+# run I's tree database) no pin was over 320 ps after the threshold ECO,
+# and sign-off's electrical check passed. The extra buffers cost lane 7's
+# out_enable setup, which the clock ECO's threshold swaps take back.
+export REPAIR_SLEW_MARGIN = 30
 # rounds of the last transition repair, each followed by its reroute
 export REPAIR_DESIGN_ROUNDS = 3
 export REPAIR_HOLD_PASSES = 200

@@ -257,9 +257,12 @@ top-vt-eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 	$(VT_FLOW) do-gds
 
 # clock skew and hold ECO on the routed top
-# Threshold swaps of trunk and delay-chain buffers, then hold swaps of three
-# port buffers, on VARIANT_vt with its extraction, finished as VARIANT_vt_ck
-# (clock_eco.tcl gives the causes and the checks). The variant adds SLVT to the flavours, for the trunk's cells.
+# Threshold swaps of trunk and delay-chain buffers, then hold swaps of listed
+# port buffers, then threshold swaps on the setup paths that the clock swaps
+# leave within the threshold ECO's 25 ps margin, guarded by a hold floor of
+# 5 ps at FF, on VARIANT_vt with its extraction, finished as VARIANT_vt_ck
+# (clock_eco.tcl gives the causes and the checks). The variant adds SLVT to
+# the flavours, for the trunk's cells and the setup swaps.
 CK_VARIANT = $(VT_VARIANT)_ck
 CK_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(CK_VARIANT)
 CK_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(CK_VARIANT) LANE_VIEW_SET=_limited ASAP7_USE_VT="LVT RVT SLVT"
@@ -280,6 +283,7 @@ top-clock-eco: $(VT_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(CK_RESULTS)
 	rm -f $(CK_RESULTS)/5_route.odb
 	$(CK_FLOW) run ECO_ODB=$(VT_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_ECO_SWAPS="$(CLOCK_ECO_SWAPS)" HOLD_ECO_SWAPS="$(HOLD_ECO_SWAPS)" \
+	  ECO_SETUP_MARGIN=25 ECO_PASSES=10 ECO_HOLD_FLOOR=5 \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco
 	test -f $(CK_RESULTS)/5_route.odb
 	cp $(VT_RESULTS)/5_route.sdc $(CK_RESULTS)/5_route.sdc

@@ -50,46 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # threshold swaps
-# A cell of another threshold flavour has the same footprint and pins, so
-# the routed wires stay as they are and only the GDS is written again. The
-# resizer's own swap move crashed on the routed database, so each pass takes
-# the failing paths at the slow corner and moves every RVT cell on their
-# data path to its LVT twin, until no path fails or no cell is left to swap.
-# The nets keep their extraction throughout.
-proc faster {master} {
-  if {![regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L} name]} {
-    return ""
-  }
-  set twin [[ord::get_db] findMaster $name]
-  return [expr {$twin eq "NULL" ? "" : $twin}]
-}
-
-set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
-for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max [sta::time_sta_ui $margin]]
-  set swaps 0
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if {![regsub {/[^/]+$} [get_full_name $pin] {} name]} {
-        continue
-      }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set twin [faster [$inst getMaster]]
-      if {$twin ne ""} {
-        $inst swapMaster $twin
-        incr swaps
-      }
-    }
-  }
-  utl::info FLW 994 "threshold pass $pass: [llength $ends] paths within the margin, $swaps cells swapped"
-  if {!$swaps} {
-    break
-  }
-}
+# Each pass takes the failing paths at the slow corner and moves every RVT
+# cell on their data path to its LVT twin, until no path fails or no cell
+# is left to swap (threshold_swaps.tcl).
+source [file join [file dirname [info script]] threshold_swaps.tcl]
+setup_swaps $::env(ECO_SETUP_MARGIN) $::env(ECO_PASSES) faster 994
 report_state "after setup swaps"
 
 # transitions
@@ -102,19 +67,8 @@ report_state "after setup swaps"
 # violation and does not parse stops the stage.
 # A driver that is LVT already gets its SLVT twin: in run H, two pins stayed
 # over their limits behind LVT buffers after the RVT swaps, one at 381 ps
-# behind a BUFx3 that drives 189 um of wire. Only these drivers become
-# SLVT, so the share stays far under its limit.
-proc sharper {master} {
-  set twin [faster $master]
-  if {$twin ne ""} {
-    return $twin
-  }
-  if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
-    return ""
-  }
-  set twin [[ord::get_db] findMaster $name]
-  return [expr {$twin eq "NULL" ? "" : $twin}]
-}
+# behind a BUFx3 that drives 189 um of wire. Only these drivers, and the
+# clock ECO's cells, become SLVT, so the share stays far under its limit.
 set slew_limit [expr {320.0 * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set_max_transition $slew_limit [current_design]
 for {set pass 1} {$pass <= 3} {incr pass} {
