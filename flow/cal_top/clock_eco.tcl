@@ -58,12 +58,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CAL_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# clock pins whose arrivals the reports follow
+set ::arrival_pins {u_lane0/core_clk u_lane3/core_clk u_lane4/core_clk u_lane7/core_clk {u_align/data_in[406]$_DFF_P_/CLK}}
 proc report_state {stage} {
   puts "clock_eco $stage"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  foreach pin {u_lane0/core_clk u_lane3/core_clk u_lane4/core_clk u_lane7/core_clk {u_align/data_in[406]$_DFF_P_/CLK}} {
+  foreach pin $::arrival_pins {
     puts [format "clock arrival, latest corner: %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
   }
   report_checks -path_delay max -group_path_count 10 -format end
@@ -181,6 +183,7 @@ report_state "after the hold swaps"
 # hold path under ECO_HOLD_FLOOR at FF goes back to its master before this
 # step and is left alone in the next round, until a round puts none back.
 source [file join [file dirname [info script]] threshold_swaps.tcl]
+set arrivals [lmap pin $::arrival_pins {get_property [get_pins $pin] arrival_max_rise}]
 set originals {}
 set frozen {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -215,5 +218,12 @@ dict for {name master} $originals {
   }
 }
 utl::info FLW 902 "$setup_swaps data-path cells swapped to a faster flavour for setup"
+# The swaps leave every clock cell alone, so the clock arrivals must stay.
+foreach pin $::arrival_pins before $arrivals {
+  set after [get_property [get_pins $pin] arrival_max_rise]
+  if {abs($after - $before) > 0.5} {
+    utl::error FLW 904 "the setup swaps moved the clock at $pin from [format %.1f $before] to [format %.1f $after] ps"
+  }
+}
 report_state after
 write_db $::env(RESULTS_DIR)/5_route.odb

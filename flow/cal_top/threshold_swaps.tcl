@@ -28,20 +28,42 @@ proc sharper {master} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# 1 when a cell of the pin drives part of a clock network
+# A path's pins run from its endpoint back through the launch register to
+# the clock's source, so the clock buffers, gates and delay chains of the
+# launch clock are on every path, and an ICG's enable is the endpoint of
+# the paths into it. None of them may be swapped here: it would move clock
+# arrivals, which the clock ECO sets. The launch and capture registers
+# drive no clock and may be swapped.
+proc drives_clock {pin} {
+  foreach out [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    if {[sta::is_clock $out]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # cells on the data paths of the worst path to each endpoint whose slack
 # is under margin_ps, of the kind given (max for setup, min for hold),
-# as a list of instance names without repeats
+# as a list of instance names without repeats, clock cells left out
 proc path_cells {kind margin_ps} {
   set block [ord::get_db_block]
   set ends [find_timing_paths -path_delay $kind -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max [sta::time_sta_ui [expr {$margin_ps * 1e-12}]]]
   set names {}
+  set clock_cells {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
       if {![regsub {/[^/]+$} [get_full_name $pin] {} name]} {
         continue
       }
-      if {[$block findInst $name] ne "NULL"} {
+      if {[dict exists $names $name] || [dict exists $clock_cells $name] || [$block findInst $name] eq "NULL"} {
+        continue
+      }
+      if {[drives_clock $pin]} {
+        dict set clock_cells $name 1
+      } else {
         dict set names $name 1
       }
     }
