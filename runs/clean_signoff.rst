@@ -370,6 +370,64 @@ hold at +7.7 ps. The clock ECO and the checks were not run, so the margin
 is not in the flow: it fixes the transition on this build at a cost in
 setup that only a sign-off run can weigh.
 
+Trial K then went through the clock ECO of ``38c9953`` and the top's
+checks (``make top-clock-eco``, then ``signoff-top-checks``, at the
+command's thread counts). The top's sign-off passed electrical (13 of 13)
+and failed slack on two endpoints: ``u_align/out_enable`` into
+``u_lane7/out_enable`` at -28.0 ps at SS. Flat timing read -30.2 ps there.
+The clock ECO's own report put the same path at -13.7 ps before its swaps
+and -28.1 ps after them: the swaps move the top's registers 11.9 ps later
+and lanes 0 to 3 48 ps earlier, and the threshold ECO before them, which
+timed the tree as routed, had no reason to touch the path. Its data path,
+from the register's ``QN`` through an ``INVx4`` and nine buffers along the
+bottom leg to lane 7, was LVT throughout, so the threshold ECO, which swaps
+RVT to LVT, could do no more.
+
+``48d1b6c`` takes the 30% margin into the flow and adds threshold swaps to
+the clock ECO after its clock swaps: each path under 25 ps at SS gets its
+cells one flavour faster a pass (RVT to LVT, LVT to SLVT), and a swapped
+cell on a hold path under 5 ps at FF goes back (``threshold_swaps.tcl``,
+``clock_eco.tcl``). On trial K's threshold database the first version
+swapped 401 cells, among them the delay chains and trunk buffers that the
+paths' clock halves pass through: the top's registers moved from 579.1 to
+492.6 ps at SS and lanes 0 to 3 from 410.7 to 396.1 ps. Its sign-off
+passed slack with a clock tree that the clock ECO had not set, and it was
+not taken further. ``29844fe`` leaves out every cell that drives a clock
+network and stops the stage (FLW-0904) if a clock arrival at the reported
+pins moves by more than 0.5 ps. The threshold ECO, now reading the same
+procedures, swapped 1,841, 4 and 0 cells in its three passes, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, trial K through the clock ECO of ``29844fe``
+     - result
+   * - clock ECO
+     - 14 clock buffers swapped, then 118 data-path cells in two passes
+       (FLW-0998), none put back by the hold floor (FLW-0999); clock
+       arrivals unchanged; the flow's worst real setup path in
+       ``core_clk`` +27.4 ps at SS, the false reset path into
+       ``u_align/group_good[1]`` at -20.0 ps
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``SIGNOFF FAIL cal_top: 27 passed; failed: levels``. Slack 45 of
+       45, setup +28.8 ps at SS, hold +7.7 ps at FF; electrical 13 of 13;
+       drc, lvs, routing, clocks, ir and the rest passed. The levels check
+       failed because the trial's clone holds no sign-off run of its lane
+       (run I's lane was judged in run H's clone), which ``make signoff``
+       runs first
+   * - flat timing
+     - ``OPEN`` at both corners: SS setup +27.0 ps, hold +36.5 ps; FF
+       setup +292.4 ps, hold +4.2 ps; lane core flops 537.3 to 589.9 ps
+       at SS; only the rows of ``top_core_clock`` open
+   * - scan shift, views, size
+     - pass; 37 chains, 42,686 flops; 186,331 placed cells
+
+The check FLW-0904 was seen to stop the stage once: with the clock filter
+of ``threshold_swaps.tcl`` disabled (``drives_clock`` returning 0) on the
+same database, ``make top-clock-eco CK_VARIANT=base_vt_badck`` swapped
+401 cells again and stopped with ``[ERROR FLW-0904] the setup swaps moved
+the clock at u_lane0/core_clk from 410.7 to 396.1 ps``.
+
 Core clock targets
 ------------------
 

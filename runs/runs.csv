@@ -112,3 +112,6 @@ cal_top_grt_wire_limit_3d8518c,2026-12-23,cal_top,global route (trial),,,,,,,"ru
 cal_top_signoff_7dbf2fd,2026-12-23,cal_top,sign-off (whole),0.0071,,0.0099,,0,,"run J: run I's threshold database through the clock ECO of 7dbf2fd (RVT on core_trunk_8 and _9) and the top's checks: SIGNOFF FAIL 27 passed, electrical alone (net10559, 348.1 ps at SS); slack 45 of 45"
 cal_top_flat_7dbf2fd,2026-12-23,cal_top,flat timing (routed),0.0089,,0.0045,,,,"run J: OPEN at SS and FF (top_core_clock rows); SS setup +8.9 hold +36.7; FF setup +280.3 hold +4.5; lane core flops 542.2 to 593.6 ps at SS"
 cal_top_trial_slew_margin30,2026-12-23,cal_top,threshold ECO (trial),-0.0137,,0.0077,0,,,"trial K: run I's tree database with REPAIR_SLEW_MARGIN=30 at 10 threads, through the threshold ECO: 982 repair cells, 634502 um, no pin over 320 ps (worst 313.7); flow mode setup -13.7 on u_lane7/out_enable (false reset path -131.7); clock ECO and checks not run"
+cal_top_signoff_trialK_38c9953,2026-12-23,cal_top,sign-off (whole),-0.0280,-0.0474,,,0,,"trial K through the clock ECO of 38c9953 and the top's checks: SIGNOFF FAIL 26 passed, slack (u_align/out_enable into u_lane7/out_enable -28.0 ps at SS, 2 endpoints) and levels (no lane run in the trial's clone); electrical passed"
+cal_top_signoff_trialK_29844fe,2026-12-23,cal_top,sign-off (whole),0.0288,,0.0077,,0,,"trial K through the clock ECO of 29844fe (setup swaps after the clock swaps, 118 cells): SIGNOFF FAIL 27 passed, levels alone (no lane run in the trial's clone); slack 45 of 45, electrical 13 of 13"
+cal_top_flat_trialK_29844fe,2026-12-23,cal_top,flat timing (routed),0.0270,,0.0042,,,,"trial K, 29844fe: OPEN at SS and FF (top_core_clock rows); SS setup +27.0 hold +36.5; FF setup +292.4 hold +4.2; lane core flops 537.3 to 589.9 ps at SS"
