@@ -12,10 +12,15 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 ![routed top of run C (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
 **The lane passes `signoff` from a clean checkout. The top, as the flow at
-this commit builds it, meets setup and hold in sign-off and in flat timing
-at SS and FF, and misses sign-off on the transition limit at three pins of
-one net (348.1 ps against 320 ps, run J); the flow has no fix for that
-net yet. The last flow whose top passed is that of `3f3cfbe` (run F).**
+this commit builds it from run I's tree database (trial K), passes every check of
+sign-off that its trial clone can run (27 passed; the levels check needs
+the lane's own run in the same clone), with setup +28.8 ps at SS and hold
++7.7 ps at FF, and flat timing met at SS and FF (trial K through
+`29844fe`). Runs I and J missed the transition limit at one net; the
+top's global route repair now has a 30% margin, and the clock ECO swaps
+the cells of the paths that its clock swaps leave short. No `make
+signoff` from a clean checkout of this flow is recorded yet; `3f3cfbe`
+(run F) is the last commit whose `make signoff` passed both levels.**
 The flow changed in three ways
 since run F, each of which moved the top:
 
@@ -126,22 +131,19 @@ views build from the routed databases (`make views`).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- The top misses sign-off on the transition limit at three loads of one
-  net, `net10559` (348.1 ps at SS against 320 ps), in runs I and J: a
-  `BUFx12f` drives eleven pins over 245 um, and the router took most of
-  its 236 um on M2 to M5, where the global routing estimate of the repair
-  had left it under its 20% margin. A threshold swap of its driver took
-  4.7 ps off. A limit of 150 um on every wire at the global route repair
-  was tried and withdrawn (it buffered 733 nets, and the setup repair after
-  it stood at -21.7 ns of TNS); 543 nets of the routed top are longer than
-  150 um and only this one misses. A 30% transition margin at the repair
-  (trial K, from run I's tree database) left no pin over 320 ps after the
-  threshold ECO, with -13.7 ps of setup on lane 7's `out_enable` in the
-  flow's mode before the clock ECO; it was not taken further. `make signoff` at this commit is
-  expected to end with an error on this check; `3f3cfbe` (run F) is the
-  last commit whose `make signoff` passed both levels. Run J's clock ECO
-  list (`7dbf2fd`) has been measured on run I's database only, not in a
-  build from a clean checkout.
+- Runs I and J missed sign-off on the transition limit at three loads of
+  one net, `net10559` (348.1 ps at SS against 320 ps): a `BUFx12f` drives
+  eleven pins over 245 um, and the router took most of its 236 um on M2
+  to M5, where the global routing estimate of the repair had left it
+  under its 20% margin. A limit of 150 um on every wire was tried and
+  withdrawn (733 nets buffered, -21.7 ns of setup TNS). The repair's
+  margin is now 30% (trial K: no pin over 320 ps, electrical passed),
+  and the clock ECO's threshold swaps after its clock swaps took back the
+  setup that the margin cost on lane 7's `out_enable` (-28.0 to
+  +28.8 ps at SS; [record](runs/clean_signoff.rst)). These figures come
+  from trial K, which rebuilt the top from run I's tree database; a
+  `make signoff` from a clean checkout of this flow has not been
+  recorded.
 - The hold margin at the lanes' pins in the global route repair (80 ps)
   stands in for the repair's estimate, which put lane 0's clock pin 59 ps
   early and the weight registers' clock 28 ps late at FF against the
