@@ -99,16 +99,16 @@ not exist yet.
        80 ps limit before any tree skew.
      - serious
      - Clock-gate dividers with a twin gate on the source branch.
-     - ``make lane-clocks`` on the release build's routed lane: the
-       exchanging flops of ``lane_clk`` and ``lane_half_clk`` lie within
-       13.3 ps of each other at SS and 14.9 ps at FF. Pass. The top's pair
-       ``core_clk`` and ``lms_clk``, by flat timing of the routed top of
-       ``make signoff`` (variant base_vt_ck, after the clock skew ECO) at
-       SS: ``core_clk`` top registers at a mean of 525.6 ps, ``lms_clk``
-       registers at 521.3 to 550.0 ps (mean 537.8 ps), within 80 ps of
-       each other; at FF 315.4 ps and 307.5 to 337.7 ps. Pass for the
-       pair; ``lms_clk``'s insertion is over its own limit at SS (see
-       R12).
+     - ``make lane-clocks`` on the routed lane of ``make signoff`` at
+       ``29844fe`` (run L): the exchanging flops of ``lane_clk`` and
+       ``lane_half_clk`` lie within 14.7 ps of each other at SS and
+       11.2 ps at FF. Pass. The top's pair ``core_clk`` and ``lms_clk``,
+       by flat timing of run L's routed top (variant base_vt_ck) at SS:
+       ``core_clk`` top registers at a mean of 529.6 ps, ``lms_clk``
+       registers at 529.3 to 560.5 ps (mean 541.0 ps), within 80 ps of
+       each other; at FF 318.9 ps and 313.5 to 346.2 ps (mean 325.9 ps).
+       Pass for the pair; ``lms_clk``'s insertion is over its own limit
+       at SS (see R12).
    * - R9
      - An even IR split left the top short. The SRAMs put 2.4 W/mm2 into the
        left leg, which drops about 2 to 4% at the top.
@@ -142,16 +142,17 @@ not exist yet.
      - minor
      - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
        350 ps, lane core flops at 330 to 400 ps.
-     - Flat timing of the routed top of ``make signoff`` (variant
-       base_vt_ck) at SS: the trunk of ``BUFx16f`` at five times the
-       minimum width on M6 and M7, SLVT from the root to lanes 0 to 3 and
-       RVT on the branch to lanes 4 to 7 after the clock skew ECO, brings
-       the eight lanes' core flops to 529.4 to 598.2 ps, within 600 ps,
-       and the top registers to a mean of 525.6 ps, padded to the lanes
-       (mean 562.1 ps), so that exchanging flops are within 100 ps in the
-       mean at SS (36.5 ps) and FF (67.6 ps: 315.4 and 383.0 ps). Top
-       flops miss 300 to 350 ps, and ``lms_clk`` misses 420 ps (521.3 to
-       550.0 ps). Open (``signoff/pending``, row ``top_core_clock``).
+     - Flat timing of run L's routed top (``make signoff`` at
+       ``29844fe``, variant base_vt_ck) at SS: the trunk of ``BUFx16f``
+       at five times the minimum width on M6 and M7, SLVT from the root
+       to lanes 0 to 3 and RVT on the two buffers that feed lanes 4 to 7
+       after the clock ECO, brings the eight lanes' core flops to 537.3
+       to 589.9 ps, within 600 ps, and the top registers to a mean of
+       529.6 ps, padded to the lanes (mean 562.3 ps), so that exchanging
+       flops are within 100 ps in the mean at SS (32.7 ps) and FF
+       (67.8 ps: 318.9 and 386.7 ps). Top flops miss 300 to 350 ps, and
+       ``lms_clk`` misses 420 ps (529.3 to 560.5 ps). Open
+       (``signoff/pending``, row ``top_core_clock``).
    * - R13
      - Taken from the ideal edge, the output budget left -28 ps after an RVT
        flop (1,000 - 500 - 30 ps).
@@ -159,10 +160,11 @@ not exist yet.
      - None needed. Port budgets count from the mean clock arrival at the
        port registers, which leaves 470 ps, and the output register lines
        the notch edge.
-     - Sign-off constraint and slack checks of the routed top of ``make
-       signoff`` (variant base_vt_ck) in ``func``: the constraints pass, and
-       setup is met at every corner (+19.5 ps at SS, on a path from lane 7
-       into ``u_align``), the stream's output ports included. Pass.
+     - Sign-off constraint and slack checks of run L's routed top
+       (variant base_vt_ck) in ``func``: the constraints pass, and the
+       slack check passes at every corner (setup +28.8 ps at SS, on a
+       path from lane 7 into ``u_merge``), the stream's output ports
+       included. Pass.
    * - R14
      - ``adc_half_clk`` has no timing relation to the capture registers, so
        input hold can pass sign-off and fail in silicon when it runs ahead of
@@ -172,11 +174,15 @@ not exist yet.
        buffer at the end of the capture tree. A project check holds its port
        arrival within 30 ps of the mean capture-register arrival at SS and
        FF, and the minimum input delay is -30 ps.
-     - ``make lane-clocks`` on the release build's routed lane: +11.7 ps at SS
-       and -1.1 ps at FF against the 30 ps window, and the report fails
-       outside it (bad input in CI). The lane's constraints carry the -30 ps
-       minimum input delay, and the lane's whole sign-off run meets hold on
-       the converter inputs at FF with +30.5 ps. Pass.
+     - ``make lane-clocks`` on run L's routed lane: +13.2 ps at SS and
+       +0.6 ps at FF against the 30 ps window, and the report fails
+       outside it (bad input in CI). The lane's constraints carry the
+       -30 ps minimum input delay; the lane's sign-off in run L passes
+       hold at FF, and an OpenROAD session on its routed database and
+       the flow's extraction reads the converter inputs' worst hold at FF
+       at +34.5 ps (``adc_decision[58]``). On the routed top, flat timing
+       of run L meets hold at FF in every ``laneN_half_clk`` group
+       (+11.5 ps at worst). Pass.
    * - R15
      - A one-cycle ``out_flush`` or ``out_start`` pulse can fall between two
        edges of a lane clock of the same period and be missed.

@@ -1,5 +1,5 @@
-Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F) and 4399cf3 (runs H to J)
-=================================================================================
+Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J) and 29844fe (run L)
+====================================================================================================
 
 Run
 ---
@@ -427,6 +427,62 @@ of ``threshold_swaps.tcl`` disabled (``drives_clock`` returning 0) on the
 same database, ``make top-clock-eco CK_VARIANT=base_vt_badck`` swapped
 401 cells again and stopped with ``[ERROR FLW-0904] the setup swaps moved
 the clock at u_lane0/core_clk from 410.7 to 396.1 ps``.
+
+Run L
+-----
+
+A fresh clone of commit ``29844fe``, with ``build/`` empty, ran ``make
+signoff NUM_CORES=12 CHECK_CORES=3 TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record``
+in one go, from 15:11 to 18:09 on the clock (2 h 58 min), and exited with status 0. Trial K's
+checks and the check of FLW-0904 on a bad input ran beside it for its
+first 30 minutes, and CI's ``.ci/run`` on a clean clone of the same
+commit for 17 minutes. The flow differs from run H's in the top's global
+route repair margin (30%), in the top's synthesis and placement reading the
+views without limits (``229019d``), in the threshold ECO's SLVT step for
+transitions, and in the clock ECO's list and its setup swaps.
+
+Each stage of the top from the global route on gave the same figures as
+trial K: 982 repair cells and three rounds of the last transition repair;
+the threshold ECO swapped 1,841, 4 and 0 cells, and its transition pass
+found one pin over 310.4 ps and none over 320 ps; the clock ECO swapped 14
+clock buffers and then 118 data-path cells, none put back by the hold
+floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lane sign-off
+     - ``SIGNOFF PASS cal_lane: 26 passed``; setup +133.2 ps at SS, hold
+       +5.9 ps at FF; 20,219 cells, cell area 3,564.2 um2, 10.73 mW
+   * - lane clocks (routed lane, ``make lane-clocks``)
+     - ``lane_clk`` 277.1 to 297.3 ps at SS (skew 20.2 ps), 168.0 to
+       182.3 ps at FF; ``lane_half_clk`` 279.4 to 287.8 ps at SS;
+       exchanging flops within 14.7 ps at SS and 11.2 ps at FF;
+       ``adc_half_clk`` +13.2 ps at SS and +0.6 ps at FF against the
+       30 ps window; the lane's own ``core_clk`` 170.5 to 177.7 ps at SS
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``SIGNOFF PASS cal_top: 28 passed`` (lock, frozen, antenna, rebuilt,
+       faults and record not applicable). Slack 45 of 45: setup +28.8 ps
+       at SS (lane 7 into ``u_merge/data_in[242]``; the weight bus into
+       lane 7 +29.3 ps), hold +7.7 ps at FF; electrical 13 of 13; drc,
+       lvs, routing, clocks, ir, levels and the rest passed; power
+       129.5 mW with the lanes' own runs
+   * - flat timing
+     - ``OPEN`` at both corners, on the rows of ``top_core_clock`` alone:
+       SS setup +27.0 ps, hold +36.5 ps; FF setup +292.4 ps, hold +4.2 ps.
+       ``core_clk`` at SS: top registers mean 529.6 ps (most 545.2 ps),
+       lanes' core flops 537.3 to 589.9 ps (mean 562.3 ps); ``lms_clk``
+       529.3 to 560.5 ps (mean 541.0 ps). At FF: top mean 318.9 ps, lanes
+       372.7 to 405.3 ps (mean 386.7 ps), ``lms_clk`` 313.5 to 346.2 ps
+   * - scan shift
+     - pass; 37 chains, 42,686 flops, 3,025 cycles
+   * - SLVT share, size
+     - lane 0 cells; top 111 cells, 0.5% (LVT 32.8%); 186,331 placed
+       cells, 8 SRAMs
+   * - hand-off views
+     - pass; 10 files a level in ``build/views``
 
 Core clock targets
 ------------------

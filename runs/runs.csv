@@ -115,3 +115,6 @@ cal_top_trial_slew_margin30,2026-12-23,cal_top,threshold ECO (trial),-0.0137,,0.
 cal_top_signoff_trialK_38c9953,2026-12-23,cal_top,sign-off (whole),-0.0280,-0.0474,,,0,,"trial K through the clock ECO of 38c9953 and the top's checks: SIGNOFF FAIL 26 passed, slack (u_align/out_enable into u_lane7/out_enable -28.0 ps at SS, 2 endpoints) and levels (no lane run in the trial's clone); electrical passed"
 cal_top_signoff_trialK_29844fe,2026-12-23,cal_top,sign-off (whole),0.0288,,0.0077,,0,,"trial K through the clock ECO of 29844fe (setup swaps after the clock swaps, 118 cells): SIGNOFF FAIL 27 passed, levels alone (no lane run in the trial's clone); slack 45 of 45, electrical 13 of 13"
 cal_top_flat_trialK_29844fe,2026-12-23,cal_top,flat timing (routed),0.0270,,0.0042,,,,"trial K, 29844fe: OPEN at SS and FF (top_core_clock rows); SS setup +27.0 hold +36.5; FF setup +292.4 hold +4.2; lane core flops 537.3 to 589.9 ps at SS"
+cal_lane_signoff_29844fe,2026-12-23,cal_lane,sign-off (whole),0.1332,,0.0059,,0,3564.2,"run L: make signoff from a clean clone of 29844fe: SIGNOFF PASS 26 passed"
+cal_top_signoff_29844fe,2026-12-23,cal_top,sign-off (whole),0.0288,,0.0077,,0,3479.8,"run L: make signoff from a clean clone of 29844fe, exit status 0: SIGNOFF PASS 28 passed; 186331 placed cells"
+cal_top_flat_29844fe,2026-12-23,cal_top,flat timing (routed),0.0270,,0.0042,,,,"run L: OPEN at SS and FF (top_core_clock rows); SS setup +27.0 hold +36.5; FF setup +292.4 hold +4.2; lane core flops 537.3 to 589.9 ps at SS"

@@ -14,17 +14,17 @@ cal_lane,synth_cells,17708
 cal_lane,timed_endpoints,19698
 cal_lane,wire_length_um,98863.3
 cal_top,bench_samples_per_kcycle,32000
-cal_top,cell_area_um2,3410.15
+cal_top,cell_area_um2,3479.79
 cal_top,core_area_um2,143652
 cal_top,die_area_um2,144639
 cal_top,excepted_endpoints,4528
 cal_top,exceptions,13
-cal_top,hold_slack_ns,0.009913
+cal_top,hold_slack_ns,0.007742
 cal_top,max_delays_ns,11
 cal_top,multicycles,3
 cal_top,period_ns,1
-cal_top,power_mw,129.363
-cal_top,setup_slack_ns,0.007082
+cal_top,power_mw,129.48
+cal_top,setup_slack_ns,0.028845
 cal_top,synth_cells,16743
 cal_top,timed_endpoints,18944
-cal_top,wire_length_um,624852
+cal_top,wire_length_um,634503
