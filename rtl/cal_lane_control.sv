@@ -98,11 +98,17 @@ module cal_lane_control
     .sync_rst_n (core_seen_reset_n)
   );
 
-  cal_reset_sync u_lane_seen_reset (
-    .clk        (core_clk),
-    .rst_n      (lane_reset_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (lane_seen_reset_n)
+  // The lane reset reaches the core side through a plain synchronizer, so
+  // that it asserts there on a core_clk edge as well as releasing on one:
+  // every core register then takes one value of the link reset, including
+  // those that only the core reset clears (credits, drop and acknowledge
+  // pulses). The lane reset stays asserted for eight lane cycles after
+  // lane_rst_n rises, so the core side never misses it.
+  cal_sync u_lane_seen_reset (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (lane_reset_n),
+    .q     (lane_seen_reset_n)
   );
 
   assign lane_link_reset_n = lane_reset_n & core_seen_reset_n;

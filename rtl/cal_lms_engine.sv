@@ -98,6 +98,7 @@ module cal_lms_engine
   logic                    reading;
   logic                    writing;
   logic                    window_writing;
+  logic                    invalidating;
   logic [6:0]              read_index;
   logic [7:0]              read_address;
   logic [7:0]              write_address;
@@ -349,7 +350,11 @@ module cal_lms_engine
 
   assign read_index = interleaved ? step[7:1] : step[6:0];
   assign window_writing = (state == WINDOW) && window_write_held;
-  assign writing = write_now || window_writing;
+  // A SAVE first writes copy word 127 with a failing check and rewrites it
+  // last, in step 257, so a sweep cut short by a core reset reloads nominal
+  // values. Step 1 is free: the sweep's first write comes in step 3.
+  assign invalidating = (state == SAVE) && (step == 9'd1);
+  assign writing = write_now || window_writing || invalidating;
 
   always_comb begin
     case (state)
@@ -364,7 +369,7 @@ module cal_lms_engine
   always_comb begin
     case (state)
       LOAD:    write_address = {1'b0, write_index};
-      SAVE:    write_address = {1'b1, write_index};
+      SAVE:    write_address = {1'b1, invalidating ? 7'd127 : write_index};
       WINDOW:  write_address = window_word_held;
       default: write_address = {1'b0, pass_slice, write_index[3:0]};
     endcase
@@ -393,7 +398,8 @@ module cal_lms_engine
     logic [31:0] save_word;
 
     assign load_word = nominal[n] ? nominal_word : {word[n][31:16], 16'h0000};
-    assign save_word = {word[n][31:16], word[n][31:16] ^ CHECK_KEY ^ {9'b0, write_index}};
+    assign save_word = invalidating ? {16'h0000, ~(CHECK_KEY ^ 16'd127)} :
+                       {word[n][31:16], word[n][31:16] ^ CHECK_KEY ^ {9'b0, write_index}};
 
     assign sram_write_data[32*n +: 32] = (state == LOAD)   ? load_word :
                                          (state == SAVE)   ? save_word :
