@@ -33,9 +33,10 @@ Clocks
      - the tester's scan clock
 
 Each lane clock must have exactly the frequency of ``core_clk`` on average.
-After an alignment each output FIFO holds 6 to 7 entries and has at least 6
-spare in each direction, so the phase of a lane clock may wander against
-``core_clk`` by less than 6 ns. More wander causes an over- or underflow,
+After an alignment each output FIFO holds 6 to 7 entries, of which the read
+side sees 4 or 5 through its synchronizer, so the stream holds while a lane
+clock falls behind its phase at the alignment by less than 3 ns, or runs
+ahead of it by less than 7 ns. More wander causes an under- or overflow,
 which stops the stream, sets ``ERRORS.stream_error`` and starts a new
 alignment.
 
@@ -121,8 +122,7 @@ are still in reset, which discard them, and sends them again when each lane
 leaves reset.
 
 Inside the block, after ``core_rst_n`` rises the core domain leaves reset
-within about 13 core cycles and the reload of the SRAMs starts. An APB
-access while the core is in reset ends at once with ``pslverr``.
+within about 13 core cycles and the reload of the SRAMs starts.
 ``STATUS.reload_busy`` shows when the reload is done, and
 ``STATUS.all_loaded`` when every slice of every lane holds weights.
 
@@ -195,8 +195,8 @@ after a FIFO error. The delay between channels is fixed from the end of one
 alignment to the start of the next. It can change by four samples (one
 FIFO entry of one channel) at each new alignment, which is an open item of
 the design. Until it is fixed, the down-converter must measure the
-delay between channels again after every alignment (``STATUS.streaming``
-falling and rising again).
+delay between channels again after every alignment (``dout_valid`` falling
+while the stream is enabled).
 
 Abutment
 --------

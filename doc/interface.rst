@@ -243,7 +243,8 @@ Records cross to the top with credits. The lane holds ``REC_CREDITS``
 credits (2) after a core reset. It sends a record as a one-cycle
 ``rec_valid`` pulse with ``rec_data`` when it has a credit and spends the
 credit. The top pulses ``rec_credit`` once for each record it moves out of
-that lane's buffer. Each record reaches the LMS engine exactly once.
+that lane's buffer. Each record that leaves the lane reaches the LMS engine
+exactly once.
 
 Output FIFO and alignment
 -------------------------
@@ -272,8 +273,14 @@ rises. ``out_enable`` passes the lane's input register, so the first pop falls
 ``START_DELAY`` + 2 = 10 cycles after it. The first entry's write pointer is
 seen by the read side after two to three more cycles, at 6 to 7, which leaves
 at least 3 cycles before the first pop. The FIFO then holds 6 to 7 entries in
-steady state, and the write side sees at most 10 through its own
-synchronizer, so 16 entries leave at least 6 spare in each direction.
+steady state. The read side sees the write pointer two core edges late, so at
+a pop it sees 5 of them, or 4 when ``out_start``'s synchronizer resolves late.
+A lane clock that falls behind its phase at the alignment underflows the FIFO
+once it is 4 to 5 ns late less the lane edge's place in the core cycle. The
+write side sees at most 10 entries through its own synchronizer, so a lane
+clock that runs ahead overflows it only at 7 ns plus that place. The stream
+therefore holds while a lane clock falls behind its phase at the alignment by
+less than 3 ns, or runs ahead of it by less than 7 ns.
 
 A pop from an empty FIFO (underflow) or a write into a full one (overflow)
 sets the lane's error flag, seen by the top on ``sts_fifo_error``. Flags are
@@ -291,7 +298,8 @@ the reload has finished, every lane is ready and every slice of every lane is
 loaded. It stops the stream, sets the sticky ``stream_error`` bit and
 aligns again when, while streaming, any lane reports an error, any lane's
 ``out_valid`` is low, or a lane leaves the ready state. Errors during an
-alignment are ignored.
+alignment are ignored. Clearing ``stream_enable`` stops the stream without
+setting ``stream_error``.
 
 LMS update
 ----------
@@ -309,7 +317,8 @@ For a record of slice ``s`` from lane ``n``, with ``mu`` from ``CTRL``:
 
 with ``t(i)`` from the record's decisions and memory bits as in sample
 formation, and ``t(15)`` = +1. Then the 16 new weight codes of slice ``s`` are
-sent to lane ``n``. Records are applied in the order in which they enter the
+sent to lane ``n``. A record uses ``mu`` as ``CTRL`` holds it when the engine
+takes the record. Records are applied in the order in which they enter the
 engine queue. The top takes records from the lanes' buffers round robin,
 lowest lane first after reset.
 
@@ -319,14 +328,18 @@ Last-good copy and reload
 A last-good word is ``{acc[31:16], check[15:0]}`` with
 ``check = acc[31:16] ^ 16'hA5C3 ^ {9'b0, word[6:0]}``, where ``word`` is the
 accumulator's index 0 to 127. The ``SAVE`` command writes the last-good copy
-of every accumulator of all eight SRAMs.
+of every accumulator of all eight SRAMs. It first writes copy word 127 with a
+failing check, then the copy in word order, so word 127 is written last and a
+``SAVE`` that a core reset cuts short leaves a copy that fails.
 
 After a core reset the engine reloads each SRAM. It first reads the whole
 last-good copy of a channel. If every word of the copy passes its check, each
 accumulator becomes ``{acc[31:16], 16'h0000}`` from the copy. Otherwise every
 accumulator of that channel becomes its nominal value and the channel's bit in
 ``ERRORS.nominal`` is set. A damaged copy is replaced as a whole because a
-partly valid copy of random contents would pass some words by chance. Then the
+partly valid copy of random contents would pass some words by chance. The
+copy itself is left as it is, so later reloads also take nominal values
+until a ``SAVE``. Then the
 engine sends all 128 weights to every lane, lane 0 first, slice 0 first.
 
 When a lane leaves a reset of its own while the core runs, the top sends that
@@ -360,7 +373,9 @@ Resets
      - stops ``adc_half_clk`` low, clears the lane's pipeline, FIFOs, valid
        bits and ``ref_slice``. The top sees the lane not ready, discards
        weights for it, stops the stream if it was running, and after the
-       release resends the lane's weights and aligns again
+       release resends the lane's weights and aligns again. Records in the
+       lane's pipeline and record FIFO are lost; records that the top holds
+       are applied
    * - ``core_rst_n``
      - core, lms
      - clears the top's core and lms logic and the core side of every
@@ -369,7 +384,8 @@ Resets
    * - ``apb_rst_n``
      - APB
      - clears the APB slave and its half of the APB crossing. Registers,
-       which live in the core domain, keep their values
+       which live in the core domain, keep their values. A window access
+       that the reset cuts short may or may not be done
 
 The core clock keeps running through a core reset, so ``dout_valid`` is low
 and ``dout_data`` is zero from the first core edge after ``core_rst_n`` falls
@@ -382,9 +398,13 @@ Resets assert asynchronously and release synchronously. The half-rate clock
 starts before the lane domains leave reset, the half-rate domain is released
 before the lane domain, and the lms domain before the core domain. Both halves
 of every crossing reset together: each side takes the other side's reset
-through its own synchronizer. While the far side is in reset the near side
-accepts no transfer. An APB access while the core is in reset ends at once
-with ``pslverr``, and the alignment treats a lane in reset as not ready.
+through its own synchronizer. The lane's core side takes the lane reset
+through a plain two-flop synchronizer, so there it asserts two core edges
+late, on an edge. While the far side is in reset the near side accepts no
+transfer, and the alignment treats a lane in reset as not ready. An APB
+access while the core is in reset ends with ``pslverr`` in its first access
+cycle, and one that is waiting when the core reset asserts ends with
+``pslverr`` within two APB cycles.
 
 Lane ports
 ----------
@@ -534,8 +554,10 @@ APB registers
 The slave follows APB4. Accesses take three or more APB cycles, because
 every register lives in the core domain and each access crosses there and
 back. ``pprot`` is ignored. Unmapped addresses read 0 and answer with
-``pslverr``. A write with a strobe other than ``4'b1111`` is ignored and
-answered with ``pslverr``. Reserved bits read 0.
+``pslverr``. Offsets that are not a multiple of 4 are unmapped. A write with a
+strobe other than ``4'b1111`` is ignored and answered with ``pslverr``. A
+write to a read-only register is ignored without ``pslverr``. Reserved bits
+read 0.
 
 .. list-table::
    :header-rows: 1
@@ -569,11 +591,11 @@ answered with ``pslverr``. Reserved bits read 0.
        clears both before the reload sets ``nominal``
    * - 0x014
      - ``DROPS0``
-     - RO, any write clears
+     - RO, a write with ``pstrb`` 4'b1111 clears
      - 8-bit saturating drop counts of lanes 0 to 3, lane 0 in bits 7:0
    * - 0x018
      - ``DROPS1``
-     - RO, any write clears
+     - RO, a write with ``pstrb`` 4'b1111 clears
      - the same for lanes 4 to 7
    * - 0x01C
      - ``LOADED0``
@@ -586,7 +608,7 @@ answered with ``pslverr``. Reserved bits read 0.
    * - 0x024
      - ``WIN_ADDR``
      - RW
-     - bits 7:0 word, bits 10:8 channel
+     - bits 7:0 word, bits 10:8 channel (reset 0)
    * - 0x028
      - ``WIN_DATA``
      - RW
@@ -600,8 +622,9 @@ resend. ``realign`` stops the stream and starts a new alignment.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``ac7cde9``, whose last change
-registered the output alignment's lane flags one cycle early without
-changing the behaviour at any port. Later changes to the design are made by
+The RTL of both levels is frozen at commit ``0f67328``, whose last change
+made the lane's core side take the lane reset through a plain synchronizer
+and made a ``SAVE`` write copy word 127 last, after a first write that spoils
+it. Later changes to the design are made by
 ECO on the implemented databases, or by a new RTL release that names its
 commit here.

@@ -761,8 +761,8 @@ setup uncertainty is 3% of the period.
      - 4,700 ps
    * - lane core-domain ports
      - ``core_clk``
-     - 500 ps in and out at the lane pin
-     - 470 ps inside the lane
+     - 600 ps in and out at the lane pin
+     - 370 ps inside the lane
 
 The output register lines the notch edge, so its 470 ps carry about 120 ps
 of clock-to-output, buffer and wire (an estimate).
@@ -778,9 +778,11 @@ of group ``lane_half_clk``), far more than the top's buffer and wire take.
 The lane's core-domain budget is set by the longest hop, from a top register
 in the left leg to lane 7. Of the 1,000 ps period, 30 ps go to
 uncertainty, 100 ps to the skew allowed through the hierarchy, 70 ps to the
-top register's clock-to-output and 300 ps to the repeated wire. The outside
-part is thus 470 ps, and the lane's constraints set 500 ps of input and
-output delay on its core-domain ports, which leaves 470 ps inside the lane.
+top register's clock-to-output and 300 ps to the repeated wire, 500 ps in
+all. The lane's constraints set 600 ps of input and output delay on its
+core-domain ports, 100 ps more, as margin for the top's side, where the hops
+to and from lane 7 are the top's worst setup paths. That leaves 370 ps inside
+the lane.
 
 Modes and scan
 --------------

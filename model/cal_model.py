@@ -212,6 +212,10 @@ def passes_check(word, index):
     return (word & 0xFFFF) == check_field(word, index)
 
 
+SAVE_WRITES = ACCUMULATORS + 1
+SPOILED_WORD = ~(CHECK_KEY ^ (ACCUMULATORS - 1)) & 0xFFFF
+
+
 def reload_accumulators(copy, weight_width=WEIGHT_WIDTH):
     if len(copy) != ACCUMULATORS:
         raise ValueError("a last-good copy has 128 words")
@@ -246,9 +250,14 @@ class Channel:
     def all_codes(self):
         return [self.slice_codes(s) for s in range(SLICES)]
 
-    def save(self):
-        for j in range(ACCUMULATORS):
-            self.words[ACCUMULATORS + j] = last_good_word(self.words[j], j)
+    # The sweep first spoils copy word 127 and rewrites it last, so a SAVE
+    # that a core reset stops after `writes` of its 129 writes leaves a copy
+    # that fails.
+    def save(self, writes=SAVE_WRITES):
+        order = [(ACCUMULATORS - 1, SPOILED_WORD)]
+        order += [(j, last_good_word(self.words[j], j)) for j in range(ACCUMULATORS)]
+        for j, word in order[:writes]:
+            self.words[ACCUMULATORS + j] = word
 
     # a reload follows a core reset, which has cleared the nominal bit
     def reload(self):

@@ -463,6 +463,33 @@ def test_copy_check_depends_on_word_index():
     assert channel.reload() is True
 
 
+def test_cut_save_reloads_nominal():
+    generator = random.Random(12)
+    channel = cm.Channel(weight_width=14)
+    for j in range(128):
+        channel.words[j] = generator.randrange(1 << 32)
+    channel.save()
+    first = list(channel.words)
+    for j in range(128):
+        channel.words[j] = generator.randrange(1 << 32)
+    second = list(channel.words[:128])
+    assert not cm.passes_check(cm.SPOILED_WORD, 127)
+    for writes in (0, 1, 2, 50, 106, 128, 129):
+        channel.words = second + first[128:]
+        channel.save(writes)
+        nominal = channel.reload()
+        if writes == 0:
+            assert nominal is False
+            assert channel.words[:128] == [w & 0xFFFF_0000 for w in first[:128]]
+        elif writes < cm.SAVE_WRITES:
+            assert nominal is True
+            for s in range(8):
+                assert channel.slice_codes(s) == cm.nominal_codes(14)
+        else:
+            assert nominal is False
+            assert channel.words[:128] == [w & 0xFFFF_0000 for w in second]
+
+
 @pytest.mark.parametrize("width", [12, 13, 14, 15])
 def test_first_power_up_loads_nominal(width):
     generator = random.Random(100 + width)

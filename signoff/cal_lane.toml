@@ -20,8 +20,9 @@ sdc = ["constraints/cal_lane.sdc"]
 name = "scan_shift"
 sdc = ["constraints/cal_lane_scan.sdc"]
 
-# core-side ports: the top registers each of them beside the lane, and keeps
-# the other 400 ps of the cycle for its register, wire and skew
+# core-side ports: the top registers each of them beside the lane and keeps
+# 600 ps of the cycle for its register, wire and skew, which leaves 370 ps
+# inside the lane
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
@@ -71,8 +72,8 @@ reason = "the flow swaps flops for scan flops and stitches the chains after glob
 # crossings between lane_clk (with lane_half_clk) and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.record_enable_in", "u_out_fifo.flush_in", "u_out_fifo.start_in", "u_out_fifo.overflow", "u_out_fifo.read_gray", "u_out_fifo.read_pointer[4]", "u_out_fifo.write_gray", "u_out_fifo.write_pointer[4]", "u_rec_fifo.drop_toggle", "u_rec_fifo.read_gray", "u_rec_fifo.read_pointer[2]", "u_rec_fifo.write_gray", "u_rec_fifo.write_pointer[2]", "u_staging.ack", "u_staging.request", "u_weights.valid"]
-reason = "Gray pointers of the output and record FIFOs (the pointer MSB is the Gray MSB, merged by synthesis), toggles of the weight handshake and drop events, and single control levels: alignment controls, record enable, overflow flag and slice valid bits"
+from = ["u_control.record_enable_in", "u_out_fifo.flush_in", "u_out_fifo.start_in", "u_out_fifo.overflow", "u_out_fifo.read_gray", "u_out_fifo.read_pointer[4]", "u_out_fifo.write_gray", "u_out_fifo.write_pointer[4]", "u_rec_fifo.drop_toggle", "u_rec_fifo.read_gray", "u_rec_fifo.read_pointer[2]", "u_rec_fifo.write_gray", "u_rec_fifo.write_pointer[2]", "u_staging.ack", "u_staging.request", "u_weights.valid", "u_control.u_lane_reset.stage[1]"]
+reason = "Gray pointers of the output and record FIFOs (the pointer MSB is the Gray MSB, merged by synthesis), toggles of the weight handshake and drop events, and single control levels: alignment controls, record enable, overflow flag, slice valid bits and the released lane reset, which the core side takes through a plain synchronizer so that it also asserts on a core edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,8 +88,8 @@ reason = "the staged weights and their slice number are held until the lane has 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["lane_rst_n", "core_rst_n", "u_control.u_lane_reset.stage[1]"]
-reason = "the raw resets and the released lane reset, each into reset synchronizers of the domains that take them"
+from = ["lane_rst_n", "core_rst_n"]
+reason = "the raw resets, each into reset synchronizers of the domains that take them"
 
 # the SRAM is not in the lane; the top's bench, which tests the lane where it stands, needs its model
 [[macro]]
