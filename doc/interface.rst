@@ -246,6 +246,14 @@ credit. The top pulses ``rec_credit`` once for each record it moves out of
 that lane's buffer. Each record that leaves the lane reaches the LMS engine
 exactly once.
 
+While the engine has no other task, the lane's weight bank takes the new
+weights of a record's slice 182 to 184 ns after the capture edge of the
+strobed word (measured in the testbench's runs). Each of the four crossings on
+the way (record, engine queue, hand-off and weight request) can resolve one
+destination cycle later than it did there, which adds at most 7 ns, so the
+longest time is 191 ns. Words captured after the bank takes the weights use
+them.
+
 Output FIFO and alignment
 -------------------------
 
