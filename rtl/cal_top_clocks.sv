@@ -86,12 +86,15 @@ module cal_top_clocks (
 
   // resets seen across the apb crossing
   // Each side takes the far domain's released reset, so it leaves reset
-  // only after the far side has.
-  cal_reset_sync u_apb_seen_reset (
-    .clk        (core_gated_clk),
-    .rst_n      (apb_reset_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (apb_seen_reset_n)
+  // only after the far side has. The core side takes the apb reset through a
+  // plain synchronizer, so that it also asserts on a core edge and the
+  // registers that it does not clear see one value of it. The apb reset
+  // lasts at least two apb cycles, so the core side never misses it.
+  cal_sync u_apb_seen_reset (
+    .clk   (core_gated_clk),
+    .rst_n (core_reset_n),
+    .d     (apb_reset_n),
+    .q     (apb_seen_reset_n)
   );
 
   cal_reset_sync u_core_seen_reset (

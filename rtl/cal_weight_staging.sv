@@ -13,6 +13,7 @@ module cal_weight_staging
   output logic                                wt_credit,
   input  logic                                lane_clk,
   input  logic                                lane_reset_n,
+  input  logic                                lane_own_reset_n,
   output logic                                load,
   output logic [2:0]                          load_slice,
   output logic [WEIGHTS*WEIGHT_WIDTH-1:0]     load_weights
@@ -93,7 +94,10 @@ module cal_weight_staging
   );
 
   // lane side load and acknowledge
-  assign load = lane_reset_n && (request_sync ^ ack);
+  // The load is gated by the lane's own reset alone, which also stops the
+  // lane clock. The core reset reaches the link reset asynchronously, and as
+  // logic it could tear a slice in the weight bank, which it does not clear.
+  assign load = lane_own_reset_n && (request_sync ^ ack);
   assign load_slice = buffer_slice;
 
   for (genvar i = 0; i < WEIGHTS; i++) begin : g_weight

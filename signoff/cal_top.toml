@@ -52,8 +52,8 @@ reason = "the APB slave ignores pprot and takes a transfer on psel alone, so tha
 # crossings between apb_clk and core_clk, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.answer"]
-reason = "request and answer toggles of the APB handshake"
+from = ["u_apb.request", "u_apb.answer", "u_clocks.u_apb_reset.stage[1]"]
+reason = "request and answer toggles of the APB handshake, and the released APB reset, which the core side takes through a plain synchronizer so that it also asserts on a core edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -69,7 +69,7 @@ reason = "the lane's own reset synchronizers take these inside the hardened lane
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "apb_rst_n", "u_clocks.u_apb_reset.stage[1]", "u_clocks.u_core_reset.stage[1]"]
+from = ["core_rst_n", "apb_rst_n", "u_clocks.u_core_reset.stage[1]"]
 reason = "raw resets and the released domain resets, each into reset synchronizers of the domains that take them"
 
 [[macro]]
