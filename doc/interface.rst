@@ -406,8 +406,9 @@ Resets assert asynchronously and release synchronously. The half-rate clock
 starts before the lane domains leave reset, the half-rate domain is released
 before the lane domain, and the lms domain before the core domain. Both halves
 of every crossing reset together: each side takes the other side's reset
-through its own synchronizer. The lane's core side takes the lane reset
-through a plain two-flop synchronizer, so there it asserts two core edges
+through its own synchronizer. The core side of the lane crossings takes the
+lane reset, and the core side of the APB crossing takes the APB reset,
+through a plain two-flop synchronizer, so there they assert two core edges
 late, on an edge. While the far side is in reset the near side accepts no
 transfer, and the alignment treats a lane in reset as not ready. An APB
 access while the core is in reset ends with ``pslverr`` in its first access
@@ -630,9 +631,9 @@ resend. ``realign`` stops the stream and starts a new alignment.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``0f67328``, whose last change
-made the lane's core side take the lane reset through a plain synchronizer
-and made a ``SAVE`` write copy word 127 last, after a first write that spoils
-it. Later changes to the design are made by
+The RTL of both levels is frozen at commit ``4872d8b``. Its last two changes
+made the core side take the lane and APB resets through plain synchronizers,
+gated the lane's weight load by the lane's own reset, and made a ``SAVE``
+write copy word 127 last, after a first write that spoils it. Later changes to the design are made by
 ECO on the implemented databases, or by a new RTL release that names its
 commit here.

@@ -2,7 +2,7 @@ Strobe to new weights
 =====================
 
 The interface specification gives the time from a strobe to the lane's use of
-its record's new weights. It was measured on the RTL of commit ``0f67328`` by
+its record's new weights. It was measured on the RTL of commit ``0f67328`` (the weight path is the same at ``4872d8b``) by
 running the top bench (``signoff run signoff/cal_top.toml --only
 design,bench``) in a scratch copy of the tree whose ``tb/cal_top_tb.sv`` had
 these lines added for each lane ``N``. The probe reaches inside the design,

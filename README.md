@@ -70,7 +70,7 @@ gave their netlists and DEF. "Release build" is the run of release 1.0
 (lane variant `base`, top variant `base_vt`, commit `3be049c`), whose top
 sign-off runs were made by hand on its databases
 ([record](runs/release.rst)). Earlier variants of the top and their
-figures are in the records of `runs/`. RTL freeze stands at `0f67328`.
+figures are in the records of `runs/`. RTL freeze stands at `4872d8b`.
 
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
