@@ -328,6 +328,15 @@ package cal_tb_pkg;
       end
     endfunction
 
+    // A SAVE cut short by a core reset. It writes copy word 127 with a failing check first, so every channel's copy
+    // fails at the reload whatever mix of old and new words the sweep left.
+    function void cut_save();
+      for (int n = 0; n < 8; n++) begin
+        last_good[n * 128 + 127] = {16'h0000, ~(CHECK_KEY ^ 16'd127)};
+        last_good_known[n] = 1;
+      end
+    endfunction
+
     function logic [31:0] word_of(input int n, input int address);
       return address < 128 ? accumulator[n * 128 + address] : last_good[n * 128 + (address - 128)];
     endfunction

@@ -735,6 +735,63 @@ module cal_top_tb;
     $display("reload after the core reset: %0d STATUS polls, reload_busy seen %0d", polls, reload_seen);
   endtask
 
+  // Channel 0's copy is saved from one set of accumulators, and a SAVE of a second set is cut by a core reset. Upper
+  // halves with bits 0 and 1 set are never a nominal value.
+  task automatic save_cut_by_reset();
+    logic [31:0] first [128];
+    logic [31:0] second [128];
+    logic [31:0] data;
+    int from_first;
+    int from_second;
+    int nominal;
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0006);
+    for (int i = 0; i < 128; i++) begin
+      first[i] = {16'($urandom) | 16'h0003, 16'h0000};
+      second[i] = first[i] ^ 32'h5a50_0000;
+    end
+
+    // first copy
+    for (int i = 0; i < 128; i++)
+      window_write(0, i, first[i]);
+    apb_write(REG_CMD, 32'h0000_0001);
+    u_checker.model.save();
+    wait_save();
+
+    // second SAVE, cut about a quarter of the way through its sweep
+    for (int i = 0; i < 128; i++)
+      window_write(0, i, second[i]);
+    apb_write(REG_CMD, 32'h0000_0001);
+    u_checker.model.expect_stream = 0;
+    u_checker.model.cut_save();
+    wait_ns(150.0 + real'($urandom % 191));
+    core_rst_n = 0;
+    wait_ns(60.0);
+    core_rst_n = 1;
+    wait_reload();
+
+    // every word from one copy, or nominal with the channel's flag
+    from_first = 0;
+    from_second = 0;
+    nominal = 0;
+    for (int i = 0; i < 128; i++) begin
+      window_read(0, i, data);
+      if (data == first[i])
+        from_first++;
+      if (data == second[i])
+        from_second++;
+      if (data == nominal_accumulator(i % 16))
+        nominal++;
+    end
+    apb_read(REG_ERRORS, data);
+    $display("cut SAVE: channel 0 reloads %0d words of the first copy, %0d of the second and %0d nominal, ERRORS 0x%08h",
+             from_first, from_second, nominal, data);
+    if (from_first != 128 && from_second != 128 && !(nominal == 128 && data[8]))
+      fail("after a SAVE cut by a core reset, channel 0 holds neither one whole copy nor its nominal values with ERRORS.nominal set");
+    if (data[15:8] != u_checker.model.expected_nominal)
+      fail($sformatf("ERRORS.nominal reads 0x%02h after a cut SAVE, expected 0x%02h", data[15:8], u_checker.model.expected_nominal));
+    stream_up(9000.0);
+  endtask
+
   // core reset in mid-traffic, once after a SAVE and once with a window write in flight
   task automatic test_reset_core();
     logic [31:0] data;
@@ -742,6 +799,7 @@ module cal_top_tb;
     bit error;
     bit completed;
     int target;
+    save_cut_by_reset();
     set_records(1, 5);
     staggered_strobes(1024);
     quiesce();
@@ -1491,7 +1549,7 @@ module cal_top_tb;
       test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    watchdog_ns = 40000.0;
+    watchdog_ns = test == "reset_core" ? 120000.0 : 40000.0;
     known_check = 0;
     stream_held = 0;
     was_valid = 0;
