@@ -262,11 +262,11 @@ signoff-views:
 # Function checks of both levels, the project's own checks and the lane's
 # flow through global placement run side by side. Each own check is also run
 # once on its bad input, which it must reject.
-.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs
+.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs
+	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race
 
 ci-model:
 	python3 -m pytest -q model
@@ -327,3 +327,17 @@ ci-bad-inputs:
 	patch -p1 --batch --forward -d build/bench_capture_bad/tree -i $(ROOT)/tests/cases/bench_capture_on_lane_clk.patch
 	! (cd build/bench_capture_bad/tree && signoff run signoff/cal_top.toml --only coverage --out build/cov) > build/bench_capture_bad/signoff.log
 	grep "capture registers changed at a lane_clk edge without a lane_half_clk edge" "build/bench_capture_bad/tree/build/cov/coverage/line1/test=workload.log"
+
+# The lane's record FIFO twice, one copy taking the link reset 300 ps late,
+# swept against a lane reset over a core period. RACE_RTL names the RTL
+# folder that the test compiles.
+RACE_RTL ?= rtl
+RACE_FILES = cal_pkg.sv cal_clock_gate.sv cal_sync.sv cal_reset_sync.sv cal_lane_control.sv cal_record_fifo.sv
+RACE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+test-record-race:
+	rm -rf build/record_race && mkdir -p build/record_race
+	iverilog -g2012 -o build/record_race/record_race.vvp -s cal_record_race_tb -l $(RACE_CELLS) \
+	  $(addprefix $(RACE_RTL)/,$(RACE_FILES)) tb/cal_record_race_tb.sv > build/record_race/build.log 2>&1
+	vvp -n build/record_race/record_race.vvp > build/record_race/run.log 2>&1
+	tail -n 1 build/record_race/run.log | grep -qx "BENCH PASS"
