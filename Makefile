@@ -55,7 +55,7 @@ lane-ci: lane-gp
 lane-early:
 	signoff run signoff/cal_lane.toml --early $(ODB) --out build/signoff/cal_lane_early
 
-.PHONY: lane-check lane-timing lane-picture
+.PHONY: lane-check lane-timing lane-picture lane-converter-timing
 ODB ?= $(LANE_RESULTS)/3_place.odb
 LANE_RUN = $(LANE_FLOW) run CHECK_ODB=$(ODB)
 lane-check:
@@ -105,6 +105,12 @@ LANE_CLOCKS = $(LANE_RUN) RUN_SCRIPT=$(ROOT)/flow/common/report_clocks.tcl \
 lane-clocks:
 	status=0; for corner in slow fast; do \
 	  $(LANE_CLOCKS) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_$$corner || status=1; \
+	done; exit $$status
+
+# hold and setup from the converter inputs
+lane-converter-timing:
+	status=0; for corner in slow fast; do \
+	  $(LANE_RUN) VIEW_CORNER=$$corner RUN_SCRIPT=$(ROOT)/flow/common/converter_hold.tcl RUN_LOG_NAME_STEM=converter_$$corner || status=1; \
 	done; exit $$status
 
 # views for the top
