@@ -127,11 +127,8 @@ proc on_pin {mterm layer point} {
   }
   return 0
 }
-set hold_swaps 0
-foreach pair [expr {[info exists ::env(HOLD_ECO_SWAPS)] ? $::env(HOLD_ECO_SWAPS) : {}}] {
-  if {![regexp {^([^:]+):(\S+)$} $pair -> name master_name]} {
-    utl::error FLW 962 "unparsed hold swap $pair"
-  }
+proc hold_swap {name master_name} {
+  set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 963 "no instance $name in the routed top"
@@ -166,6 +163,15 @@ foreach pair [expr {[info exists ::env(HOLD_ECO_SWAPS)] ? $::env(HOLD_ECO_SWAPS)
   }
   utl::info FLW 968 "$name: [$master getName] to $master_name"
   $inst swapMaster $twin
+  return [$master getName]
+}
+
+set hold_swaps 0
+foreach pair [expr {[info exists ::env(HOLD_ECO_SWAPS)] ? $::env(HOLD_ECO_SWAPS) : {}}] {
+  if {![regexp {^([^:]+):(\S+)$} $pair -> name master_name]} {
+    utl::error FLW 962 "unparsed hold swap $pair"
+  }
+  hold_swap $name $master_name
   incr hold_swaps
 }
 utl::info FLW 969 "$hold_swaps data-path cells swapped for hold"
@@ -218,6 +224,45 @@ dict for {name master} $originals {
   }
 }
 utl::info FLW 902 "$setup_swaps data-path cells swapped to a faster flavour for setup"
+
+# hold swaps of port buffers
+# The clock swaps can leave a hold path from an input port under the floor
+# at FF: on run M's routed top, scan_in[34] into u_align/dout_data[463]
+# missed by 0.1 ps, through its port buffer, a BUFx2, into a register whose
+# clock comes 43 ps after the port's reference. A port buffer on such a
+# path takes the hold buffer of its size and flavour (BUFx2 to HB2xp67),
+# with the pin checks above, and goes back to its master if that puts a
+# transition or a setup path at SS over its limit.
+proc port_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return HB2xp67_ASAP7_75t_$flavour
+    }
+  }
+  return ""
+}
+set port_swaps 0
+lassign [path_cells min $::env(ECO_HOLD_FLOOR)] paths names
+foreach name $names {
+  set twin_name [port_buffer $name]
+  if {$twin_name eq ""} {
+    continue
+  }
+  set slews [sta::max_slew_violation_count]
+  set setup [sta::worst_slack_cmd max]
+  set master_name [hold_swap $name $twin_name]
+  if {[sta::max_slew_violation_count] > $slews || [sta::worst_slack_cmd max] < min($setup, 0)} {
+    utl::info FLW 905 "$name back to $master_name: the hold buffer puts a transition or setup over its limit"
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
+    continue
+  }
+  incr port_swaps
+}
+utl::info FLW 906 "$paths hold paths under $::env(ECO_HOLD_FLOOR) ps at FF, $port_swaps port buffers swapped to hold buffers"
 # The swaps leave every clock cell alone, so the clock arrivals must stay.
 foreach pin $::arrival_pins before $arrivals {
   set after [get_property [get_pins $pin] arrival_max_rise]
