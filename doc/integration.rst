@@ -50,8 +50,8 @@ In scan shift the chip must drive the scan clock on every clock port,
 
 ``core_clk`` enters at the left edge and reaches the lanes' ``core_clk``
 pins through a balanced trunk over the bottom leg. Clock arrivals at the
-registers, from the port, measured on the routed design (flat timing of the
-release build's top, variant base_vt, with its routed lane):
+registers, from the port, measured on the routed design (flat timing of run
+M's routed top, variant base_vt_ck, with its routed lane):
 
 .. list-table::
    :header-rows: 1
@@ -62,29 +62,29 @@ release build's top, variant base_vt, with its routed lane):
      - FF
    * - ``core_clk``
      - top
-     - mean 514.2 ps, latest 526.8 ps
-     - mean 311.7 ps, latest 323.0 ps
+     - mean 530.3 ps, latest 544.7 ps
+     - mean 319.2 ps, latest 333.0 ps
    * - ``core_clk``
      - lanes' core flops
-     - 573.2 to 597.3 ps
-     - 381.9 to 406.6 ps
+     - 540.6 to 596.6 ps
+     - 375.7 to 410.7 ps
    * - ``lms_clk``
      - top
-     - 509.7 to 544.5 ps
-     - 302.5 to 340.7 ps
+     - 527.2 to 557.0 ps
+     - 312.1 to 343.1 ps
    * - ``laneN_clk``
      - lane N
-     - 282.1 to 301.4 ps
-     - 169.5 to 184.8 ps
+     - 278.4 to 300.4 ps
+     - 166.5 to 184.1 ps
    * - ``laneN_half_clk``
      - lane N's capture registers
-     - 286.5 to 300.2 ps
-     - 175.3 to 189.2 ps
+     - 290.6 to 295.3 ps
+     - 175.7 to 180.0 ps
 
 The earliest ``core_clk`` registers are the enable and reset flops of the
 root gates, on the raw clock beside the port. ``laneN_adc_half_clk`` leaves
-the lane within 30 ps of the mean arrival at the capture registers (+11.7 ps
-at SS and -1.1 ps at FF), and the converter may launch its word up to 30 ps
+the lane within 30 ps of the mean arrival at the capture registers (+19.2 ps
+at SS and +6.3 ps at FF), and the converter may launch its word up to 30 ps
 before that mean.
 
 Resets
@@ -178,8 +178,9 @@ Output to the down-converter
        arrival at the output register
 
 The down-converter captures the stream on the next rising edge of
-``core_clk``. The output register's clock arrives 300 to 350 ps after the
-``core_clk`` port. The down-converter's capture registers must be clocked
+``core_clk``. The output register's clock arrives 554 to 579 ps after the
+``core_clk`` port at SS and 330 to 348 ps at FF (run M's routed top), later
+than the 350 ps target at SS. The down-converter's capture registers must be clocked
 from the same chip clock, with their arrival matched to that of the output
 register so that the 500 ps remaining in the cycle cover its setup and the
 skew between the two.

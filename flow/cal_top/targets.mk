@@ -298,3 +298,12 @@ top-picture-gds:
 	mkdir -p $(PICTURE_OUT)
 	$(PYTHON_EXE) flow/cal_top/picture_gds.py --gds $(TOP_RESULTS)/6_final.gds --def $(TOP_RESULTS)/6_final.def \
 	  --png $(PICTURE_OUT)/cal_top_routed.png
+
+# clock arrival at the output register, routed top, SS and FF
+.PHONY: top-output-clock
+top-output-clock:
+	for corner in slow fast; do \
+	  $(TOP_FLOW) FLOW_VARIANT=$(VARIANT) LANE_VIEW_SET=_limited ASAP7_USE_VT="LVT RVT SLVT" run CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_CORNER=$$corner FLOW_COMMON=$(ROOT)/flow/common \
+	    RUN_SCRIPT=$(ROOT)/flow/cal_top/output_clock.tcl RUN_LOG_NAME_STEM=output_clock_$$corner || exit 1; \
+	done
