@@ -100,13 +100,14 @@ not exist yet.
      - serious
      - Clock-gate dividers with a twin gate on the source branch.
      - ``make lane-clocks`` on the routed lane of ``make signoff`` at
-       ``29844fe`` (run L): the exchanging flops of ``lane_clk`` and
-       ``lane_half_clk`` lie within 14.7 ps of each other at SS and
-       11.2 ps at FF. Pass. The top's pair ``core_clk`` and ``lms_clk``,
-       by flat timing of run L's routed top (variant base_vt_ck) at SS:
-       ``core_clk`` top registers at a mean of 529.6 ps, ``lms_clk``
-       registers at 529.3 to 560.5 ps (mean 541.0 ps), within 80 ps of
-       each other; at FF 318.9 ps and 313.5 to 346.2 ps (mean 325.9 ps).
+       ``f810cd1`` (run M): the exchanging flops of ``lane_clk`` and
+       ``lane_half_clk`` lie within 6.2 ps of each other at SS and
+       5.5 ps at FF. Pass. The top's pair ``core_clk`` and ``lms_clk``,
+       by flat timing of run M's routed top (variant base_vt_ck, at
+       ``cec8771``) at SS: ``core_clk`` top registers at a mean of
+       530.3 ps, ``lms_clk`` registers at 527.2 to 557.0 ps (mean
+       538.9 ps), within 80 ps of each other; at FF 319.2 ps and 312.1 to
+       343.1 ps (mean 323.8 ps).
        Pass for the pair; ``lms_clk``'s insertion is over its own limit
        at SS (see R12).
    * - R9
@@ -142,16 +143,17 @@ not exist yet.
      - minor
      - LVT or SLVT trunk with a double-width rule. Top flops at 300 to
        350 ps, lane core flops at 330 to 400 ps.
-     - Flat timing of run L's routed top (``make signoff`` at
-       ``29844fe``, variant base_vt_ck) at SS: the trunk of ``BUFx16f``
-       at five times the minimum width on M6 and M7, SLVT from the root
-       to lanes 0 to 3 and RVT on the two buffers that feed lanes 4 to 7
-       after the clock ECO, brings the eight lanes' core flops to 537.3
-       to 589.9 ps, within 600 ps, and the top registers to a mean of
-       529.6 ps, padded to the lanes (mean 562.3 ps), so that exchanging
-       flops are within 100 ps in the mean at SS (32.7 ps) and FF
-       (67.8 ps: 318.9 and 386.7 ps). Top flops miss 300 to 350 ps, and
-       ``lms_clk`` misses 420 ps (529.3 to 560.5 ps). Open
+     - Flat timing of run M's routed top (``make signoff`` at
+       ``f810cd1``, clock ECO at ``cec8771``, variant base_vt_ck) at SS:
+       the trunk of ``BUFx16f`` at five times the minimum width on M6
+       and M7, SLVT from the root to lanes 0 to 3 and RVT on the two
+       buffers that feed lanes 4 to 7 after the clock ECO, brings the
+       eight lanes' core flops to 540.6 to 596.6 ps, within 600 ps, and
+       the top registers to a mean of 530.3 ps, padded to the lanes
+       (mean 567.6 ps), so that exchanging flops are within 100 ps in
+       the mean at SS (37.3 ps) and FF (72.1 ps: 319.2 and 391.3 ps).
+       Top flops miss 300 to 350 ps, and ``lms_clk`` misses 420 ps
+       (527.2 to 557.0 ps). Open
        (``signoff/pending``, row ``top_core_clock``).
    * - R13
      - Taken from the ideal edge, the output budget left -28 ps after an RVT
@@ -160,11 +162,11 @@ not exist yet.
      - None needed. Port budgets count from the mean clock arrival at the
        port registers, which leaves 470 ps, and the output register lines
        the notch edge.
-     - Sign-off constraint and slack checks of run L's routed top
-       (variant base_vt_ck) in ``func``: the constraints pass, and the
-       slack check passes at every corner (setup +28.8 ps at SS, on a
-       path from lane 7 into ``u_merge``), the stream's output ports
-       included. Pass.
+     - Sign-off constraint and slack checks of run M's routed top
+       (variant base_vt_ck, at ``cec8771``) in ``func``: the constraints
+       pass, and the slack check passes at every corner (setup +26.1 ps
+       at SS, on a path from ``scan_in[31]`` into lane 7), the stream's
+       output ports included. Pass.
    * - R14
      - ``adc_half_clk`` has no timing relation to the capture registers, so
        input hold can pass sign-off and fail in silicon when it runs ahead of
@@ -174,15 +176,15 @@ not exist yet.
        buffer at the end of the capture tree. A project check holds its port
        arrival within 30 ps of the mean capture-register arrival at SS and
        FF, and the minimum input delay is -30 ps.
-     - ``make lane-clocks`` on run L's routed lane: +13.2 ps at SS and
-       +0.6 ps at FF against the 30 ps window, and the report fails
+     - ``make lane-clocks`` on run M's routed lane: +19.2 ps at SS and
+       +6.3 ps at FF against the 30 ps window, and the report fails
        outside it (bad input in CI). The lane's constraints carry the
-       -30 ps minimum input delay; the lane's sign-off in run L passes
-       hold at FF, and an OpenROAD session on its routed database and
-       the flow's extraction reads the converter inputs' worst hold at FF
-       at +34.5 ps (``adc_decision[58]``). On the routed top, flat timing
-       of run L meets hold at FF in every ``laneN_half_clk`` group
-       (+11.5 ps at worst). Pass.
+       -30 ps minimum input delay; the lane's sign-off in run M passes
+       hold at FF, and ``make lane-converter-timing`` on its routed
+       database with the flow's extraction reads the converter inputs'
+       worst hold at FF at +38.1 ps (``adc_decision[87]``). On the routed
+       top, flat timing of run M meets hold at FF in every
+       ``laneN_half_clk`` group (+10.7 ps at worst). Pass.
    * - R15
      - A one-cycle ``out_flush`` or ``out_start`` pulse can fall between two
        edges of a lane clock of the same period and be missed.

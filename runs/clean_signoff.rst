@@ -1,5 +1,5 @@
-Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J) and 29844fe (run L)
-====================================================================================================
+Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J), 29844fe (run L) and f810cd1 (run M)
+=====================================================================================================================
 
 Run
 ---
@@ -480,6 +480,100 @@ floor.
      - pass; 37 chains, 42,686 flops, 3,025 cycles
    * - SLVT share, size
      - lane 0 cells; top 111 cells, 0.5% (LVT 32.8%); 186,331 placed
+       cells, 8 SRAMs
+   * - hand-off views
+     - pass; 10 files a level in ``build/views``
+
+Run M
+-----
+
+Run M is the first layout of the RTL of ``4872d8b`` (runs/rtl_release_4872d8b.rst).
+A fresh clone of commit ``f810cd1``, with ``build/`` empty, ran ``make
+signoff NUM_CORES=12 CHECK_CORES=3 TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record``
+from 00:31 to 03:27 on the clock (2 h 56 min) and exited with status 2. CI's
+``.ci/run`` on a clean clone of the same commit ran beside it for its first
+14 minutes. The flow is run L's.
+
+The lane signed off. The top failed its slack check on one endpoint, and
+flat timing on the same one: scan_in[34] into ``u_align/dout_data[463]/SI``
+at FF, -0.1 ps in ``func`` and ``scan_shift``. The path runs from the port
+through its port buffer ``input1083`` (a ``BUFx2``) to a register whose clock
+arrives 43 ps after the port's reference register. The clock ECO's hold swap
+list was empty, so no step took the path, and its hold guard only reverts
+its own setup swaps. ``cec8771`` makes the clock ECO swap the input port
+buffers on every hold path under its 5 ps floor at FF to the hold buffer of
+their size and flavour, with the pin and access point checks of the listed
+hold swaps, and put a swap back if it adds a transition violation or takes
+setup below zero. In the same clone, at ``cec8771``, ``make top-clock-eco``
+and the top's checks (``make -j5 -k signoff-top-checks`` with the same
+thread counts and ``--record``) then ran from 03:27 to 04:02 (35 min), and exited with status 0.
+The ECO swapped ``input1083`` alone, from ``BUFx2_ASAP7_75t_R`` to
+``HB2xp67_ASAP7_75t_R``, and moved its worst hold in the flow's mode from
+-0.41 to +4.58 ps with setup unchanged at +18.12 ps. The lane's figures
+below are those of the clean run; the lane has no file that ``cec8771``
+changed.
+
+The stages of the top gave: 15 extra passes of the global route to clear
+overflow, with none left (707,003 um); 1,122 repair cells, and after the
+last transition repair a worst setup of -93.4 ps in the flow's mode (TNS
+-0.34 ns, against -120.2 ps and -1.45 ns in run L); the threshold ECO
+swapped 1,864 cells, its transition pass found no pin over 310.4 ps; the
+clock ECO swapped 14 clock buffers, then 110 data-path cells, none put
+back by the hold floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lane sign-off (clean run)
+     - ``SIGNOFF PASS cal_lane: 26 passed``; setup +137.4 ps at SS, hold
+       +8.8 ps at FF; 20,158 cells, cell area 3,544.7 um2, 10.63 mW;
+       coverage 100% of lines and branches; mutants 29 of 30 and 19 of 20
+       (survivors 18 and 97)
+   * - lane clocks (routed lane, ``make lane-clocks``)
+     - ``lane_clk`` 276.6 to 298.3 ps at SS (spread 21.8 ps), 165.5 to
+       182.8 ps at FF; ``lane_half_clk`` 288.8 to 293.1 ps at SS, up to
+       178.7 ps at FF; exchanging flops within 6.2 ps at SS and 5.5 ps at
+       FF; ``adc_half_clk`` +19.2 ps at SS and +6.3 ps at FF against the
+       30 ps window; the lane's own ``core_clk`` 170.3 to 179.7 ps at SS,
+       97.3 to 110.3 ps at FF
+   * - converter inputs (``make lane-converter-timing`` on the routed
+       lane)
+     - hold +38.1 ps at FF (``adc_decision[87]``) and +121.7 ps at SS;
+       setup +777.8 ps at SS
+   * - top sign-off, clean run (variant ``base_vt_ck``)
+     - ``SIGNOFF FAIL cal_top: 27 passed; failed: slack``. Setup +26.1 ps
+       at SS; hold -0.1 ps at FF (the path above), +9.2 ps at SS
+   * - top sign-off at ``cec8771`` (variant ``base_vt_ck``)
+     - ``SIGNOFF PASS cal_top: 28 passed`` (lock, frozen, antenna, rebuilt,
+       faults and record not applicable). Slack 45 of 45: setup +26.1 ps
+       at SS (``scan_in[31]`` into lane 7; the weight bus into lane 7
+       +26.4 ps, lane 7 into ``u_merge`` +27.9 ps), +207.4 ps at TT and
+       +309.6 ps at FF; hold +7.4 ps at FF (the weight bus into lane 1),
+       +19.8 ps at TT, +34.4 ps at SS; electrical 13 of 13; drc, lvs,
+       routing, clocks (clock transition 32.5 ps), ir (1.75%), levels and
+       the rest passed; power 128.8 mW with the lanes' own runs; coverage
+       99.3% of lines and 98.7% of branches; mutants 29 of 30 and 20 of 20
+       (survivor 19); clock matrix pass
+   * - flat timing, clean run
+     - ``FAIL`` at FF on the same endpoint (hold -0.1 ps in ``core_clk``);
+       SS: setup +24.3 ps, hold +9.2 ps
+   * - flat timing at ``cec8771``
+     - ``OPEN`` at both corners, on the rows of ``top_core_clock`` alone:
+       SS setup +24.3 ps, hold +31.8 ps; FF setup +308.8 ps, hold +7.1 ps
+       (``laneN_half_clk`` hold +10.7 ps at FF). ``core_clk`` at SS: top
+       registers mean 530.3 ps (most 544.7 ps), lanes' core flops 540.6 to
+       596.6 ps (mean 567.6 ps); ``lms_clk`` 527.2 to 557.0 ps (mean
+       538.9 ps); all-register skew 565.6 ps. At FF: top mean 319.2 ps,
+       lanes 375.7 to 410.7 ps (mean 391.3 ps), ``lms_clk`` 312.1 to
+       343.1 ps
+   * - output register clock (``make top-output-clock``)
+     - 554.4 to 578.6 ps at SS and 330.1 to 348.3 ps at FF, 513 registers
+   * - scan shift
+     - pass; 37 chains, 42,704 flops, 3,025 cycles (both runs)
+   * - SLVT share, size
+     - lane 0 cells; top 72 cells, 0.3% (LVT 32.7%); 186,127 placed
        cells, 8 SRAMs
    * - hand-off views
      - pass; 10 files a level in ``build/views``

@@ -118,3 +118,8 @@ cal_top_flat_trialK_29844fe,2026-12-23,cal_top,flat timing (routed),0.0270,,0.00
 cal_lane_signoff_29844fe,2026-12-23,cal_lane,sign-off (whole),0.1332,,0.0059,,0,3564.2,"run L: make signoff from a clean clone of 29844fe: SIGNOFF PASS 26 passed"
 cal_top_signoff_29844fe,2026-12-23,cal_top,sign-off (whole),0.0288,,0.0077,,0,3479.8,"run L: make signoff from a clean clone of 29844fe, exit status 0: SIGNOFF PASS 28 passed; 186331 placed cells"
 cal_top_flat_29844fe,2026-12-23,cal_top,flat timing (routed),0.0270,,0.0042,,,,"run L: OPEN at SS and FF (top_core_clock rows); SS setup +27.0 hold +36.5; FF setup +292.4 hold +4.2; lane core flops 537.3 to 589.9 ps at SS"
+cal_lane_signoff_f810cd1,2026-12-24,cal_lane,sign-off (whole),0.1374,,0.0088,,0,3544.7,"run M: make signoff from a clean clone of f810cd1 (RTL of 4872d8b): SIGNOFF PASS 26 passed"
+cal_top_signoff_f810cd1,2026-12-24,cal_top,sign-off (whole),0.0261,,-0.0001,,0,3532.7,"run M: make signoff from a clean clone of f810cd1, exit status 2: SIGNOFF FAIL 27 passed, slack alone (scan_in[34] into u_align/dout_data[463]/SI at FF in func and scan_shift); 186127 placed cells"
+cal_top_flat_f810cd1,2026-12-24,cal_top,flat timing (routed),0.0243,,-0.0001,,,,"run M: FAIL at FF on the same endpoint (hold -0.1 ps in core_clk); SS setup +24.3 hold +9.2"
+cal_top_signoff_cec8771,2026-12-24,cal_top,sign-off (whole),0.0261,,0.0074,,0,3532.7,"run M continued in its clone at cec8771 (make top-clock-eco, signoff-top-checks): port buffer input1083 to HB2xp67; SIGNOFF PASS 28 passed, exit status 0"
+cal_top_flat_cec8771,2026-12-24,cal_top,flat timing (routed),0.0243,,0.0071,,,,"run M at cec8771: OPEN at SS and FF (top_core_clock rows); SS setup +24.3 hold +31.8; FF setup +308.8 hold +7.1; lane core flops 540.6 to 596.6 ps at SS"

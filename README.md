@@ -9,14 +9,29 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 `fakeram7_256x32` SRAMs, writes the weights back and sends a 512-bit stream of
 32 samples per core clock. Control is APB4.
 
-![routed top of run C (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
+![routed top of run M (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**Both levels pass `signoff` from a clean checkout: `make signoff` from a
-clean clone of `29844fe` (run L), the flow of this commit, ended `SIGNOFF
-PASS` for the lane (26 checks) and the top (28 checks) and exited with
-status 0, with flat timing met at SS and FF and every project check
-passed. The top's core clock insertion targets stay open
-(`top_core_clock` in `signoff/pending`).**
+**Both levels pass `signoff` on the RTL of `4872d8b`: `make signoff` from
+a clean clone of `f810cd1` (run M) ended
+`SIGNOFF PASS` for the lane (26 checks) and missed the top on one hold path
+at FF by 0.1 ps. The clock ECO of `cec8771` swaps that path's port buffer to
+a hold buffer, and the top's clock ECO and checks, run again in the same
+clone at `cec8771`, ended `SIGNOFF PASS` for the top (28 checks),
+with flat timing met at SS and FF and every project check passed. The
+top's core clock insertion targets stay open (`top_core_clock` in
+`signoff/pending`).**
+
+The RTL was released again at `4872d8b`, which the interface specification
+names under "RTL freeze" ([record](runs/rtl_release_4872d8b.rst)). A `SAVE`
+that a core reset cuts short now reloads nominal values with
+`ERRORS.nominal` set. The core side takes the lane and APB resets through
+plain synchronizers, so a lane reset at a record pop can no longer corrupt
+the lane's record credits, and the lane's weight load is gated by the lane's
+own reset. The bench's `reset_core` run and `make test-record-race` fail on
+the earlier RTL and pass on this one. Run M is the first layout of this RTL.
+Runs A to L built the RTL of `ac7cde9`, the last of them (run L, `29844fe`)
+with both levels passed; their records are in `runs/`.
+
 The flow changed in these ways since run F, each of which moved the top:
 
 - the lane's scan chains follow its clock gate groups, which took the
@@ -28,108 +43,116 @@ The flow changed in these ways since run F, each of which moved the top:
   lanes' mode inputs to what the lane's own sign-off gives them;
 - the top's global route repair carries the hold margin at the lanes' pins
   that its estimate needs and a 30% transition margin, and its clock ECO
-  balances lanes 4 to 7 against lane 7's outputs and then swaps the cells
-  of the setup paths that its clock swaps leave short to a faster
-  flavour.
-
-`make signoff` from a clean clone of `4399cf3` (run H) passed the lane
-and failed the top on hold at FF into lane 0 (-20.5 ps) and on
-transitions. Runs I and J rebuilt the top in that clone: hold was met,
-and one net stayed over the transition limit (348.1 ps at SS against
-320 ps). Trial K took the 30% margin from run I's tree database, which
-cleared the transitions and cost lane 7's `out_enable` 28.0 ps of setup
-after the clock ECO; the clock ECO's setup swaps of `29844fe` took it back.
-Run L is `make signoff` from a clean clone of `29844fe`
-([record](runs/clean_signoff.rst)).
+  balances lanes 4 to 7 against lane 7's outputs, swaps the cells of the
+  setup paths that its clock swaps leave short to a faster flavour, and
+  swaps the port buffer of a hold path under its floor to a hold buffer.
 
 ## Release 1.0
 
 Release 1.0 is the release build: `make signoff` in a clean checkout of
 commit `3be049c`, with `build/` empty ([record](runs/release.rst), release
-note in `doc/release.rst`). It is released from that build with the items
+note in `doc/release.rst`), of the RTL of `ac7cde9`. It is released from that build with the items
 under "Open" listed, not as a signed-off design. The flow at later commits
 differs from that build in the lane's transition margin at the global
 route repair, which every lane built since carries, and in the top's ECO
 stage, which `make signoff` does not run. `make signoff` from a clean
 checkout has run since then at `38c2919`, `00c0e06` (run A), `8be94a3`
-(run D), `3f3cfbe` (run F), `4399cf3` (run H) and `29844fe` (run L).
+(run D), `3f3cfbe` (run F), `4399cf3` (run H), `29844fe` (run L) and
+`f810cd1` (run M, the RTL of `4872d8b`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run L is `make
-signoff` from a clean clone of `29844fe`, whose flow is that of this
-commit ([record](runs/clean_signoff.rst)). Run H is `make signoff` from a
-clean clone of `4399cf3`, with the lane of this commit, and runs I and J
-its top built again with the earlier repair margin. Run F is `make signoff` from a clean
-clone of `3f3cfbe`, which exited with status 0 with both levels passed,
-and run D the same at `8be94a3`; their figures are those of the flow of
-`3f3cfbe` and its earlier lane. Run A is `make signoff` from a clean clone
-of `00c0e06`, run C the hold swaps and the top's checks on run A's
-databases at `1a6b88d` ([record](runs/cal_top_hold_eco.rst)); runs D and F
-gave their netlists and DEF. "Release build" is the run of release 1.0
-(lane variant `base`, top variant `base_vt`, commit `3be049c`), whose top
-sign-off runs were made by hand on its databases
-([record](runs/release.rst)). Earlier variants of the top and their
-figures are in the records of `runs/`. RTL freeze stands at `4872d8b`.
+Figures come from the runs named in the last column. Run M is `make
+signoff` from a clean clone of `f810cd1`, with the top's clock ECO and
+checks run again in that clone at `cec8771`, whose flow is that of this
+commit ([record](runs/clean_signoff.rst)). Its lane figures are those of the
+clean run, since `cec8771` changes no file of the lane. Runs before M built
+the RTL of `ac7cde9`: run L is `make signoff` from a clean clone of
+`29844fe`, and run C the hold swaps and the top's checks on run A's
+databases at `1a6b88d` ([record](runs/cal_top_hold_eco.rst)). "Release
+build" is the run of release 1.0 (lane variant `base`, top variant
+`base_vt`, commit `3be049c`), whose top sign-off runs were made by hand on
+its databases ([record](runs/release.rst)). Earlier variants of the top and
+their figures are in the records of `runs/`. RTL freeze stands at
+`4872d8b`.
 
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed, record within its bars | run L (`make signoff`, clean clone of `29844fe`), as in run H; release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (lock and record not applicable in the clone); runs I and J: `SIGNOFF FAIL` on transitions | run L |
-| output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, release build |
-| bench, coverage | pass; 90% lines and branches | pass; lane 99.1% lines and 98.9% branches; top 99.1% and 98.5% | sign-off runs of the release build |
-| mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (bench of `51d010c`); with the bench of `3be049c`, lane 28/30 and 17/20, top 29/30 and 18/20 | `signoff run --only mutants` at both levels, and the release build's sign-off runs |
-| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of the release build |
-| lane setup and hold, every mode and corner, routed | met | setup +133.2 ps at SS, hold +5.9 ps at FF | run L (as run H) |
-| top setup and hold, routed (lane models), both modes | met | setup +28.8 ps at SS (lane 7 into `u_merge`; the weight bus into lane 7 +29.3 ps), hold +7.7 ps at FF | run L |
-| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13; runs I and J: 3 pins of one net over, 348.1 ps at worst | run L; run J |
-| flat timing across the hierarchy | met at SS and FF | met: SS setup +27.0 ps, hold +36.5 ps; FF setup +292.4 ps, hold +4.2 ps; `OPEN` on the listed clock rows alone | flat timing in run L |
-| lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 277.1 to 297.3 ps, `lane_half_clk` 279.4 to 287.8 ps; FF up to 182.3 ps and 177.7 ps | `make lane-clocks` in run L, [record](runs/clean_signoff.rst) |
-| lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 20.2 ps at SS and 14.3 ps at FF; 14.7 ps at exchanging flops at SS, 11.2 ps at FF | the same |
-| source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 14.7 ps at SS | the same |
-| `adc_half_clk` port against the mean capture arrival | within 30 ps | +13.2 ps at SS, +0.6 ps at FF | the same |
-| lane's own `core_clk` insertion | (part of the 600 ps below) | 170.5 to 177.7 ps at SS, 97.9 to 109.3 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 537.3 to 589.9 ps; top registers mean 529.6 ps (missed, listed); FF: lanes mean 386.7 ps, top 318.9 ps | flat timing, run L |
-| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 529.6 ps (top) and 562.3 ps (lanes) at SS, 318.9 and 386.7 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run L |
-| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 529.3 to 560.5 ps at SS (mean 541.0 ps, 11.4 ps from `core_clk`'s top mean; missed, listed); FF 313.5 to 346.2 ps | flat timing, run L |
-| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; 26.9 ps at the top (TT) with the flow of `3f3cfbe` | run L; run C |
-| top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run L; run C |
-| static IR drop | 0.8% lane, 2.2% top | lane 0.42%; top 1.78% | run A (lane), run C (top) |
-| power | none | lane 10.73 mW; top 129.5 mW, the lanes counted with their own runs (TT, bench workload) | run L |
-| SLVT share at each level | at most 25% | lane 0% (LVT 58.5%); top 111 cells, 0.5% (LVT 32.8%) | `scripts/check_vt_share.py`, run L |
+| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed, record within its bars | run M (`make signoff`, clean clone of `f810cd1`); release build |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (lock and record not applicable in the clone); the clean run before the hold swap: `SIGNOFF FAIL` on one hold path at FF (-0.1 ps) | run M at `cec8771`; run M at `f810cd1` |
+| output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run M |
+| bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run M |
+| mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20 (survivors 18 and 97), top 29 of 30 and 20 of 20 (survivor 19) | sign-off runs of run M, and CI at `f810cd1` |
+| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of run M |
+| lane setup and hold, every mode and corner, routed | met | setup +137.4 ps at SS, hold +8.8 ps at FF; converter inputs: hold +38.1 ps at FF, +121.7 ps at SS (`make lane-converter-timing`) | run M |
+| top setup and hold, routed (lane models), both modes | met | setup +26.1 ps at SS (`scan_in[31]` into lane 7; the weight bus into lane 7 +26.4 ps, lane 7 into `u_merge` +27.9 ps), hold +7.4 ps at FF (the weight bus into lane 1) | run M at `cec8771` |
+| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run M at `cec8771` |
+| flat timing across the hierarchy | met at SS and FF | met: SS setup +24.3 ps, hold +31.8 ps; FF setup +308.8 ps, hold +7.1 ps; `OPEN` on the listed clock rows alone | flat timing in run M at `cec8771` |
+| lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 276.6 to 298.3 ps, `lane_half_clk` 288.8 to 293.1 ps; FF up to 182.8 ps and 178.7 ps | `make lane-clocks` in run M, [record](runs/clean_signoff.rst) |
+| lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 21.8 ps at SS and 17.3 ps at FF; 6.2 ps at exchanging flops at SS, 5.5 ps at FF | the same |
+| source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 6.2 ps at SS | the same |
+| `adc_half_clk` port against the mean capture arrival | within 30 ps | +19.2 ps at SS, +6.3 ps at FF | the same |
+| lane's own `core_clk` insertion | (part of the 600 ps below) | 170.3 to 179.7 ps at SS, 97.3 to 110.3 ps at FF | the same |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 540.6 to 596.6 ps; top registers mean 530.3 ps (missed, listed), the output register 554.4 to 578.6 ps (`make top-output-clock`); FF: lanes mean 391.3 ps, top 319.2 ps | flat timing, run M |
+| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 530.3 ps (top) and 567.6 ps (lanes) at SS, 319.2 and 391.3 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run M |
+| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 527.2 to 557.0 ps at SS (mean 538.9 ps, 8.6 ps from `core_clk`'s top mean; missed, listed); FF 312.1 to 343.1 ps | flat timing, run M |
+| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; 32.5 ps at the top, 31.1 ps in the lane | run M |
+| top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run M at `cec8771`; run C |
+| static IR drop | 0.8% lane, 2.2% top | lane 0.41%; top 1.75% | run M |
+| power | none | lane 10.63 mW; top 128.8 mW, the lanes counted with their own runs (TT, bench workload) | run M |
+| SLVT share at each level | at most 25% | lane 0% (LVT 58.6%); top 72 cells, 0.3% (LVT 32.7%) | `scripts/check_vt_share.py`, run M |
 | lane utilization | plan 54% at placement | 53.9% placed, 61.3% routed (cells without fill); 65.7% routed with the chains in position order | run H; variant `hc2` ([record](runs/cal_lane_scan_order.rst)) |
 | channels between lanes | 12 um (plan), lane pitch 91 um | 11.7 um, lane pitch 90.3 um | the top's floorplan |
-| die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs |
-| cells | about 190,000 placed cells and 8 SRAMs | 186,331 placed cells (8 lanes of 20,219 and the top's 24,579, with 18,605 buffers and 10,681 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run L |
+| die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs of run M |
+| cells | about 190,000 placed cells and 8 SRAMs | 186,127 placed cells (8 lanes of 20,158 and the top's 24,863, with 18,809 buffers and 10,100 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run M |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
-| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass (on the crossing report of the top's release run) | sign-off crossings, then `scripts/check_clock_matrix.py` |
-| scan chains shift | every chain | 37 of 37 chains, 42,686 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run L |
+| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass | sign-off crossings, then `scripts/check_clock_matrix.py`, run M |
+| scan chains shift | every chain | 37 of 37 chains, 42,704 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run M |
 
 The lane misses the requirements' estimate of about 22,000 cells: it has
 17,708 cells after synthesis, before scan and timing repair, about 20% under
 the estimate with `WEIGHT_WIDTH` at its limit of 15, and is neither padded
-nor cut. The routed lane has 20,219 placed cells besides fill, decap and tap
-cells. The top has 16,743 synthesized cells of its own against about 14,000.
+nor cut. The routed lane has 20,158 placed cells besides fill, decap and tap
+cells. The top has 17,017 synthesized cells of its own against about 14,000
+(run M).
 
 ## Status
 
 Closed: the specification, plan, integration notes, review table and clock
-matrix; the bit-exact reference model; the RTL of both levels at full size;
-the testbench with twelve runs and its checks of the converter multicycle;
-and the lane, which signs off from a clean checkout (`SIGNOFF PASS`, runs H
-and L) with its clock insertion, skew and `adc_half_clk` window met, its scan
-chains ordered by clock gate group and 1,154 hold cells where it had 3,639
-([record](runs/cal_lane_scan_order.rst)). The lanes' views read hold at
-their inputs as flat timing does (run H: sign-off -20.5 ps, flat timing
--21.0 ps on the same path), and the views handed off carry the
-transition limits of the lane's own sign-off at every input. The hand-off
-views build from the routed databases (`make views`). The top signs off from a clean
-checkout (`SIGNOFF PASS`, run L), with setup +28.8 ps at SS, hold +7.7 ps
-at FF, every transition within its limit, and flat timing met at both
-corners.
+matrix; the bit-exact reference model; the RTL of both levels at full size,
+released at `4872d8b` with the cut `SAVE` and the reset races mended
+([record](runs/rtl_release_4872d8b.rst)); the testbench with twelve runs and
+its checks of the converter multicycle, and the unit test of the lane's
+record path at a lane reset (`make test-record-race`); and the lane, which
+signs off from a clean checkout (`SIGNOFF PASS`, runs H, L and M) with its
+clock insertion, skew and `adc_half_clk` window met, its scan chains ordered
+by clock gate group ([record](runs/cal_lane_scan_order.rst)). The lanes'
+views read hold at their inputs as flat timing does (run H: sign-off
+-20.5 ps, flat timing -21.0 ps on the same path), and the views handed off
+carry the transition limits of the lane's own sign-off at every input. The
+hand-off views build from the routed databases (`make views`). The top
+signs off (`SIGNOFF PASS`, run M at `cec8771`), with setup +26.1 ps at SS,
+hold +7.4 ps at FF, every transition within its limit, and flat timing met
+at both corners.
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
+- The top's sign-off of run M is not from one clean `make signoff`: the
+  clean run at `f810cd1` failed on one hold path at FF by 0.1 ps, and the
+  clock ECO of `cec8771` and the top's checks then ran in the same clone on
+  its databases. No `make signoff` from a clean checkout of `cec8771` or
+  later has run.
+- The APB side of the APB crossing takes the core reset through a reset
+  synchronizer with an asynchronous clear, and `core_down` enters the APB
+  slave's answer logic, whose registers only the APB reset clears. A core
+  reset at an APB edge can end a waiting access with `pslverr` and give a
+  second `pready` in the next access. A plain synchronizer there could miss
+  a core reset shorter than an APB cycle, so it was not changed (found by
+  reading the RTL, [record](runs/rtl_release_4872d8b.rst)).
+- The spurious `sts_drop` and `wt_credit` pulses of the lane reset's race,
+  the weight load's gate and the APB reset's synchronizer have no test that
+  fails on the earlier RTL: two whole copies of a module cannot make two
+  flops of one module take a reset at different edges.
 - The hold margin at the lanes' pins in the global route repair (80 ps)
   stands in for the repair's estimate, which put lane 0's clock pin 59 ps
   early and the weight registers' clock 28 ps late at FF against the
@@ -139,29 +162,38 @@ Open (the misses are rows of `signoff/pending` with their figures):
   60 ps and at the 85.8 ps of the lane's own sign-off
   ([record](runs/cal_top_place_limited.rst)). The tree step and everything
   after it, and the top's sign-off, read the limited views.
-- The ECO stage with new cells (`make top-eco`) is not part of `make
-  signoff`: its route broke the trunk's spacing
-  ([record](runs/cal_top_eco.rst)).
+- The ECO stage with new cells (`make top-eco`, `flow/cal_top/eco.tcl`,
+  `eco_route.tcl` and `eco_guides.tcl`) is not part of `make signoff` or
+  CI: its route broke the trunk's spacing ([record](runs/cal_top_eco.rst)).
+  It ran only on the release build's databases (commit `3be049c`), not on
+  run M's layout.
 - Top core clock: the top registers are padded to the lanes' core flops
-  (mean 529.6 ps against 350 ps at SS in run L), `lms_clk` reaches 529.3
-  to 560.5 ps against 420 ps, and flat timing's all-register skew row
-  (557.4 ps against 100 ps) counts the enable flops at the tree's root.
-  Flat timing reports these rows as open. The wire's resistance, not the
-  stage count, sets the trunk's delay; three attempts on the trunk are
-  listed in the [record](runs/clean_signoff.rst).
+  (mean 530.3 ps against 350 ps at SS in run M, the output register 554.4
+  to 578.6 ps), `lms_clk` reaches 527.2 to 557.0 ps against 420 ps, and
+  flat timing's all-register skew row (565.6 ps against 100 ps) counts the
+  enable flops at the tree's root. Flat timing reports these rows as open.
+  The wire's resistance, not the stage count, sets the trunk's delay; three
+  attempts on the trunk are listed in the [record](runs/clean_signoff.rst).
 - The last transition repair after global routing gives back setup, and
-  no setup repair follows it in that step: in run L it took the flow's
-  worst setup from -85.0 to -120.2 ps and its TNS from -0.38 to -1.45 ns.
-  The threshold ECO and the clock ECO's setup swaps on the routed top win
-  it back by flavour swaps alone (1,845 and 118 cells).
+  no setup repair follows it in that step: in run M the flow's worst setup
+  stood at -93.4 ps after it (TNS -0.34 ns). The threshold ECO and the
+  clock ECO's setup swaps on the routed top win it back by flavour swaps
+  alone (1,864 and 110 cells).
+- The false `test_mode` reset path is timed in the flow's mode, so the
+  repair and the ECOs also swap its cells.
 - Realignment can change the delay between channels by one lane cycle
   (review case R16, open by decision).
 - No lock-up latch is in the lane's chains: each change of gate group
   meets hold with at most one delay cell.
-- `runs/signoff.csv` holds run L's figures, as its `--record` wrote them.
-- Two lane mutants (18 and 96) change nothing at the top's ports, which is
-  where the bench sees the lane, and top mutant 19 is equivalent (its flop
-  has its data input tied to its reset value). They stay alive.
+- `runs/signoff.csv` holds run M's figures, as its `--record` wrote them
+  (the lane's from the clean run, the top's from `cec8771`).
+- Lane mutant 18 (`out_start` stuck at 1 in the core reset) and lane mutant
+  97 (the output FIFO's write pointer synchronizer bit 0 not cleared by the
+  link reset) change nothing at the top's ports in functional mode, which is
+  where the bench sees the lane: 97 differs only inside the link reset and
+  for two core edges after it, while the stream is stopped. Top mutant 19 is
+  equivalent (its flop has its data input tied to its reset value). They
+  stay alive.
 - The top's converter multicycle is covered by the bench's pin-level check
   in every run; the bound check on the capture registers runs as an extra
   bench of sign-off's coverage and mutant checks, which a release does not
@@ -177,9 +209,10 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-and `signoff run --early` at both levels, the four-state reset check, the lane's
-flow through global placement with its own checks, the floorplan check, and
-each of the project's own checks on a bad input that it must reject.
+and `signoff run --early` at both levels, the four-state reset check, the
+lane record path's reset race test, the lane's flow through global placement
+with its own checks, the floorplan check, and each of the project's own
+checks on a bad input that it must reject.
 
 The whole sign-off, from a clean checkout with `build/` empty, is
 
@@ -204,14 +237,16 @@ listed row once all three are met.
 figures to `runs/signoff.csv`, and `make release` then runs the release bars
 of both levels against them. The release build took 4 hours 56 minutes on
 15 cores, most of it in the two detailed routes; runs A, D, F and H took
-2 hours 29, 10, 18 and 10 minutes, and run L, beside other work, 2 hours
-58 minutes.
+2 hours 29, 10, 18 and 10 minutes, run L, beside other work, 2 hours
+58 minutes, and run M 2 hours 56 minutes, with 35 minutes more for its
+top's clock ECO and checks at `cec8771`.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
 size` counts the placed cells, and `make flat-timing`, `make lane-clocks`,
-`make top-grt-repair`, `make top-vt-eco`, `make top-eco` and `make
-top-picture-gds` run those steps alone.
+`make lane-converter-timing`, `make top-grt-repair`, `make top-vt-eco`,
+`make top-eco`, `make top-output-clock` and `make top-picture-gds` run those
+steps alone.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
@@ -220,7 +255,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, Tcl.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the unit test of the lane's record path |
 | `model/` | the bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, scan, clock and repair hooks for OpenROAD-flow-scripts |
