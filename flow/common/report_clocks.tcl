@@ -4,14 +4,7 @@
 # clock and its divided clock, and the forwarded clock's port against the
 # registers that it is forwarded for.
 
-read_db $::env(CHECK_ODB)
-source [file join [file dirname [info script]] corner_libs.tcl]
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc $::env(CAL_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] parasitics.tcl]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] func_corner.tcl]
 
 proc statistics {times} {
   set sorted [lsort -real $times]
