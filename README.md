@@ -65,10 +65,11 @@ checkout has run since then at `38c2919`, `00c0e06` (run A), `8be94a3`
 Figures come from the runs named in the last column. Run M is `make
 signoff` from a clean clone of `f810cd1`, with the top's clock ECO and
 checks run again in that clone at `cec8771`, whose flow is that of this
-commit ([record](runs/clean_signoff.rst)). Its lane figures are those of the
+commit but for a refactor of the clock report's session at `38059a5` that
+gives the same figures ([record](runs/clean_signoff.rst)). Its lane figures are those of the
 clean run, since `cec8771` changes no file of the lane. Runs before M built
 the RTL of `ac7cde9`: run L is `make signoff` from a clean clone of
-`29844fe`, and run C the hold swaps and the top's checks on run A's
+`29844fe`, run H the same at `4399cf3`, run A at `00c0e06`, and run C the hold swaps and the top's checks on run A's
 databases at `1a6b88d` ([record](runs/cal_top_hold_eco.rst)). "Release
 build" is the run of release 1.0 (lane variant `base`, top variant
 `base_vt`, commit `3be049c`), whose top sign-off runs were made by hand on
