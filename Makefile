@@ -107,7 +107,9 @@ lane-clocks:
 	  $(LANE_CLOCKS) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=clocks_$$corner || status=1; \
 	done; exit $$status
 
-# hold and setup from the converter inputs
+# hold and setup from the converter inputs of the routed lane, or of the
+# database that ODB names
+lane-converter-timing: ODB = $(LANE_RESULTS)/6_final.odb
 lane-converter-timing:
 	status=0; for corner in slow fast; do \
 	  $(LANE_RUN) VIEW_CORNER=$$corner RUN_SCRIPT=$(ROOT)/flow/common/converter_hold.tcl RUN_LOG_NAME_STEM=converter_$$corner || status=1; \
