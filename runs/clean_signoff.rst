@@ -1,5 +1,5 @@
-Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J), 29844fe (run L) and f810cd1 (run M)
-=====================================================================================================================
+Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J), 29844fe (run L), f810cd1 (run M) and 27265fe (run N)
+====================================================================================================================================
 
 Run
 ---
@@ -577,6 +577,50 @@ back by the hold floor.
        cells, 8 SRAMs
    * - hand-off views
      - pass; 10 files a level in ``build/views``
+
+Run N
+-----
+
+A fresh clone of commit ``27265fe``, with ``build/`` empty, ran ``make
+signoff NUM_CORES=12 CHECK_CORES=3 TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record``
+alone on the machine from 04:44 to 07:22 on the clock (2 h 38 min) and
+exited with status 0. It builds the RTL of ``4872d8b`` with the flow of
+``cec8771`` (the port buffer's hold swap in the clock ECO), and the
+refactor of ``38059a5``. Both levels signed off in the one run:
+
+.. code-block:: text
+
+   SIGNOFF PASS cal_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cal_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   CLOCK MATRIX PASS
+   SCAN SHIFT PASS: 37 chains, 42704 flops, 3025 cycles of 10 ns (build 14 s, simulation 454 s)
+
+The run repeats run M exactly. The lane's and the top's final netlists
+(``6_final.v``, variants ``base`` and ``base_vt_ck``) equal those of run M,
+the top's after its clock ECO at ``cec8771``, byte for byte; their GDS
+files hold the same records but for the two date records, and the top's
+SPEF differs only in its ``*DATE`` line. The stages gave the same
+figures: after the last transition repair of the global route, -93.35 ps
+of setup and a TNS of -342.87 ps in the flow's mode; the clock ECO swapped
+14 clock buffers and 110 data-path cells, and ``input1083`` from
+``BUFx2_ASAP7_75t_R`` to ``HB2xp67_ASAP7_75t_R``. ``--record`` wrote
+``runs/signoff.csv`` in the clone with the bytes committed from run M.
+Every row of run M's table above, from the lane's sign-off to the hand-off
+views, holds for run N with the figures of the lane's clean run and of the
+top at ``cec8771``; the cell count's split is 18,808 buffers and 10,101
+hold buffers, the port buffer now counted as a hold buffer.
+
+After the run, in the same clone: ``make lane-converter-timing
+ODB=build/cal_lane/results/asap7/cal_lane/base/6_final.odb`` gave hold
++38.1 ps at FF and +121.7 ps at SS, setup +777.8 ps at SS (run without
+``ODB``, the target read the placed lane, which ``1bb9385`` mends);
+``make top-output-clock VARIANT=base_vt_ck`` gave 513 output registers at
+554.4 to 578.6 ps at SS and 330.1 to 348.3 ps at FF.
+``make release CHECK_CORES=3 TOP_CHECK_CORES=8`` (the release bars of
+both levels against the figures that run N recorded) then ran in the clone
+from about 07:42 to 08:37 and exited with status 0: ``SIGNOFF PASS cal_lane: 27
+passed`` (record 16 of 16) and ``SIGNOFF PASS cal_top: 29 passed`` (record
+17 of 17).
 
 Core clock targets
 ------------------

@@ -6,7 +6,9 @@ were mended in a new RTL release (``0f67328`` and ``4872d8b``), which the
 interface specification names under "RTL freeze". Both levels were built
 again from a clean checkout (run M, runs/clean_signoff.rst): the lane signed
 off there, and the top after a hold swap of the clock ECO, run again in the
-same clone at ``cec8771``.
+same clone at ``cec8771``. ``make signoff`` from a clean clone of
+``27265fe`` (run N, the same record) then signed off both levels in one
+run, with exit status 0.
 
 Cut SAVE
 --------

@@ -123,3 +123,6 @@ cal_top_signoff_f810cd1,2026-12-24,cal_top,sign-off (whole),0.0261,,-0.0001,,0,3
 cal_top_flat_f810cd1,2026-12-24,cal_top,flat timing (routed),0.0243,,-0.0001,,,,"run M: FAIL at FF on the same endpoint (hold -0.1 ps in core_clk); SS setup +24.3 hold +9.2"
 cal_top_signoff_cec8771,2026-12-24,cal_top,sign-off (whole),0.0261,,0.0074,,0,3532.7,"run M continued in its clone at cec8771 (make top-clock-eco, signoff-top-checks): port buffer input1083 to HB2xp67; SIGNOFF PASS 28 passed, exit status 0"
 cal_top_flat_cec8771,2026-12-24,cal_top,flat timing (routed),0.0243,,0.0071,,,,"run M at cec8771: OPEN at SS and FF (top_core_clock rows); SS setup +24.3 hold +31.8; FF setup +308.8 hold +7.1; lane core flops 540.6 to 596.6 ps at SS"
+cal_lane_signoff_27265fe,2026-12-24,cal_lane,sign-off (whole),0.1374,,0.0088,,0,3544.7,"run N: make signoff from a clean clone of 27265fe (RTL of 4872d8b), exit status 0: SIGNOFF PASS 26 passed; netlist equal to run M's"
+cal_top_signoff_27265fe,2026-12-24,cal_top,sign-off (whole),0.0261,,0.0074,,0,3532.7,"run N: same run: SIGNOFF PASS 28 passed (variant base_vt_ck); 186127 placed cells; netlist equal to run M's at cec8771, GDS and SPEF but for their dates"
+cal_top_flat_27265fe,2026-12-24,cal_top,flat timing (routed),0.0243,,0.0071,,,,"run N: OPEN at SS and FF (top_core_clock rows); SS setup +24.3 hold +31.8; FF setup +308.8 hold +7.1; lane core flops 540.6 to 596.6 ps at SS"
