@@ -158,7 +158,7 @@ crossing listed. Counts are register pairs, as the report lists them.
      - ``lane_clk``
      - reset
      - 4
-     - ``core_rst_n`` into ``u_core_seen_reset``, ``lane_rst_n`` into
+     - ``core_rst_n`` into ``u_core_caught_reset``, ``lane_rst_n`` into
        ``u_divider_reset``
    * - ``asynchronous``
      - ``lane_half_clk``
@@ -299,7 +299,7 @@ report covers.
      - ``apb_clk``
      - reset
      - 2
-     - the released core reset into ``u_core_seen_reset``
+     - the released core reset into ``u_core_caught_reset``
 
 Crossings
 ---------
@@ -376,7 +376,7 @@ Each domain also takes its own reset port through its own reset
 synchronizer, which the raw reset clears and the released reset of the
 domain before it in the release order sets free. In the lane alone,
 ``core_rst_n`` is a port, so the lane side of the core reset shows as an
-asynchronous input into ``u_core_seen_reset``. At the top that pin is driven
+asynchronous input into ``u_core_caught_reset``. At the top that pin is driven
 by the top's released core reset, a ``core_clk`` register.
 
 Exceptions

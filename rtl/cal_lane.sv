@@ -145,7 +145,6 @@ module cal_lane
     .wt_credit         (wt_credit),
     .lane_clk          (lane_clk_gated),
     .lane_reset_n      (lane_link_reset_n),
-    .lane_own_reset_n  (lane_reset_n),
     .load              (load),
     .load_slice        (load_slice),
     .load_weights      (load_weights)

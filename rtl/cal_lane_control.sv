@@ -25,6 +25,8 @@ module cal_lane_control
   logic divider_reset_n;
   logic lane_enable;
   logic half_enable;
+  logic core_caught_reset_n;
+  logic core_seen_edge_n;
   logic core_seen_reset_n;
   logic lane_seen_reset_n;
   logic record_enable_in;
@@ -91,12 +93,26 @@ module cal_lane_control
     .sync_rst_n (core_reset_n)
   );
 
-  cal_reset_sync u_core_seen_reset (
+  // The core reset reaches the lane side through a reset synchronizer with
+  // asynchronous clear, which holds a core reset of any length, and one more
+  // lane register, so that it asserts there on a lane edge as well as
+  // releasing on one: every lane register, the weight load included, takes
+  // one value of the link reset. A toggle that the core reset makes on the
+  // core side passes a core edge and two lane registers, so the lane side
+  // sees the reset no later than the toggle.
+  cal_reset_sync u_core_caught_reset (
     .clk        (lane_clk_gated),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (core_seen_reset_n)
+    .sync_rst_n (core_caught_reset_n)
   );
+
+  always_ff @(posedge lane_clk_gated) begin
+    core_seen_edge_n <= core_caught_reset_n;
+  end
+
+  // scan takes the raw reset so that test patterns control it
+  assign core_seen_reset_n = test_mode ? core_rst_n : core_seen_edge_n;
 
   // The lane reset reaches the core side through a plain synchronizer, so
   // that it asserts there on a core_clk edge as well as releasing on one:

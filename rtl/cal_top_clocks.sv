@@ -17,6 +17,8 @@ module cal_top_clocks (
   logic       divider_reset_n;
   logic       core_enable;
   logic [3:0] lms_phase;
+  logic       core_caught_reset_n;
+  logic       core_seen_edge_n;
 
   // divider enables
   // These flops reset asynchronously and are released first, so that both
@@ -97,11 +99,24 @@ module cal_top_clocks (
     .q     (apb_seen_reset_n)
   );
 
-  cal_reset_sync u_core_seen_reset (
+  // The apb side takes the core reset through a reset synchronizer with
+  // asynchronous clear, which holds a core reset of any length, and one more
+  // apb register, so that it asserts on an apb edge and the answer logic
+  // takes one value of it. The answer toggle that the core reset clears
+  // passes a core edge and two apb registers, so the apb side sees the reset
+  // no later than the toggle.
+  cal_reset_sync u_core_caught_reset (
     .clk        (apb_clk),
     .rst_n      (core_reset_n),
     .test_mode  (test_mode),
-    .sync_rst_n (core_seen_reset_n)
+    .sync_rst_n (core_caught_reset_n)
   );
+
+  always_ff @(posedge apb_clk) begin
+    core_seen_edge_n <= core_caught_reset_n;
+  end
+
+  // scan takes the raw reset so that test patterns control it
+  assign core_seen_reset_n = test_mode ? core_reset_n : core_seen_edge_n;
 
 endmodule

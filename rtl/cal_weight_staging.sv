@@ -13,7 +13,6 @@ module cal_weight_staging
   output logic                                wt_credit,
   input  logic                                lane_clk,
   input  logic                                lane_reset_n,
-  input  logic                                lane_own_reset_n,
   output logic                                load,
   output logic [2:0]                          load_slice,
   output logic [WEIGHTS*WEIGHT_WIDTH-1:0]     load_weights
@@ -94,10 +93,11 @@ module cal_weight_staging
   );
 
   // lane side load and acknowledge
-  // The load is gated by the lane's own reset alone, which also stops the
-  // lane clock. The core reset reaches the link reset asynchronously, and as
-  // logic it could tear a slice in the weight bank, which it does not clear.
-  assign load = lane_own_reset_n && (request_sync ^ ack);
+  // The link reset gates the load, since the weight bank, which it does not
+  // clear, must not take a buffer that a reset cuts short. Its core part
+  // asserts on a lane edge no later than the request toggle that the core
+  // reset makes, and the lane's own reset also stops the lane clock.
+  assign load = lane_reset_n && (request_sync ^ ack);
   assign load_slice = buffer_slice;
 
   for (genvar i = 0; i < WEIGHTS; i++) begin : g_weight
