@@ -409,11 +409,22 @@ of every crossing reset together: each side takes the other side's reset
 through its own synchronizer. The core side of the lane crossings takes the
 lane reset, and the core side of the APB crossing takes the APB reset,
 through a plain two-flop synchronizer, so there they assert two core edges
-late, on an edge. While the far side is in reset the near side accepts no
-transfer, and the alignment treats a lane in reset as not ready. An APB
-access while the core is in reset ends with ``pslverr`` in its first access
-cycle, and one that is waiting when the core reset asserts ends with
-``pslverr`` within two APB cycles.
+late, on an edge. The lane side of the lane crossings and the APB side of
+the APB crossing take the core reset through a reset synchronizer with
+asynchronous clear, which holds a core reset of any length, and one more
+register of their own clock, so there it asserts one or two edges late, on
+an edge, and releases three edges after the core reset that they take. A
+toggle that a reset makes on one side reaches the far side no earlier than
+the far side sees that reset. While the far side is in reset the near side
+accepts no transfer, and the alignment treats a lane in reset as not ready.
+
+The APB side sees the core in reset from the second ``apb_clk`` edge after
+``core_rst_n`` falls at the latest. An APB access whose setup phase falls
+while the APB side sees the core in reset ends with ``pslverr`` in its first
+access cycle. One that is waiting, or in its setup phase, when
+``core_rst_n`` falls ends by the fourth ``apb_clk`` edge after the fall,
+with ``pslverr``, or with the register's value if the core answered it
+before the reset.
 
 Lane ports
 ----------
@@ -631,9 +642,6 @@ resend. ``realign`` stops the stream and starts a new alignment.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``4872d8b``. Its last two changes
-made the core side take the lane and APB resets through plain synchronizers,
-gated the lane's weight load by the lane's own reset, and made a ``SAVE``
-write copy word 127 last, after a first write that spoils it. Later changes to the design are made by
-ECO on the implemented databases, or by a new RTL release that names its
-commit here.
+The RTL of both levels is frozen at commit ``13fed8a``. Later changes to the
+design are made by ECO on the implemented databases, or by a new RTL release
+that names its commit here.
