@@ -270,11 +270,11 @@ signoff-views:
 # Function checks of both levels, the project's own checks and the lane's
 # flow through global placement run side by side. Each own check is also run
 # once on its bad input, which it must reject.
-.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race
+.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race test-reset-race
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race
+	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race test-reset-race
 
 ci-model:
 	python3 -m pytest -q model
@@ -349,3 +349,21 @@ test-record-race:
 	  $(addprefix $(RACE_RTL)/,$(RACE_FILES)) tb/cal_record_race_tb.sv > build/record_race/build.log 2>&1
 	vvp -n build/record_race/record_race.vvp > build/record_race/run.log 2>&1
 	tail -n 1 build/record_race/run.log | grep -qx "BENCH PASS"
+
+# A core reset cut into a weight reload of the lane and into a waiting APB
+# read. One register is forced to miss the first edge after the reset reaches
+# it: the lane's acknowledge always, the APB error flag where core_down rises
+# between apb edges. The core reset seen on the lane and APB sides is checked
+# to change at their clock edges only. RESET_RACE_RTL names the RTL folder
+# that the test compiles.
+RESET_RACE_RTL ?= rtl
+RESET_RACE_FILES = cal_pkg.sv cal_clock_gate.sv cal_sync.sv cal_reset_sync.sv cal_lane_control.sv cal_capture.sv cal_regroup.sv \
+  cal_weight_staging.sv cal_weight_bank.sv cal_compressor.sv cal_sum_unit.sv cal_reference_error.sv cal_record_fifo.sv \
+  cal_out_fifo.sv cal_lane.sv cal_top_clocks.sv cal_apb_regs.sv
+
+test-reset-race:
+	rm -rf build/reset_race && mkdir -p build/reset_race
+	iverilog -g2012 -o build/reset_race/reset_race.vvp -s cal_reset_race_tb -l $(RACE_CELLS) \
+	  $(addprefix $(RESET_RACE_RTL)/,$(RESET_RACE_FILES)) tb/cal_reset_race_tb.sv > build/reset_race/build.log 2>&1
+	vvp -n build/reset_race/reset_race.vvp > build/reset_race/run.log 2>&1
+	tail -n 1 build/reset_race/run.log | grep -qx "BENCH PASS"
