@@ -11,13 +11,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(CHECK_SPEF)
 set_propagated_clock [all_clocks]
 
-set times {}
+# Each register's arrival is given twice: midway between its early and late
+# arrival, as flat timing counts the clock table, and its late arrival with
+# the constraints' 5% late derate.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set midway {}
+set late {}
 foreach pin [get_pins {u_align/dout_data*/CLK u_align/dout_valid*/CLK}] {
-  lappend times [get_property $pin arrival_max_rise]
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk]
+  lappend midway [expr {[lindex [dict values $corners] 0] * 1e12}]
+  lappend late [get_property $pin arrival_max_rise]
 }
-if {![llength $times]} {
+if {![llength $late]} {
   utl::error FLW 907 "no output register clock pin in [file tail $::env(CHECK_ODB)]"
 }
-set times [lsort -real $times]
-puts [format "corner %s: %d output registers, clock arrival %.1f to %.1f ps" \
-  $::env(VIEW_CORNER) [llength $times] [lindex $times 0] [lindex $times end]]
+set midway [lsort -real $midway]
+set late [lsort -real $late]
+puts [format "corner %s: %d output registers, clock arrival midway %.1f to %.1f ps, late (derated) %.1f to %.1f ps" \
+  $::env(VIEW_CORNER) [llength $late] [lindex $midway 0] [lindex $midway end] [lindex $late 0] [lindex $late end]]
