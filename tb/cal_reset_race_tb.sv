@@ -240,6 +240,33 @@ module cal_reset_race_tb;
     end
   end
 
+  // reset depth
+  // The lane and APB sides see the core reset one or two edges of their
+  // clock after it falls, and three edges after the core reset that they
+  // take is released (interface specification, "Resets"). The count starts
+  // at the change of the reset that the side takes.
+  localparam bit lane_side = 0;
+  localparam bit apb_side = 1;
+  int depth_checks;
+
+  task automatic count_edges_to(input bit side, input logic value, input string name, input string what,
+                                input int least, input int most);
+    int edges;
+    edges = 0;
+    while ((side == lane_side ? u_lane.u_control.core_seen_reset_n : u_clocks.core_seen_reset_n) !== value && edges <= most) begin
+      if (side == lane_side)
+        @(posedge u_lane.u_control.lane_clk_gated);
+      else
+        @(posedge apb_clk);
+      #0.001;
+      edges++;
+    end
+    depth_checks++;
+    if (edges < least || edges > most)
+      fail($sformatf("%s: core_seen_reset_n took the core reset's %s %0s%0d edges after it, not %0d to %0d",
+                     name, what, edges > most ? "more than " : "", edges > most ? most : edges, least, most));
+  endtask
+
   function automatic bit monitor_result(input string name, input string phase, input int changes, input int off_edge);
     if (changes == 0) begin
       fail($sformatf("%s edge monitor, %s: core_seen_reset_n never changed", name, phase));
@@ -429,8 +456,10 @@ module cal_reset_race_tb;
       @(posedge core_clk);
       #(0.13 + 0.31 * k);
       lane_core_rst_n = 0;
+      count_edges_to(lane_side, 1'b0, "lane", "assert", 1, 2);
       #30.0;
       lane_core_rst_n = 1;
+      count_edges_to(lane_side, 1'b1, "lane", "release", 3, 3);
       #60.0;
     end
     #1.0;
@@ -615,8 +644,12 @@ module cal_reset_race_tb;
       @(posedge apb_clk);
       #(1.17 + 3.09 * k);
       top_core_rst_n = 0;
+      count_edges_to(apb_side, 1'b0, "top", "assert", 1, 2);
       #60.0;
       top_core_rst_n = 1;
+      // the apb side takes the core domain's released reset
+      wait (u_clocks.core_reset_n === 1'b1);
+      count_edges_to(apb_side, 1'b1, "top", "release", 3, 3);
       #100.0;
     end
     #1.0;
@@ -717,6 +750,7 @@ module cal_reset_race_tb;
     $display("part 1, lane: %s", lane_passed ? "PASS" : "FAIL");
     run_apb(apb_passed);
     $display("part 2, APB: %s", apb_passed ? "PASS" : "FAIL");
+    $display("reset depth: %0d counts of edges from the core reset to core_seen_reset_n", depth_checks);
 
     if (lane_passed && apb_passed && errors == 0)
       $display("BENCH PASS");
