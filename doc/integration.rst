@@ -51,7 +51,10 @@ In scan shift the chip must drive the scan clock on every clock port,
 ``core_clk`` enters at the left edge and reaches the lanes' ``core_clk``
 pins through a balanced trunk over the bottom leg. Clock arrivals at the
 registers, from the port, measured on the routed design (flat timing of run
-M's routed top, variant base_vt_ck, with its routed lane):
+O's routed top, variant base_vt_ck, with its routed lane). Each register's
+arrival is taken midway between its early and its late arrival, as the port
+budgets count it; the constraints' 5% late derate puts a late arrival about
+5% later than the figure here:
 
 .. list-table::
    :header-rows: 1
@@ -62,29 +65,29 @@ M's routed top, variant base_vt_ck, with its routed lane):
      - FF
    * - ``core_clk``
      - top
-     - mean 530.3 ps, latest 544.7 ps
-     - mean 319.2 ps, latest 333.0 ps
+     - mean 547.5 ps, latest 563.0 ps
+     - mean 333.6 ps, latest 347.4 ps
    * - ``core_clk``
      - lanes' core flops
-     - 540.6 to 596.6 ps
-     - 375.7 to 410.7 ps
+     - 550.1 to 603.9 ps
+     - 383.9 to 416.1 ps
    * - ``lms_clk``
      - top
-     - 527.2 to 557.0 ps
-     - 312.1 to 343.1 ps
+     - 542.6 to 568.5 ps
+     - 322.5 to 349.3 ps
    * - ``laneN_clk``
      - lane N
-     - 278.4 to 300.4 ps
-     - 166.5 to 184.1 ps
+     - 270.9 to 300.7 ps
+     - 163.8 to 185.1 ps
    * - ``laneN_half_clk``
      - lane N's capture registers
-     - 290.6 to 295.3 ps
-     - 175.7 to 180.0 ps
+     - 273.8 to 278.5 ps
+     - 166.1 to 170.1 ps
 
 The earliest ``core_clk`` registers are the enable and reset flops of the
 root gates, on the raw clock beside the port. ``laneN_adc_half_clk`` leaves
-the lane within 30 ps of the mean arrival at the capture registers (+19.2 ps
-at SS and +6.3 ps at FF), and the converter may launch its word up to 30 ps
+the lane within 30 ps of the mean arrival at the capture registers (+18.3 ps
+at SS and +5.6 ps at FF, run O's routed lane), and the converter may launch its word up to 30 ps
 before that mean.
 
 Resets
@@ -178,10 +181,14 @@ Output to the down-converter
        arrival at the output register
 
 The down-converter captures the stream on the next rising edge of
-``core_clk``. The output register's clock arrives 554 to 579 ps after the
-``core_clk`` port at SS and 330 to 348 ps at FF (run M's routed top), later
-than the 350 ps target at SS. The down-converter's capture registers must be clocked
-from the same chip clock, with their arrival matched to that of the output
+``core_clk``. The output register's clock arrives 533.2 to 555.8 ps after the
+``core_clk`` port at SS and 322.2 to 339.6 ps at FF, counted midway between
+early and late arrival as the clock table under "Clocks" counts the top's
+registers; with the constraints' 5% late derate its latest arrival is
+595.8 ps at SS and 363.2 ps at FF (``make top-output-clock`` on run O's
+routed top). It is later than the 350 ps target at SS. The down-converter's
+capture registers must be clocked from the same chip clock, with their
+arrival matched to the midway arrival of the output
 register so that the 500 ps remaining in the cycle cover its setup and the
 skew between the two.
 

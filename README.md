@@ -9,23 +9,30 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 `fakeram7_256x32` SRAMs, writes the weights back and sends a 512-bit stream of
 32 samples per core clock. Control is APB4.
 
-![routed top of run M, whose layout run N repeats (variant base_vt_ck, make top-picture-gds) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
+![routed top of run M, of the RTL before `13fed8a` (variant base_vt_ck, make top-picture-gds; run O's layout was not drawn) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**Both levels pass `signoff` on the RTL of `4872d8b`: `make signoff` from
-a clean clone of `27265fe` (run N) ended `SIGNOFF PASS` for the lane (26
-checks) and for the top (28 checks), with exit status 0, flat timing met at
-SS and FF and every project check passed. The top's core clock insertion
-targets stay open (`top_core_clock` in `signoff/pending`).**
+**The lane passes `signoff` on the RTL of `13fed8a`: `make signoff` from a
+clean clone of `13fed8a` (run O) ended `SIGNOFF PASS` for the lane (26
+checks). The top of run O does not sign off: `SIGNOFF FAIL` on the macros
+check, whose lane abstract in the top's database differs from the final
+lane's in its obstructions (VT layers, M1 and 4 more; its DRC check had
+not ended when these records were written), and flat timing fails on the core clock insertion of lanes 4 and 5 (603.9 and
+600.6 ps against 600 ps at SS), with setup and hold met at SS and FF. The
+last top that signed off is run N's, of the RTL of `4872d8b`. The top's
+core clock insertion targets stay open (`top_core_clock` in
+`signoff/pending`).**
 
-The RTL was released again at `4872d8b`, which the interface specification
-names under "RTL freeze" ([record](runs/rtl_release_4872d8b.rst)). A `SAVE`
-that a core reset cuts short now reloads nominal values with
-`ERRORS.nominal` set. The core side takes the lane and APB resets through
-plain synchronizers, so a lane reset at a record pop can no longer corrupt
-the lane's record credits, and the lane's weight load is gated by the lane's
-own reset. The bench's `reset_core` run and `make test-record-race` fail on
-the earlier RTL and pass on this one. Run M is the first layout of this RTL,
-run N the first whole `make signoff` of it that passes.
+The RTL was released again at `13fed8a`, which the interface specification
+names under "RTL freeze" ([record](runs/rtl_release_13fed8a.rst)). The lane
+and APB sides take the core reset through a reset synchronizer with
+asynchronous clear and one more register of their own clock, so the core
+reset reaches their registers at an edge only: a core reset during a weight
+reload can no longer load a slice of mixed codes, nor end an APB read
+without `pslverr` and with data 0. `make test-reset-race` fails on the
+earlier RTL and passes on this one. Run O is the first layout of this RTL.
+The release before, `4872d8b` ([record](runs/rtl_release_4872d8b.rst)),
+mended the cut `SAVE` and the lane reset at a record pop; runs M and N built
+it, and run N signed off both levels from a clean clone of `27265fe`.
 Runs A to L built the RTL of `ac7cde9`, the last of them (run L, `29844fe`)
 with both levels passed; their records are in `runs/`.
 
@@ -55,24 +62,22 @@ route repair, which every lane built since carries, and in the top's ECO
 stage, which `make signoff` does not run. `make signoff` from a clean
 checkout has run since then at `38c2919`, `00c0e06` (run A), `8be94a3`
 (run D), `3f3cfbe` (run F), `4399cf3` (run H), `29844fe` (run L),
-`f810cd1` (run M, the RTL of `4872d8b`) and `27265fe` (run N, the same
-RTL).
+`f810cd1` (run M, the RTL of `4872d8b`), `27265fe` (run N, the same
+RTL) and `13fed8a` (run O, the RTL of `13fed8a`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run N is `make
-signoff` from a clean clone of `27265fe`; the commits after it change the
-records, this file and the default database of `make
-lane-converter-timing`, which `make signoff` does not run
-([record](runs/clean_signoff.rst)). `make lane-converter-timing`, `make
-top-output-clock` and `make release` (`SIGNOFF PASS` at both levels, the
-record within its bars) ran in run N's clone after it. Run N's netlists equal run
-M's byte for byte, and its GDS and SPEF equal them but for their dates, so
-every figure of run N equals that of run M's top at `cec8771` and of its
-clean lane. `runs/signoff.csv` holds the figures that run N's `--record`
-wrote, the same bytes as run M's. Run M is `make signoff` from a clean clone of `f810cd1`, whose
-top missed one hold path at FF by 0.1 ps; the clock ECO of `cec8771` swaps
-that path's port buffer to a hold buffer. Runs before M built
+Figures come from the runs named in the last column. Run O is `make
+signoff` from a clean clone of `13fed8a`; the commits after it change the
+tests, the records, this file, the integration notes and `make
+top-output-clock`, which `make signoff` does not run
+([record](runs/clean_signoff.rst)). `make lane-converter-timing` and `make
+top-output-clock` ran in run O's clone after it; `make release` did not run
+on run O. `runs/signoff.csv` still holds the figures that run N's
+`--record` wrote: run O's had written the lane's alone when these records
+were written, and they were not copied. Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
+`4872d8b`), whose figures equal those of run M's top at `cec8771`; run M is
+`make signoff` from a clean clone of `f810cd1`. Runs before M built
 the RTL of `ac7cde9`: run L is `make signoff` from a clean clone of
 `29844fe`, run H the same at `4399cf3`, run A at `00c0e06`, and run C the hold swaps and the top's checks on run A's
 databases at `1a6b88d` ([record](runs/cal_top_hold_eco.rst)). "Release
@@ -80,80 +85,92 @@ build" is the run of release 1.0 (lane variant `base`, top variant
 `base_vt`, commit `3be049c`), whose top sign-off runs were made by hand on
 its databases ([record](runs/release.rst)). Earlier variants of the top and
 their figures are in the records of `runs/`. RTL freeze stands at
-`4872d8b`.
+`13fed8a`.
 
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
-| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); `make release` in run N's clone: 27 passed, record within its bars; release build: 27 passed, and `--release` 28 passed | run N (`make signoff`, clean clone of `27265fe`); release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (lock and record not applicable in the clone); `make release` in run N's clone: 29 passed, record within its bars; run M, before the port buffer's hold swap: `SIGNOFF FAIL` on one hold path at FF (-0.1 ps) | run N; run M at `f810cd1` |
-| output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run N |
-| bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run N |
-| mutants | 26 of 30 and 14 of 20 control | lane 29 of 30 and 19 of 20 (survivors 18 and 97), top 29 of 30 and 20 of 20 (survivor 19) | sign-off runs of run N, and CI at `f810cd1` |
-| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of run N |
-| lane setup and hold, every mode and corner, routed | met | setup +137.4 ps at SS, hold +8.8 ps at FF; converter inputs: hold +38.1 ps at FF, +121.7 ps at SS (`make lane-converter-timing`) | run N |
-| top setup and hold, routed (lane models), both modes | met | setup +26.1 ps at SS (`scan_in[31]` into lane 7; the weight bus into lane 7 +26.4 ps, lane 7 into `u_merge` +27.9 ps), hold +7.4 ps at FF (the weight bus into lane 1) | run N |
-| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run N |
-| flat timing across the hierarchy | met at SS and FF | met: SS setup +24.3 ps, hold +31.8 ps; FF setup +308.8 ps, hold +7.1 ps; `OPEN` on the listed clock rows alone | flat timing in run N |
-| lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 276.6 to 298.3 ps, `lane_half_clk` 288.8 to 293.1 ps; FF up to 182.8 ps and 178.7 ps | `make lane-clocks` in run N, [record](runs/clean_signoff.rst) |
-| lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 21.8 ps at SS and 17.3 ps at FF; 6.2 ps at exchanging flops at SS, 5.5 ps at FF | the same |
-| source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 6.2 ps at SS | the same |
-| `adc_half_clk` port against the mean capture arrival | within 30 ps | +19.2 ps at SS, +6.3 ps at FF | the same |
-| lane's own `core_clk` insertion | (part of the 600 ps below) | 170.3 to 179.7 ps at SS, 97.3 to 110.3 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 540.6 to 596.6 ps; top registers mean 530.3 ps (missed, listed), the output register 554.4 to 578.6 ps (`make top-output-clock`); FF: lanes mean 391.3 ps, top 319.2 ps | flat timing, run N |
-| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 530.3 ps (top) and 567.6 ps (lanes) at SS, 319.2 and 391.3 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run N |
-| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 527.2 to 557.0 ps at SS (mean 538.9 ps, 8.6 ps from `core_clk`'s top mean; missed, listed); FF 312.1 to 343.1 ps | flat timing, run N |
-| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; 32.5 ps at the top, 31.1 ps in the lane | run N |
-| top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run N; run C |
-| static IR drop | 0.8% lane, 2.2% top | lane 0.41%; top 1.75% | run N |
-| power | none | lane 10.63 mW; top 128.8 mW, the lanes counted with their own runs (TT, bench workload) | run N |
-| SLVT share at each level | at most 25% | lane 0% (LVT 58.6%); top 72 cells, 0.3% (LVT 32.7%) | `scripts/check_vt_share.py`, run N |
+| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed | run O (`make signoff`, clean clone of `13fed8a`); release build |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on the macros check: the lane abstract in the top's database differs from the final lane's in 9 places, its obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more; its DRC check had not ended when these records were written; slack 45 of 45, electrical 13 of 13, clocks 22 of 22, routing, LVS, IR, power, bench, coverage, gate simulation, equivalence and crossings passed; run N (RTL of `4872d8b`): `SIGNOFF PASS`, 28 checks | run O |
+| output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run O |
+| bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run O |
+| mutants | 26 of 30 and 14 of 20 control | lane 28 of 30 and 19 of 20 (survivors 5, 18 and 97), top 29 of 30 and 19 of 20 caught, with one equivalent in each draw (survivor 19, and survivor 110: the `test_mode` select of lane 0's `u_core_caught_reset` stuck at 0, which functional mode cannot show) | sign-off runs of run O |
+| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of run O |
+| lane setup and hold, every mode and corner, routed | met | setup +135.6 ps at SS, hold +8.2 ps at FF; converter inputs: hold +21.0 ps at FF, +88.1 ps at SS (`make lane-converter-timing`) | run O |
+| top setup and hold, routed (lane models), both modes | met | sign-off's slack check passed, 45 of 45, in both modes at SS, TT and FF; flat timing: setup +23.3 ps at SS, hold +7.9 ps at FF, both in `core_clk` | run O |
+| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run O |
+| flat timing across the hierarchy | met at SS and FF | `FAIL`: setup +23.3 ps and hold +20.5 ps at SS, setup +335.0 ps and hold +7.9 ps at FF, all met; the lanes' core flops miss their 600 ps insertion at SS in lanes 4 and 5 (603.9 and 600.6 ps); the listed clock rows `OPEN` | flat timing in run O |
+| lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 269.1 to 298.7 ps, `lane_half_clk` 272.1 to 276.4 ps; FF up to 184.0 ps and 168.9 ps | the lane's clock report in run O, [record](runs/clean_signoff.rst) |
+| lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 29.6 ps at SS and 21.2 ps at FF; 9.1 ps at exchanging flops at SS, 9.6 ps at FF | the same |
+| source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 9.1 ps at SS | the same |
+| `adc_half_clk` port against the mean capture arrival | within 30 ps | +18.3 ps at SS, +5.6 ps at FF | the same |
+| lane's own `core_clk` insertion | (part of the 600 ps below) | 168.6 to 177.3 ps at SS, 96.3 to 108.3 ps at FF | the same |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 550.1 to 603.9 ps (lanes 4 and 5 over 600 ps, failed); top registers mean 547.5 ps, latest 563.0 ps (missed, listed), the output register 533.2 to 555.8 ps midway and up to 595.8 ps with the late derate (`make top-output-clock`); FF: lanes mean 398.5 ps, top 333.6 ps | flat timing, run O; `make top-output-clock` in run O's clone |
+| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 547.5 ps (top) and 576.1 ps (lanes) at SS, 333.6 and 398.5 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run O |
+| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 542.6 to 568.5 ps at SS (mean 554.9 ps, 7.4 ps from `core_clk`'s top mean; missed, listed); FF 322.5 to 349.3 ps | flat timing, run O |
+| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; the top's figure not read (its report is written at the end of the run) ps at the top, 31.3 ps in the lane | run O |
+| top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run O; run C |
+| static IR drop | 0.8% lane, 2.2% top | lane 0.48%; top 1.72% | run O |
+| power | none | lane 10.47 mW; top not read (the check passed; its figure is in the report written at the end of the run) mW, the lanes counted with their own runs (TT, bench workload) | run O |
+| SLVT share at each level | at most 25% | lane 0% (LVT 58.3%); top 75 cells, 0.3% (LVT 32.1%) | `scripts/check_vt_share.py`, run O |
 | lane utilization | plan 54% at placement | 53.9% placed, 61.3% routed (cells without fill); 65.7% routed with the chains in position order | run H; variant `hc2` ([record](runs/cal_lane_scan_order.rst)) |
 | channels between lanes | 12 um (plan), lane pitch 91 um | 11.7 um, lane pitch 90.3 um | the top's floorplan |
-| die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs of run N |
-| cells | about 190,000 placed cells and 8 SRAMs | 186,127 placed cells (8 lanes of 20,158 and the top's 24,863, with 18,808 buffers and 10,101 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run N |
+| die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs of run O |
+| cells | about 190,000 placed cells and 8 SRAMs | 186,244 placed cells (8 lanes of 20,164 and the top's 24,932, with 18,766 buffers and 10,477 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run O |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
-| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass | sign-off crossings, then `scripts/check_clock_matrix.py`, run N |
-| scan chains shift | every chain | 37 of 37 chains, 42,704 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run N |
+| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass | sign-off crossings, then `scripts/check_clock_matrix.py`, run O |
+| scan chains shift | every chain | 37 of 37 chains, 42,713 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run O |
 
 The lane misses the requirements' estimate of about 22,000 cells: it has
-17,708 cells after synthesis, before scan and timing repair, about 20% under
+17,711 cells after synthesis, before scan and timing repair, about 20% under
 the estimate with `WEIGHT_WIDTH` at its limit of 15, and is neither padded
-nor cut. The routed lane has 20,158 placed cells besides fill, decap and tap
-cells. The top has 17,017 synthesized cells of its own against about 14,000
-(run N).
+nor cut. The routed lane has 20,164 placed cells besides fill, decap and tap
+cells. The top has 17,037 (Yosys's statistics) synthesized cells of its own against about 14,000
+(run O).
 
 ## Status
 
 Closed: the specification, plan, integration notes, review table and clock
 matrix; the bit-exact reference model; the RTL of both levels at full size,
-released at `4872d8b` with the cut `SAVE` and the reset races mended
-([record](runs/rtl_release_4872d8b.rst)); the testbench with twelve runs and
-its checks of the converter multicycle, and the unit test of the lane's
-record path at a lane reset (`make test-record-race`); and the lane, which
-signs off from a clean checkout (`SIGNOFF PASS`, runs H, L, M and N) with its
-clock insertion, skew and `adc_half_clk` window met, its scan chains ordered
-by clock gate group ([record](runs/cal_lane_scan_order.rst)). The lanes'
-views read hold at their inputs as flat timing does (run H: sign-off
--20.5 ps, flat timing -21.0 ps on the same path), and the views handed off
-carry the transition limits of the lane's own sign-off at every input. The
-hand-off views build from the routed databases (`make views`). The top
-signs off from a clean checkout (`SIGNOFF PASS`, run N), with setup +26.1 ps at SS,
-hold +7.4 ps at FF, every transition within its limit, and flat timing met
-at both corners.
+released at `13fed8a` with the core reset seen on an edge by the lane and
+APB sides ([record](runs/rtl_release_13fed8a.rst)); the testbench with twelve
+runs and its checks of the converter multicycle, the unit test of the lane's
+record path at a lane reset (`make test-record-race`) and the core reset race
+test of the lane's weight load and the APB answer (`make test-reset-race`);
+and the lane, which signs off from a clean checkout (`SIGNOFF PASS`, runs H,
+L, M, N and O) with its clock insertion, skew and `adc_half_clk` window met,
+its scan chains ordered by clock gate group
+([record](runs/cal_lane_scan_order.rst)). The lanes' views read hold at
+their inputs as flat timing does (run H: sign-off -20.5 ps, flat timing
+-21.0 ps on the same path), and the views handed off carry the transition
+limits of the lane's own sign-off at every input. The hand-off views build
+from the routed databases (`make views`). The top signed off from a clean
+checkout on the RTL of `4872d8b` (run N); on the RTL of `13fed8a` (run O)
+it meets setup and hold and every transition limit but fails sign-off's
+macros check and flat timing's lane core clock insertion (below).
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- The APB side of the APB crossing takes the core reset through a reset
-  synchronizer with an asynchronous clear, and `core_down` enters the APB
-  slave's answer logic, whose registers only the APB reset clears. A core
-  reset at an APB edge can end a waiting access with `pslverr` and give a
-  second `pready` in the next access. A plain synchronizer there could miss
-  a core reset shorter than an APB cycle, so it was not changed (found by
-  reading the RTL, [record](runs/rtl_release_4872d8b.rst)).
-- The spurious `sts_drop` and `wt_credit` pulses of the lane reset's race,
-  the weight load's gate and the APB reset's synchronizer have no test that
-  fails on the earlier RTL: two whole copies of a module cannot make two
-  flops of one module take a reset at different edges.
+- The top of run O fails sign-off's macros check: the lane abstract in the
+  top's database differs from the final lane's abstract in 9 places, its
+  obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more. `make signoff`
+  places the top beside the lane's route with views of the placed lane
+  (`LANE_VIEW_SOURCE`), and from the tree step on it reads the final lane's
+  timing views, not its abstract; in run N the two abstracts agreed, in run
+  O they do not. This cause was read from the flow, not tried: the top's
+  database should take the final lane's abstract before its sign-off.
+- Flat timing of run O fails the lanes' core clock insertion at SS: lanes 4
+  and 5 reach 603.9 and 600.6 ps against 600 ps (550.1 to 603.9 ps over
+  all lanes; run N: 540.6 to 596.6 ps), with setup and hold met. The top's
+  sign-off `clocks` check passed.
+
+- The spurious `sts_drop` and `wt_credit` pulses of the lane reset's race
+  and the APB reset's synchronizer have no test that fails on the earlier
+  RTL: two whole copies of a module cannot make two flops of one module take
+  a reset at different edges. `make test-reset-race` forces one register in
+  each of its two races (the lane's `ack`, the APB `pslverr`), not the other
+  outcomes, and on the current RTL its APB part forces nothing, since
+  `core_down` rises at an APB edge there; its pass rests on its edge monitor
+  ([record](runs/rtl_release_13fed8a.rst)).
 - The hold margin at the lanes' pins in the global route repair (80 ps)
   stands in for the repair's estimate, which put lane 0's clock pin 59 ps
   early and the weight registers' clock 28 ps late at FF against the
@@ -167,25 +184,30 @@ Open (the misses are rows of `signoff/pending` with their figures):
   `eco_route.tcl` and `eco_guides.tcl`) is not part of `make signoff` or
   CI: its route broke the trunk's spacing ([record](runs/cal_top_eco.rst)).
   It ran only on the release build's databases (commit `3be049c`), not on
-  run M's or run N's layout.
+  the layouts of runs M, N or O.
 - Top core clock: the top registers are padded to the lanes' core flops
-  (mean 530.3 ps against 350 ps at SS in run N, the output register 554.4
-  to 578.6 ps), `lms_clk` reaches 527.2 to 557.0 ps against 420 ps, and
-  flat timing's all-register skew row (565.6 ps against 100 ps) counts the
+  (mean 547.5 ps against 350 ps at SS in run O, the output register
+  533.2 to 555.8 ps), `lms_clk` reaches 542.6 to 568.5 ps against 420 ps, and
+  flat timing's all-register skew row (570.6 ps against 100 ps) counts the
   enable flops at the tree's root. Flat timing reports these rows as open.
   The wire's resistance, not the stage count, sets the trunk's delay; three
   attempts on the trunk are listed in the [record](runs/clean_signoff.rst).
 - The last transition repair after global routing gives back setup, and
-  no setup repair follows it in that step: in run N the flow's worst setup
-  stood at -93.4 ps after it (TNS -0.34 ns). The threshold ECO and the
+  no setup repair follows it in that step: in run O the flow's worst setup
+  stood at -110.4 ps after it (TNS -0.59 ns). The threshold ECO and the
   clock ECO's setup swaps on the routed top win it back by flavour swaps
-  alone (1,864 and 110 cells).
+  alone (1,738 and 88 cells).
 - The false `test_mode` reset path is timed in the flow's mode, so the
   repair and the ECOs also swap its cells.
 - Realignment can change the delay between channels by one lane cycle
   (review case R16, open by decision).
 - No lock-up latch is in the lane's chains: each change of gate group
   meets hold with at most one delay cell.
+- Lane mutant 5 (the first stage of the lane's `u_core_caught_reset` stuck
+  at 1) leaves the lane side's core reset one lane edge early, which no port
+  of the top shows, so sign-off's bench does not catch it; `make
+  test-reset-race` counts that depth and fails on a copy of the RTL with the
+  mutant.
 - Lane mutant 18 (`out_start` stuck at 1 in the core reset) and lane mutant
   97 (the output FIFO's write pointer synchronizer bit 0 not cleared by the
   link reset) change nothing at the top's ports in functional mode, which is
@@ -209,7 +231,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 and `signoff run --early` at both levels, the four-state reset check, the
-lane record path's reset race test, the lane's flow through global placement
+lane record path's reset race test, the core reset race test of the lane's
+weight load and the APB answer (`make test-reset-race`), the lane's flow through global placement
 with its own checks, the floorplan check, and each of the project's own
 checks on a bad input that it must reject.
 
@@ -238,8 +261,8 @@ of both levels against them. The release build took 4 hours 56 minutes on
 15 cores, most of it in the two detailed routes; runs A, D, F and H took
 2 hours 29, 10, 18 and 10 minutes, run L, beside other work, 2 hours
 58 minutes, run M 2 hours 56 minutes, with 35 minutes more for its
-top's clock ECO and checks at `cec8771`, and run N, alone on the machine,
-2 hours 38 minutes.
+top's clock ECO and checks at `cec8771`, run N, alone on the machine,
+2 hours 38 minutes, and run O, with CI beside it for 17 minutes, 3 h 11 min to the top's DRC check, where these records were written.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
