@@ -628,10 +628,8 @@ Run O
 Run O is the first layout of the RTL of ``13fed8a``
 (runs/rtl_release_13fed8a.rst). A fresh clone of commit ``13fed8a``, with
 ``build/`` empty, ran ``make signoff NUM_CORES=12 CHECK_CORES=3
-TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record`` from 14:09 on the clock. At 17:20, when these records were written, it
-was still in the top's DRC check, every other check having ended; with the
-macros check failed the top's sign-off ends in ``SIGNOFF FAIL`` whatever
-the DRC check gives, and ``make signoff`` exits with an error. The flow is run N's. CI's
+TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record`` from 14:09 to 17:28 on the clock
+(3 h 19 min) and exited with status 2. The flow is run N's. CI's
 ``.ci/run`` on a clean clone of ``c16605a`` ran beside it from 15:26 to
 15:43 and exited with status 0.
 
@@ -640,6 +638,7 @@ the DRC check gives, and ``make signoff`` exits with an error. The flow is run N
    SIGNOFF PASS cal_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    FAIL  macros       10 of 11 items passed, 248 s
            fail lef/cal_lane: 9 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on M1 and 4 more
+   SIGNOFF FAIL cal_top (not signed off): 27 passed; failed: macros; not applicable: lock, frozen, antenna, rebuilt, faults, record
    CLOCK MATRIX PASS
    SCAN SHIFT PASS: 37 chains, 42713 flops, 3025 cycles of 10 ns (build 18 s, simulation 529 s)
    flat timing FAIL: core_clk, lanes: insertion over; core_clk, u_lane4: insertion over; core_clk, u_lane5: insertion over
@@ -673,7 +672,7 @@ of the global route the flow's worst setup stood at -110.4 ps, TNS
      - hold +21.0 ps at FF (``adc_decision[64]``) and +88.1 ps at SS;
        setup +793.5 ps at SS
    * - top sign-off (variant ``base_vt_ck``)
-     - ``SIGNOFF FAIL``: macros 10 of 11 (``lef/cal_lane``: 9 differences from the LEF that the layout was made with, the obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more); its DRC check had not ended when these records were written. Slack 45 of 45, electrical 13 of 13, clocks 22 of 22, routing, LVS, IR (1.72%), power, bench 24 of 24, coverage (99.3% of lines, 98.7% of branches), gate simulation 24 of 24, equivalence, crossings and the rest passed
+     - ``SIGNOFF FAIL``: macros 10 of 11 (``lef/cal_lane``: 9 differences from the LEF that the layout was made with, the obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more); 27 passed. Slack 45 of 45 (setup +25.3 ps at SS, the weight bus into lane 7; hold +7.9 ps at FF, ``scan_in[34]`` into ``u_align``), electrical 13 of 13, clocks 22 of 22 (clock transition 39.2 ps), DRC, routing, LVS, IR (1.72%), power (127.4 mW), bench 24 of 24, coverage (99.3% of lines, 98.7% of branches), gate simulation 24 of 24, equivalence, crossings and the rest passed
    * - flat timing
      - ``FAIL`` at SS on ``core_clk, lanes`` and ``u_lane4`` and ``u_lane5`` (603.9 and 600.6 ps against 600 ps); ``OPEN`` on the rows of ``top_core_clock``. SS setup +23.3 ps, hold +20.5 ps; FF setup +335.0 ps, hold +7.9 ps. ``core_clk`` at SS: top registers mean 547.5 ps (most 563.0 ps), lanes' core flops 550.1 to 603.9 ps (mean 576.1 ps); ``lms_clk`` 542.6 to 568.5 ps (mean 554.9 ps); all-register skew 570.6 ps. At FF: top mean 333.6 ps (most 347.4 ps), lanes 383.9 to 416.1 ps (mean 398.5 ps), ``lms_clk`` 322.5 to 349.3 ps
    * - output register clock (``make top-output-clock`` in the clone with

@@ -127,5 +127,5 @@ cal_lane_signoff_27265fe,2026-12-24,cal_lane,sign-off (whole),0.1374,,0.0088,,0,
 cal_top_signoff_27265fe,2026-12-24,cal_top,sign-off (whole),0.0261,,0.0074,,0,3532.7,"run N: same run: SIGNOFF PASS 28 passed (variant base_vt_ck); 186127 placed cells; netlist equal to run M's at cec8771, GDS and SPEF but for their dates"
 cal_top_flat_27265fe,2026-12-24,cal_top,flat timing (routed),0.0243,,0.0071,,,,"run N: OPEN at SS and FF (top_core_clock rows); SS setup +24.3 hold +31.8; FF setup +308.8 hold +7.1; lane core flops 540.6 to 596.6 ps at SS"
 cal_lane_signoff_13fed8a,2026-12-24,cal_lane,sign-off (whole),0.1356,,0.0082,,0,3534.8,"run O: make signoff from a clean clone of 13fed8a (RTL of 13fed8a): SIGNOFF PASS 26 passed; 20164 placed cells"
-cal_top_signoff_13fed8a,2026-12-24,cal_top,sign-off (whole),,,,0,,,"run O: same run: SIGNOFF FAIL on macros (lane abstract in the top's database differs from the final lane's: 9 differences in obstructions); slack 45 of 45 passed (variant base_vt_ck); 186244 placed cells"
+cal_top_signoff_13fed8a,2026-12-24,cal_top,sign-off (whole),0.0253,,0.0079,0,0,,"run O: same run, exit status 2: SIGNOFF FAIL 27 passed, failed: macros (lane abstract in the top's database differs from the final lane's: 9 differences in obstructions); slack 45 of 45 passed (variant base_vt_ck); 186244 placed cells"
 cal_top_flat_13fed8a,2026-12-24,cal_top,flat timing (routed),0.0233,,0.0079,,,,"run O: FAIL at SS on the lanes' core flop insertion (lanes 4 and 5 603.9 and 600.6 ps against 600 ps); SS setup +23.3 hold +20.5; FF setup +335.0 hold +7.9"

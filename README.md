@@ -15,8 +15,8 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 clean clone of `13fed8a` (run O) ended `SIGNOFF PASS` for the lane (26
 checks). The top of run O does not sign off: `SIGNOFF FAIL` on the macros
 check, whose lane abstract in the top's database differs from the final
-lane's in its obstructions (VT layers, M1 and 4 more; its DRC check had
-not ended when these records were written), and flat timing fails on the core clock insertion of lanes 4 and 5 (603.9 and
+lane's in its obstructions (VT layers, M1 and 4 more; 27 other checks
+passed, `make signoff` exit status 2), and flat timing fails on the core clock insertion of lanes 4 and 5 (603.9 and
 600.6 ps against 600 ps at SS), with setup and hold met at SS and FF. The
 last top that signed off is run N's, of the RTL of `4872d8b`. The top's
 core clock insertion targets stay open (`top_core_clock` in
@@ -74,8 +74,7 @@ top-output-clock`, which `make signoff` does not run
 ([record](runs/clean_signoff.rst)). `make lane-converter-timing` and `make
 top-output-clock` ran in run O's clone after it; `make release` did not run
 on run O. `runs/signoff.csv` still holds the figures that run N's
-`--record` wrote: run O's had written the lane's alone when these records
-were written, and they were not copied. Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
+`--record` wrote: run O's top did not sign off, so its figures were not copied. Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
 `4872d8b`), whose figures equal those of run M's top at `cec8771`; run M is
 `make signoff` from a clean clone of `f810cd1`. Runs before M built
 the RTL of `ac7cde9`: run L is `make signoff` from a clean clone of
@@ -90,13 +89,13 @@ their figures are in the records of `runs/`. RTL freeze stands at
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed | run O (`make signoff`, clean clone of `13fed8a`); release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on the macros check: the lane abstract in the top's database differs from the final lane's in 9 places, its obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more; its DRC check had not ended when these records were written; slack 45 of 45, electrical 13 of 13, clocks 22 of 22, routing, LVS, IR, power, bench, coverage, gate simulation, equivalence and crossings passed; run N (RTL of `4872d8b`): `SIGNOFF PASS`, 28 checks | run O |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on the macros check: the lane abstract in the top's database differs from the final lane's in 9 places, its obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more; 27 passed; slack 45 of 45, electrical 13 of 13, clocks 22 of 22, DRC, routing, LVS, IR, power, bench, coverage, gate simulation, equivalence and crossings passed; run N (RTL of `4872d8b`): `SIGNOFF PASS`, 28 checks | run O |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run O |
 | bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run O |
 | mutants | 26 of 30 and 14 of 20 control | lane 28 of 30 and 19 of 20 (survivors 5, 18 and 97), top 29 of 30 and 19 of 20 caught, with one equivalent in each draw (survivor 19, and survivor 110: the `test_mode` select of lane 0's `u_core_caught_reset` stuck at 0, which functional mode cannot show) | sign-off runs of run O |
 | gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of run O |
 | lane setup and hold, every mode and corner, routed | met | setup +135.6 ps at SS, hold +8.2 ps at FF; converter inputs: hold +21.0 ps at FF, +88.1 ps at SS (`make lane-converter-timing`) | run O |
-| top setup and hold, routed (lane models), both modes | met | sign-off's slack check passed, 45 of 45, in both modes at SS, TT and FF; flat timing: setup +23.3 ps at SS, hold +7.9 ps at FF, both in `core_clk` | run O |
+| top setup and hold, routed (lane models), both modes | met | sign-off's slack check passed, 45 of 45: setup +25.3 ps at SS (the weight bus into lane 7), hold +7.9 ps at FF (`scan_in[34]` into `u_align`); flat timing: setup +23.3 ps at SS, hold +7.9 ps at FF, both in `core_clk` | run O |
 | top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run O |
 | flat timing across the hierarchy | met at SS and FF | `FAIL`: setup +23.3 ps and hold +20.5 ps at SS, setup +335.0 ps and hold +7.9 ps at FF, all met; the lanes' core flops miss their 600 ps insertion at SS in lanes 4 and 5 (603.9 and 600.6 ps); the listed clock rows `OPEN` | flat timing in run O |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 269.1 to 298.7 ps, `lane_half_clk` 272.1 to 276.4 ps; FF up to 184.0 ps and 168.9 ps | the lane's clock report in run O, [record](runs/clean_signoff.rst) |
@@ -107,10 +106,10 @@ their figures are in the records of `runs/`. RTL freeze stands at
 | top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 550.1 to 603.9 ps (lanes 4 and 5 over 600 ps, failed); top registers mean 547.5 ps, latest 563.0 ps (missed, listed), the output register 533.2 to 555.8 ps midway and up to 595.8 ps with the late derate (`make top-output-clock`); FF: lanes mean 398.5 ps, top 333.6 ps | flat timing, run O; `make top-output-clock` in run O's clone |
 | core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 547.5 ps (top) and 576.1 ps (lanes) at SS, 333.6 and 398.5 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run O |
 | `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 542.6 to 568.5 ps at SS (mean 554.9 ps, 7.4 ps from `core_clk`'s top mean; missed, listed); FF 322.5 to 349.3 ps | flat timing, run O |
-| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; the top's figure not read (its report is written at the end of the run) ps at the top, 31.3 ps in the lane | run O |
+| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; 39.2 ps at the top ps at the top, 31.3 ps in the lane | run O |
 | top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run O; run C |
 | static IR drop | 0.8% lane, 2.2% top | lane 0.48%; top 1.72% | run O |
-| power | none | lane 10.47 mW; top not read (the check passed; its figure is in the report written at the end of the run) mW, the lanes counted with their own runs (TT, bench workload) | run O |
+| power | none | lane 10.47 mW; top 127.4 mW, the lanes counted with their own runs (TT, bench workload) | run O |
 | SLVT share at each level | at most 25% | lane 0% (LVT 58.3%); top 75 cells, 0.3% (LVT 32.1%) | `scripts/check_vt_share.py`, run O |
 | lane utilization | plan 54% at placement | 53.9% placed, 61.3% routed (cells without fill); 65.7% routed with the chains in position order | run H; variant `hc2` ([record](runs/cal_lane_scan_order.rst)) |
 | channels between lanes | 12 um (plan), lane pitch 91 um | 11.7 um, lane pitch 90.3 um | the top's floorplan |
@@ -124,7 +123,7 @@ The lane misses the requirements' estimate of about 22,000 cells: it has
 17,711 cells after synthesis, before scan and timing repair, about 20% under
 the estimate with `WEIGHT_WIDTH` at its limit of 15, and is neither padded
 nor cut. The routed lane has 20,164 placed cells besides fill, decap and tap
-cells. The top has 17,037 (Yosys's statistics) synthesized cells of its own against about 14,000
+cells. The top has 17,021 synthesized cells of its own against about 14,000
 (run O).
 
 ## Status
@@ -262,7 +261,7 @@ of both levels against them. The release build took 4 hours 56 minutes on
 2 hours 29, 10, 18 and 10 minutes, run L, beside other work, 2 hours
 58 minutes, run M 2 hours 56 minutes, with 35 minutes more for its
 top's clock ECO and checks at `cec8771`, run N, alone on the machine,
-2 hours 38 minutes, and run O, with CI beside it for 17 minutes, 3 h 11 min to the top's DRC check, where these records were written.
+2 hours 38 minutes, and run O, with CI beside it for 17 minutes, 3 hours 19 minutes (exit status 2).
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
