@@ -215,7 +215,9 @@ signoff:
 	exit $$status
 
 # The top is placed with the views of the placed lane, as in every earlier
-# run, while the lane is routed; its tree and route read the routed lane's.
+# run, while the lane is routed; its tree and route read the routed lane's
+# timing models. The abstract of both is the same (lane_views.tcl), so the
+# top's database holds the routed lane's.
 signoff-lane-route:
 	$(MAKE) --no-print-directory lane-finish
 

@@ -15,21 +15,28 @@
 # LVT master of its cell, or the stage stops. The list in the make target:
 #  - SLVT on the trunk buffers from the root down to lanes 0 to 3
 #    (core_trunk_0 to _7): lanes 0 to 3 come earlier, 17 ps at FF;
-#  - RVT on the two buffers that feed lanes 4 to 7 alone ahead of their
-#    branches (core_trunk_8 and _9), which gives them back part of what the
-#    shared stages took. Lane 7's outputs into u_align and u_merge and the
-#    weight bus into lane 7 carry the top's least setup slack, the first
-#    wanting lanes 4 to 7 early and the second late. On run I's routed top,
-#    RVT on all four of core_trunk_8 to _11 put lanes 4 to 7 at 465 to
-#    472 ps at SS, their core flops at up to 606.6 ps against 600 ps and
-#    lane 7's outputs at -5.5 ps; none put them at 429 to 434 ps and the
-#    weight bus at -8.7 ps in the flow's mode; the two put them at 453 to
-#    459 ps, with +7.1 and +12.8 ps;
+#  - RVT on the first buffer that feeds lanes 4 to 7 alone (core_trunk_8),
+#    which gives them back part of what the shared stages took, and SLVT on
+#    the branch buffer of lanes 4 and 5 (core_trunk_10). The weight bus into
+#    lane 7 carries the top's least setup slack and wants lanes 4 to 7 late;
+#    lanes 4 and 5 lie furthest along the trunk and want them early, since
+#    their core flops are held to 600 ps at SS. On run I's routed top, RVT
+#    on all four of core_trunk_8 to _11 put lanes 4 to 7 at 465 to 472 ps at
+#    SS and their core flops at up to 606.6 ps; none put them at 429 to
+#    434 ps and the weight bus at -8.7 ps in the flow's mode. Run O's list,
+#    RVT on core_trunk_8 and _9, put lanes 4 and 5 at 465 ps and their core
+#    flops at 603.9 and 600.6 ps in flat timing. On run O's routed top this
+#    list puts lanes 4 to 7 at 449 to 450 ps in the flow's mode and every
+#    lane's core flops at 586.8 ps or less in flat timing at SS, with setup
+#    at +23.2 ps there (run O had +23.3 ps): the setup swaps below take the
+#    weight bus back (100 cells swapped against run O's 88). Run O's list
+#    with SLVT on core_trunk_10 added left lane 4 at 597.0 ps; RVT on
+#    core_trunk_8 and _11 with SLVT on _10 left lanes 6 and 7 at 595.8 ps;
 #  - RVT on two buffers of each delay chain, core_gated_clk's and lms_clk's,
 #    which moves the top's registers and lms_clk alike, 4 ps later at FF.
 # These were chosen by timing the routed top of a sign-off run at SS and FF
 # with its extraction and the lanes' views, one step at a time: run D's
-# top for the first and last, run I's for the second.
+# top for the first and last, run I's and run O's for the second.
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners {*}$::env(CORNERS)

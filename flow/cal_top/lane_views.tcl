@@ -361,24 +361,49 @@ puts "lane_views: $limited data inputs limited to $input_transition ps in cal_la
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/cal_lane.lef
 
-  # M5 obstruction over the pin rows only
-  # The global router halves the capacity of the layer above a macro's top
-  # obstruction layer wherever that obstruction lies, which would take half
-  # of M6 over the lanes. The abstract thus blocks M5 only in two bands along
-  # the pin edges, and lane_blockages.tcl blocks the body by a routing
-  # obstruction of the top.
+  # obstructions over the lane's footprint
+  # The writer blocks each layer that the lane uses over the bounding box of
+  # its shapes. The top is placed with the abstract of the placed lane and
+  # routed with it, and the routed lane's wires reach 11 nm further than its
+  # cells (run O), so the two abstracts differed and the top's database held
+  # one that the lane's layout overreaches. Each used layer is thus blocked
+  # over the whole footprint, which the lane's shapes never leave, and the
+  # abstracts of the placed and the routed lane are the same.
+  # M5 is blocked only in two bands along the pin edges: the global router
+  # halves the capacity of the layer above a macro's top obstruction layer
+  # wherever that obstruction lies, which would take half of M6 over the
+  # lanes, and lane_blockages.tcl blocks the body by a routing obstruction
+  # of the top.
   set band 0.5
   set file [open $views/cal_lane.lef]
   set abstract [read $file]
   close $file
-  set obs [string first "\n  OBS\n" $abstract]
-  set pattern {(LAYER M5 ;\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;}
-  if {$obs < 0 || ![regexp -start $obs $pattern $abstract -> head x0 y0 x1 y1]} {
+  if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $abstract -> width height]} {
+    error "no SIZE in $views/cal_lane.lef"
+  }
+  set start [string first "\n  OBS\n" $abstract]
+  set end [string first "\n  END\nEND cal_lane" $abstract]
+  if {$start < 0 || $end < $start} {
+    error "no OBS section in $views/cal_lane.lef"
+  }
+  set layers [regexp -all -inline {LAYER (\S+) ;} [string range $abstract $start $end]]
+  set layers [lmap {- layer} $layers {set layer}]
+  if {"M5" ni $layers} {
     error "no M5 obstruction in $views/cal_lane.lef"
   }
-  set bands "${head}$x0 $y0 $x1 [expr {$y0 + $band}] ;\n     RECT  $x0 [expr {$y1 - $band}] $x1 $y1 ;"
-  regsub -start $obs $pattern $abstract $bands abstract
+  set obs "\n  OBS"
+  foreach layer $layers {
+    append obs "\n    LAYER $layer ;"
+    if {$layer eq "M5"} {
+      append obs "\n     RECT  0 0 $width $band ;"
+      append obs "\n     RECT  0 [expr {$height - $band}] $width $height ;"
+    } else {
+      append obs "\n     RECT  0 0 $width $height ;"
+    }
+  }
+  set abstract [string replace $abstract $start [expr {$end - 1}] $obs]
   set file [open $views/cal_lane.lef w]
   puts -nonewline $file $abstract
   close $file
+  puts "lane_views: obstructions on [join $layers {, }] over the footprint $width by $height um"
 }

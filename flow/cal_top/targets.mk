@@ -266,7 +266,7 @@ top-vt-eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 CK_VARIANT = $(VT_VARIANT)_ck
 CK_RESULTS = $(TOP_WORK)/results/asap7/cal_top/$(CK_VARIANT)
 CK_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(CK_VARIANT) LANE_VIEW_SET=_limited ASAP7_USE_VT="LVT RVT SLVT"
-CLOCK_ECO_SWAPS = $(foreach n,0 1 2 3 4 5 6 7,core_trunk_$(n):SL) $(foreach n,8 9,core_trunk_$(n):R) \
+CLOCK_ECO_SWAPS = $(foreach n,0 1 2 3 4 5 6 7 10,core_trunk_$(n):SL) core_trunk_8:R \
   $(foreach n,1 2 16 17,core_delay_$(n):R)
 # Port buffers to swap for the delay cell of their width, as
 # instance:master pairs. Builds with the earlier lane views, whose hold
