@@ -272,11 +272,11 @@ signoff-views:
 # Function checks of both levels, the project's own checks and the lane's
 # flow through global placement run side by side. Each own check is also run
 # once on its bad input, which it must reject.
-.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race test-reset-race
+.PHONY: ci ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race test-reset-race test-reset-values
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race test-reset-race
+	$(MAKE) --no-print-directory -j7 -k ci-model ci-lane-function ci-top-function ci-fourstate ci-lane-flow ci-top-early ci-bad-inputs test-record-race test-reset-race test-reset-values
 
 ci-model:
 	python3 -m pytest -q model
@@ -337,6 +337,23 @@ ci-bad-inputs:
 	patch -p1 --batch --forward -d build/bench_capture_bad/tree -i $(ROOT)/tests/cases/bench_capture_on_lane_clk.patch
 	! (cd build/bench_capture_bad/tree && signoff run signoff/cal_top.toml --only coverage --out build/cov) > build/bench_capture_bad/signoff.log
 	grep "capture registers changed at a lane_clk edge without a lane_half_clk edge" "build/bench_capture_bad/tree/build/cov/coverage/line1/test=workload.log"
+	rm -rf build/mutant_bad && mkdir -p build/mutant_bad/depth build/mutant_bad/start build/mutant_bad/pointer build/mutant_bad/test_mode
+	cp -r rtl tb build/mutant_bad/depth
+	patch -p1 --batch --forward -d build/mutant_bad/depth -i $(ROOT)/tests/cases/mutant_lane_caught_reset_depth.patch
+	! $(MAKE) --no-print-directory -C build/mutant_bad/depth -f $(ROOT)/Makefile test-reset-race
+	grep "ERROR .*lane: core_seen_reset_n took the core reset's release 2 edges after it, not 3 to 3" build/mutant_bad/depth/build/reset_race/run.log
+	cp -r rtl build/mutant_bad/start
+	patch -p1 --batch --forward -d build/mutant_bad/start -i $(ROOT)/tests/cases/mutant_lane_out_start_ignored.patch
+	! $(MAKE) --no-print-directory test-reset-values RESET_VALUES_RTL=build/mutant_bad/start/rtl RESET_VALUES_OUT=build/mutant_bad/start/test
+	grep "BENCH FAIL .*after a flush with out_start low: out_valid was high" build/mutant_bad/start/test/run.log
+	cp -r rtl build/mutant_bad/pointer
+	patch -p1 --batch --forward -d build/mutant_bad/pointer -i $(ROOT)/tests/cases/mutant_lane_write_sync_no_reset.patch
+	! $(MAKE) --no-print-directory test-reset-values RESET_VALUES_RTL=build/mutant_bad/pointer/rtl RESET_VALUES_OUT=build/mutant_bad/pointer/test
+	grep "BENCH FAIL .*link reset: the read side sees write pointer Gray 00001" build/mutant_bad/pointer/test/run.log
+	cp -r rtl build/mutant_bad/test_mode
+	patch -p1 --batch --forward -d build/mutant_bad/test_mode -i $(ROOT)/tests/cases/mutant_lane_caught_reset_test_mode.patch
+	! $(MAKE) --no-print-directory test-reset-values RESET_VALUES_RTL=build/mutant_bad/test_mode/rtl RESET_VALUES_OUT=build/mutant_bad/test_mode/test
+	grep "BENCH FAIL .*test mode, core reset released: lane core_caught_reset_n is 0 with its raw reset at 1" build/mutant_bad/test_mode/test/run.log
 
 # The lane's record FIFO twice, one copy taking the link reset 300 ps late,
 # swept against a lane reset over a core period. RACE_RTL names the RTL
@@ -369,3 +386,18 @@ test-reset-race:
 	  $(addprefix $(RESET_RACE_RTL)/,$(RESET_RACE_FILES)) tb/cal_reset_race_tb.sv > build/reset_race/build.log 2>&1
 	vvp -n build/reset_race/reset_race.vvp > build/reset_race/run.log 2>&1
 	tail -n 1 build/reset_race/run.log | grep -qx "BENCH PASS"
+
+# The lane's output FIFO under a flush, a core reset and a lane reset, with
+# out_start low after each, and every reset synchronizer of the lane and the
+# top in test mode with the clocks stopped. RESET_VALUES_RTL names the RTL
+# folder that the test compiles, RESET_VALUES_OUT the folder of its logs.
+RESET_VALUES_RTL ?= rtl
+RESET_VALUES_OUT ?= build/reset_values
+RESET_VALUES_FILES = cal_pkg.sv cal_clock_gate.sv cal_sync.sv cal_reset_sync.sv cal_lane_control.sv cal_out_fifo.sv cal_top_clocks.sv
+
+test-reset-values:
+	rm -rf $(RESET_VALUES_OUT) && mkdir -p $(RESET_VALUES_OUT)
+	iverilog -g2012 -o $(RESET_VALUES_OUT)/reset_values.vvp -s cal_reset_values_tb -l $(RACE_CELLS) \
+	  $(addprefix $(RESET_VALUES_RTL)/,$(RESET_VALUES_FILES)) tb/cal_reset_values_tb.sv > $(RESET_VALUES_OUT)/build.log 2>&1
+	vvp -n $(RESET_VALUES_OUT)/reset_values.vvp > $(RESET_VALUES_OUT)/run.log 2>&1
+	tail -n 1 $(RESET_VALUES_OUT)/run.log | grep -qx "BENCH PASS"
