@@ -134,7 +134,9 @@ released at `13fed8a` with the core reset seen on an edge by the lane and
 APB sides ([record](runs/rtl_release_13fed8a.rst)); the testbench with twelve
 runs and its checks of the converter multicycle, the unit test of the lane's
 record path at a lane reset (`make test-record-race`) and the core reset race
-test of the lane's weight load and the APB answer (`make test-reset-race`);
+test of the lane's weight load and the APB answer (`make test-reset-race`),
+and the reset value test of the lane's output FIFO and reset
+synchronizers (`make test-reset-values`);
 and the lane, which signs off from a clean checkout (`SIGNOFF PASS`, runs H,
 L, M, N and O) with its clock insertion, skew and `adc_half_clk` window met,
 its scan chains ordered by clock gate group
@@ -202,18 +204,24 @@ Open (the misses are rows of `signoff/pending` with their figures):
   (review case R16, open by decision).
 - No lock-up latch is in the lane's chains: each change of gate group
   meets hold with at most one delay cell.
-- Lane mutant 5 (the first stage of the lane's `u_core_caught_reset` stuck
-  at 1) leaves the lane side's core reset one lane edge early, which no port
-  of the top shows, so sign-off's bench does not catch it; `make
-  test-reset-race` counts that depth and fails on a copy of the RTL with the
-  mutant.
-- Lane mutant 18 (`out_start` stuck at 1 in the core reset) and lane mutant
-  97 (the output FIFO's write pointer synchronizer bit 0 not cleared by the
-  link reset) change nothing at the top's ports in functional mode, which is
-  where the bench sees the lane: 97 differs only inside the link reset and
-  for two core edges after it, while the stream is stopped. Top mutant 19 is
-  equivalent (its flop has its data input tied to its reset value). They
-  stay alive.
+- Sign-off's bench leaves lane mutants 5, 18 and 97 and top mutants 19
+  and 110 alive. Top mutant 19 is equivalent (its flop has its data input
+  tied to its reset value). The other four have a project test that fails
+  on a source-level copy of the mutant, which CI applies among its bad
+  inputs: lane 5 (the first stage of the lane's `u_core_caught_reset` stuck
+  at 1, so the lane side sees the core reset's release one lane edge early)
+  fails `make test-reset-race`, which counts that depth; lane 18
+  (`start_in` takes 1 in place of `out_start`, so the output FIFO writes
+  without a start), lane 97 (the output FIFO's synchronizer of write
+  pointer bit 0 not cleared by the core link reset) and top 110 (the
+  `test_mode` bypass of lane 0's `u_core_caught_reset` held off) fail `make
+  test-reset-values`. No port of the top shows 18, 97 or 110 in functional
+  mode, which is where sign-off's bench sees the lane, so sign-off still
+  counts them as survivors. 97 and 110 are caught only on internal state
+  (the read side's view of the write pointer in the link reset; the
+  synchronizer's output in test mode with the clocks stopped), and their
+  patches are broader than the mutants: 110's holds the bypass off in
+  every lane.
 - The top's converter multicycle is covered by the bench's pin-level check
   in every run; the bound check on the capture registers runs as an extra
   bench of sign-off's coverage and mutant checks, which a release does not
@@ -231,7 +239,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 and `signoff run --early` at both levels, the four-state reset check, the
 lane record path's reset race test, the core reset race test of the lane's
-weight load and the APB answer (`make test-reset-race`), the lane's flow through global placement
+weight load and the APB answer (`make test-reset-race`), the reset values of the lane's output FIFO and
+of every reset synchronizer in test mode (`make test-reset-values`), the
+lane's flow through global placement
 with its own checks, the floorplan check, and each of the project's own
 checks on a bad input that it must reject.
 
@@ -277,7 +287,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, Tcl.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench and the unit test of the lane's record path |
+| `tb/` | the self-checking top-level testbench and the unit tests of the lane's record path, the core reset race and the reset values |
 | `model/` | the bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, scan, clock and repair hooks for OpenROAD-flow-scripts |
