@@ -86,7 +86,9 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # missed by 341.7 ps at global route (v7); with it by 90.3 ps (v9), before
 # the repair.
 export ENABLE_RESISTANCE_AWARE = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
+# The router's extra passes against overflow end at 50: the top cleared
+# its last overflow in pass 27 of 30 (run O).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 # The flow's own repair after global routing ran in its two-corner session
 # and looped for over 1,400 passes on hold at lane 0's weight pins (-36.9 ps,
 # no change made), with the trunk then unbalanced. It is skipped, and

@@ -361,49 +361,73 @@ puts "lane_views: $limited data inputs limited to $input_transition ps in cal_la
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/cal_lane.lef
 
-  # obstructions over the lane's footprint
+  # obstructions over the lane's core
   # The writer blocks each layer that the lane uses over the bounding box of
   # its shapes. The top is placed with the abstract of the placed lane and
   # routed with it, and the routed lane's wires reach 11 nm further than its
-  # cells (run O), so the two abstracts differed and the top's database held
-  # one that the lane's layout overreaches. Each used layer is thus blocked
-  # over the whole footprint, which the lane's shapes never leave, and the
-  # abstracts of the placed and the routed lane are the same.
+  # cells (1.069 um against the core's 1.080 um), so the two abstracts would
+  # differ and the top's database would hold one that the lane's layout
+  # overreaches. Each used layer is thus blocked over the lane's core
+  # widened by a fixed margin, and the full height, which the writer gives
+  # both; the writer's own obstructions must lie inside that box, so the
+  # abstracts of the placed and the routed lane are the same. The strips
+  # between the box and the footprint's sides stay free for the top's
+  # routes along the channels: blocked over the whole footprint, they cost
+  # the top's global route its convergence (2 overflows left after 30
+  # passes, against none after 27 with the writer's boxes).
   # M5 is blocked only in two bands along the pin edges: the global router
   # halves the capacity of the layer above a macro's top obstruction layer
   # wherever that obstruction lies, which would take half of M6 over the
   # lanes, and lane_blockages.tcl blocks the body by a routing obstruction
   # of the top.
   set band 0.5
+  set margin 0.054
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
   set file [open $views/cal_lane.lef]
   set abstract [read $file]
   close $file
   if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $abstract -> width height]} {
     error "no SIZE in $views/cal_lane.lef"
   }
+  set x0 [format %.3f [expr {double([$core xMin]) / $dbu - $margin}]]
+  set x1 [format %.3f [expr {double([$core xMax]) / $dbu + $margin}]]
+  if {$x0 < 0 || $x1 > $width} {
+    error "lane core widened by $margin um ($x0 to $x1) leaves the footprint of $width um"
+  }
   set start [string first "\n  OBS\n" $abstract]
   set end [string first "\n  END\nEND cal_lane" $abstract]
   if {$start < 0 || $end < $start} {
     error "no OBS section in $views/cal_lane.lef"
   }
-  set layers [regexp -all -inline {LAYER (\S+) ;} [string range $abstract $start $end]]
+  set written [string range $abstract $start $end]
+  set layers [regexp -all -inline {LAYER (\S+) ;} $written]
   set layers [lmap {- layer} $layers {set layer}]
   if {"M5" ni $layers} {
     error "no M5 obstruction in $views/cal_lane.lef"
+  }
+  set rects [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $written]
+  if {[llength $rects] == 0} {
+    error "no obstruction rectangle in $views/cal_lane.lef"
+  }
+  foreach {- rx0 ry0 rx1 ry1} $rects {
+    if {$rx0 < $x0 || $rx1 > $x1 || $ry0 < 0 || $ry1 > $height} {
+      error "the writer's obstruction $rx0 $ry0 $rx1 $ry1 leaves the box $x0 0 $x1 $height"
+    }
   }
   set obs "\n  OBS"
   foreach layer $layers {
     append obs "\n    LAYER $layer ;"
     if {$layer eq "M5"} {
-      append obs "\n     RECT  0 0 $width $band ;"
-      append obs "\n     RECT  0 [expr {$height - $band}] $width $height ;"
+      append obs "\n     RECT  $x0 0 $x1 $band ;"
+      append obs "\n     RECT  $x0 [expr {$height - $band}] $x1 $height ;"
     } else {
-      append obs "\n     RECT  0 0 $width $height ;"
+      append obs "\n     RECT  $x0 0 $x1 $height ;"
     }
   }
   set abstract [string replace $abstract $start [expr {$end - 1}] $obs]
   set file [open $views/cal_lane.lef w]
   puts -nonewline $file $abstract
   close $file
-  puts "lane_views: obstructions on [join $layers {, }] over the footprint $width by $height um"
+  puts "lane_views: obstructions on [join $layers {, }] over $x0 0 $x1 $height um"
 }
