@@ -369,8 +369,10 @@ if {$corner eq "slow"} {
   # differ and the top's database would hold one that the lane's layout
   # overreaches. Each used layer is thus blocked over the lane's core
   # widened by a fixed margin, and the full height, which the writer gives
-  # both; the writer's own obstructions must lie inside that box, so the
-  # abstracts of the placed and the routed lane are the same. The strips
+  # both. The writer's obstructions of a legalized or routed lane lie inside
+  # that box, so the abstracts of the placed and the routed lane are the
+  # same; a lane that is only globally placed (CI) may reach further, and
+  # the box is then widened to its obstructions. The strips
   # between the box and the footprint's sides stay free for the top's
   # routes along the channels: blocked over the whole footprint, they cost
   # the top's global route its convergence (2 overflows left after 30
@@ -411,8 +413,13 @@ if {$corner eq "slow"} {
     error "no obstruction rectangle in $views/cal_lane.lef"
   }
   foreach {- rx0 ry0 rx1 ry1} $rects {
-    if {$rx0 < $x0 || $rx1 > $x1 || $ry0 < 0 || $ry1 > $height} {
-      error "the writer's obstruction $rx0 $ry0 $rx1 $ry1 leaves the box $x0 0 $x1 $height"
+    if {$ry0 < 0 || $ry1 > $height} {
+      error "the writer's obstruction $rx0 $ry0 $rx1 $ry1 leaves the footprint's height of $height um"
+    }
+    if {$rx0 < $x0 || $rx1 > $x1} {
+      puts "lane_views: the writer's obstruction $rx0 $ry0 $rx1 $ry1 leaves the box $x0 0 $x1 $height, which is widened to it"
+      set x0 [expr {min($x0, $rx0)}]
+      set x1 [expr {max($x1, $rx1)}]
     }
   }
   set obs "\n  OBS"
