@@ -1,5 +1,5 @@
-Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J), 29844fe (run L), f810cd1 (run M), 27265fe (run N) and 13fed8a (run O)
-=====================================================================================================================================================
+Clean sign-off runs at 8be94a3 (run D), 3f3cfbe (run F), 4399cf3 (runs H to J), 29844fe (run L), f810cd1 (run M), 27265fe (run N), 13fed8a (run O) and e72051f with d8fb528 (run P)
+===================================================================================================================================================================================
 
 Run
 ---
@@ -715,3 +715,62 @@ were made at the trunk, each with a different cause in view:
 Inverters in place of the trunk's buffers were no faster, because the
 wire's resistance, not the stage count, sets the trunk's delay. The row
 stays in ``signoff/pending`` with these figures.
+
+Run P
+-----
+
+Run P is the second layout of the RTL of ``13fed8a``. A fresh clone of
+commit ``e72051f``, with ``build/`` empty, ran ``make signoff NUM_CORES=12
+CHECK_CORES=3 TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record`` from 19:16 to 21:18
+on the clock and exited with status 2. The lane signed off (``SIGNOFF PASS
+cal_lane: 26 passed``); the top's global route stopped with 2 overflows left
+after 30 extra passes (GRT-0116), one each on M2 and M4, at x 169.9 um and y
+86.6 to 91.2 um, the mouth of the channel between lanes 1 and 2. ``e72051f``
+blocked M1 to M4 and the M5 pin bands over the whole lane footprint, which
+took from the top's routes the two 1.08 um strips between each lane's core
+and its sides, along every channel; run O, with the writer's own boxes,
+cleared its overflow in pass 27 of 30. ``d8fb528`` blocks the lane's core
+widened by 54 nm (1.026 to 77.598 um) instead, and lets the global route take
+50 passes; abstracts written from run P's placed and routed lane databases
+with it are byte for byte the same. ``d7938f9`` widens that box to the
+writer's obstructions where a lane that is only globally placed (CI's)
+reaches past it, which leaves the abstracts of run P's legalized and routed
+lanes unchanged.
+
+In the same clone, updated to ``d8fb528`` and with ``build/cal_top``
+removed, ``make signoff`` with the same arguments ran again from 21:48.
+It ran the lane's finish and GDS steps again on the routed lane database of
+the first attempt, whose inputs ``d8fb528`` does not change, then the
+lane's checks, and built the top anew from its synthesis. The lane was thus
+not built again from an empty ``build/`` at ``d8fb528``. The top's global
+route cleared its overflow in pass 27 of 50 (691,590 um of wire).
+
+The lane signed off in both attempts (``SIGNOFF PASS cal_lane: 26
+passed``), and the second's figures equal those of run O's lane: setup
++135.6 ps at SS, hold +8.2 ps at FF, 20,164 placed cells, cell area
+3,534.8 um2, 10.47 mW, IR 0.48%, coverage 100% of lines and branches,
+mutants 28 of 30 and 19 of 20 (survivors 5, 18 and 97).
+
+Trials on run O's routed top for the clock ECO of ``e72051f``
+(``make top-clock-eco`` with another ``CLOCK_ECO_SWAPS``, then ``make
+flat-timing`` against run O's routed lane), before run P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - swaps beyond run O's list
+     - lanes' core flops, SS (flat timing)
+     - ``core_clk`` setup, SS
+   * - ``core_trunk_10`` to SLVT
+     - up to 597.0 ps (lane 4)
+     - +23.4 ps
+   * - ``core_trunk_8`` and ``core_trunk_11`` to RVT, ``core_trunk_10`` to SLVT
+     - lanes 4 and 5 586.7 and 583.4 ps, lanes 6 and 7 up to 595.8 ps
+     - +23.9 ps
+   * - ``core_trunk_8`` to RVT, ``core_trunk_10`` to SLVT (the list of
+       ``e72051f``)
+     - 550.1 to 586.8 ps (lanes 4 to 7 at 586.8, 583.5, 584.3 and 584.7 ps)
+     - +23.2 ps; hold +20.5 ps
+
+The last left the flow's mode at +6.40 ps of setup and +7.92 ps of hold,
+with 100 data-path setup swaps (run O: 88).

@@ -129,3 +129,6 @@ cal_top_flat_27265fe,2026-12-24,cal_top,flat timing (routed),0.0243,,0.0071,,,,"
 cal_lane_signoff_13fed8a,2026-12-24,cal_lane,sign-off (whole),0.1356,,0.0082,,0,3534.8,"run O: make signoff from a clean clone of 13fed8a (RTL of 13fed8a): SIGNOFF PASS 26 passed; 20164 placed cells"
 cal_top_signoff_13fed8a,2026-12-24,cal_top,sign-off (whole),0.0253,,0.0079,0,0,,"run O: same run, exit status 2: SIGNOFF FAIL 27 passed, failed: macros (lane abstract in the top's database differs from the final lane's: 9 differences in obstructions); slack 45 of 45 passed (variant base_vt_ck); 186244 placed cells"
 cal_top_flat_13fed8a,2026-12-24,cal_top,flat timing (routed),0.0233,,0.0079,,,,"run O: FAIL at SS on the lanes' core flop insertion (lanes 4 and 5 603.9 and 600.6 ps against 600 ps); SS setup +23.3 hold +20.5; FF setup +335.0 hold +7.9"
+cal_lane_signoff_e72051f,2026-12-24,cal_lane,sign-off (whole),0.1356,,0.0082,,0,3534.8,"run P: make signoff from a clean clone of e72051f (RTL of 13fed8a): SIGNOFF PASS 26 passed; again at d8fb528 in the same clone with the same figures; 20164 placed cells"
+cal_top_grt_e72051f,2026-12-24,cal_top,global route,,,,2,,,"run P, first attempt: GRT-0116 with 2 overflows (M2 and M4) after 30 extra passes at the channel between lanes 1 and 2; the lane abstract blocked the whole footprint; exit status 2"
+cal_top_grt_d8fb528,2026-12-24,cal_top,global route,,,,0,,,"run P, second attempt in the same clone at d8fb528 (build/cal_top removed): overflow cleared in pass 27 of 50; 691590 um of wire"

@@ -12,15 +12,18 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 ![routed top of run M, of the RTL before `13fed8a` (variant base_vt_ck, make top-picture-gds; run O's layout was not drawn) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
 **The lane passes `signoff` on the RTL of `13fed8a`: `make signoff` from a
-clean clone of `13fed8a` (run O) ended `SIGNOFF PASS` for the lane (26
-checks). The top of run O does not sign off: `SIGNOFF FAIL` on the macros
-check, whose lane abstract in the top's database differs from the final
-lane's in its obstructions (VT layers, M1 and 4 more; 27 other checks
-passed, `make signoff` exit status 2), and flat timing fails on the core clock insertion of lanes 4 and 5 (603.9 and
-600.6 ps against 600 ps at SS), with setup and hold met at SS and FF. The
-last top that signed off is run N's, of the RTL of `4872d8b`. The top's
-core clock insertion targets stay open (`top_core_clock` in
-`signoff/pending`).**
+clean clone of `13fed8a` (run O) and of `e72051f` (run P) ended `SIGNOFF
+PASS` for the lane (26 checks). The top of run O does not sign off:
+`SIGNOFF FAIL` on the macros check, whose lane abstract in the top's
+database differs from the final lane's in its obstructions (VT layers, M1
+and 4 more; 27 other checks passed, `make signoff` exit status 2), and flat
+timing fails on the core clock insertion of lanes 4 and 5 (603.9 and 600.6
+ps against 600 ps at SS), with setup and hold met at SS and FF. Run P
+stopped at the top's global route (2 overflows left); its second attempt,
+in the same clone at `d8fb528`, built the top anew and had not ended when
+this file was last written. The last top that signed off is run N's, of
+the RTL of `4872d8b`. The top's core clock insertion targets stay open
+(`top_core_clock` in `signoff/pending`).**
 
 The RTL was released again at `13fed8a`, which the interface specification
 names under "RTL freeze" ([record](runs/rtl_release_13fed8a.rst)). The lane
@@ -70,8 +73,10 @@ RTL) and `13fed8a` (run O, the RTL of `13fed8a`).
 Figures come from the runs named in the last column. Run O is `make
 signoff` from a clean clone of `13fed8a`; the commits after it change the
 tests, the records, this file, the integration notes and `make
-top-output-clock`, which `make signoff` does not run
-([record](runs/clean_signoff.rst)). `make lane-converter-timing` and `make
+top-output-clock`, which `make signoff` does not run, and, from
+`e72051f` on, the lane abstract that the top reads, the clock ECO's swap
+list and the top's global route passes, which the top's figures of run O
+do not reflect (run P, [record](runs/clean_signoff.rst)). `make lane-converter-timing` and `make
 top-output-clock` ran in run O's clone after it; `make release` did not run
 on run O. `runs/signoff.csv` still holds the figures that run N's
 `--record` wrote: run O's top did not sign off, so its figures were not copied. Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
@@ -157,12 +162,17 @@ Open (the misses are rows of `signoff/pending` with their figures):
   places the top beside the lane's route with views of the placed lane
   (`LANE_VIEW_SOURCE`), and from the tree step on it reads the final lane's
   timing views, not its abstract; in run N the two abstracts agreed, in run
-  O they do not. This cause was read from the flow, not tried: the top's
-  database should take the final lane's abstract before its sign-off.
+  O they do not. Since `d8fb528` one abstract serves the placed and the
+  routed lane (the used layers blocked over the lane's core widened by
+  54 nm), byte for byte the same from run P's two lane databases; no top
+  sign-off has yet shown the check passing with it.
 - Flat timing of run O fails the lanes' core clock insertion at SS: lanes 4
   and 5 reach 603.9 and 600.6 ps against 600 ps (550.1 to 603.9 ps over
   all lanes; run N: 540.6 to 596.6 ps), with setup and hold met. The top's
-  sign-off `clocks` check passed.
+  sign-off `clocks` check passed. The clock ECO of `e72051f` (`core_trunk_10`
+  to SLVT, `core_trunk_8` to RVT) brought them to 586.8 and 583.5 ps in a
+  trial on run O's routed top ([record](runs/clean_signoff.rst)); no
+  sign-off run has yet built a top with it.
 
 - The spurious `sts_drop` and `wt_credit` pulses of the lane reset's race
   and the APB reset's synchronizer have no test that fails on the earlier
