@@ -774,3 +774,49 @@ flat-timing`` against run O's routed lane), before run P:
 
 The last left the flow's mode at +6.40 ps of setup and +7.92 ps of hold,
 with 100 data-path setup swaps (run O: 88).
+
+The second attempt's results, as its log stood at about 02:05 on the clock
+(its top's sign-off was still in its DRC check, and ``make signoff`` had
+not ended, when this record was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top's flow
+     - global route clean after 27 of 50 extra passes; detailed route 0
+       violations; threshold ECO 1,668 cells (-60.85 ps after it in the
+       flow's mode); clock ECO 14 clock buffers and 122 data-path cells, no
+       hold swap and no port buffer, +15.78 ps of setup and +7.38 ps of hold
+       in the flow's mode
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``routing`` failed, 4 of 6 items: one marker of ``Lef58EolKeepOut``
+       and ``Metal_Spacing`` on M4 between ``VDD`` and ``net12454`` at
+       (321.543, 89.889) um, above lane 3 (``net12454`` runs 100 um from
+       ``place12460`` to ``place12459``, both ``BUFx3_ASAP7_75t_R``).
+       ``macros`` passed, 11 of 11, with the abstract of ``d8fb528``. Slack
+       45 of 45 (setup +25.1 ps at SS, ``u_lane7/scan_in[3]``; hold +7.6 ps
+       at FF, ``u_apb/nominal_in[4]``), electrical 13 of 13, clocks 22 of
+       22, LVS, IR (1.72%), power, bench 24 of 24, coverage (99.3% of lines,
+       98.7% of branches), gate simulation 24 of 24, equivalence, RTL,
+       crossings, SDC, constrained, exceptions, corners, parasitics, grid,
+       placement, size and structure passed; ``drc`` had not ended
+   * - flat timing
+     - every row met but the three of ``top_core_clock`` (``OPEN``). SS:
+       setup +23.2 ps, hold +26.8 ps; lanes' core flops 550.6 to 585.6 ps
+       (lanes 4 to 7 at 583.0 to 585.6 ps); top registers mean 547.4 ps
+       (most 562.4 ps); ``lms_clk`` 542.8 to 567.5 ps. FF: setup +289.4 ps,
+       hold +7.6 ps; lanes 384.1 to 406.7 ps, top mean 333.6 ps (most
+       346.4 ps), ``lms_clk`` 322.2 to 348.1 ps
+   * - clock matrix, scan shift, SLVT share, size
+     - ``CLOCK MATRIX PASS`` (lane); 37 of 37 chains, 42,713 flops; top 68
+       SLVT cells, 0.3% (LVT 32.0%); 186,150 placed cells (8 lanes of
+       20,164 and the top's 24,838, with 18,671 buffers and 10,478 hold
+       cells) and 8 SRAMs
+
+The router's own count was 0 at the end of detailed routing, so the marker
+is one that sign-off's rule check reads and the router's does not, or one
+that a step after the route made; which of the two was not found. A
+scripted ECO that reroutes ``net12454`` on the final database, then the
+top's sign-off again, is the next step.

@@ -132,3 +132,5 @@ cal_top_flat_13fed8a,2026-12-24,cal_top,flat timing (routed),0.0233,,0.0079,,,,"
 cal_lane_signoff_e72051f,2026-12-24,cal_lane,sign-off (whole),0.1356,,0.0082,,0,3534.8,"run P: make signoff from a clean clone of e72051f (RTL of 13fed8a): SIGNOFF PASS 26 passed; again at d8fb528 in the same clone with the same figures; 20164 placed cells"
 cal_top_grt_e72051f,2026-12-24,cal_top,global route,,,,2,,,"run P, first attempt: GRT-0116 with 2 overflows (M2 and M4) after 30 extra passes at the channel between lanes 1 and 2; the lane abstract blocked the whole footprint; exit status 2"
 cal_top_grt_d8fb528,2026-12-24,cal_top,global route,,,,0,,,"run P, second attempt in the same clone at d8fb528 (build/cal_top removed): overflow cleared in pass 27 of 50; 691590 um of wire"
+cal_top_signoff_d8fb528,2026-12-24,cal_top,sign-off (whole),0.0251,,0.0076,0,,,"run P, second attempt (d8fb528, same clone): routing failed on one M4 spacing and end-of-line marker between VDD and net12454 at (321.543, 89.889) um; macros passed; slack 45 of 45; drc had not ended when recorded; 186150 placed cells"
+cal_top_flat_d8fb528,2026-12-24,cal_top,flat timing (routed),0.0232,,0.0076,,,,"run P, second attempt: every row met but those of top_core_clock (open); lanes' core flops 550.6 to 585.6 ps at SS; SS setup +23.2 hold +26.8; FF setup +289.4 hold +7.6"

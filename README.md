@@ -20,8 +20,12 @@ and 4 more; 27 other checks passed, `make signoff` exit status 2), and flat
 timing fails on the core clock insertion of lanes 4 and 5 (603.9 and 600.6
 ps against 600 ps at SS), with setup and hold met at SS and FF. Run P
 stopped at the top's global route (2 overflows left); its second attempt,
-in the same clone at `d8fb528`, built the top anew and had not ended when
-this file was last written. The last top that signed off is run N's, of
+in the same clone at `d8fb528`, built the top anew: its top fails
+sign-off's routing check on one M4 spacing marker between `VDD` and a
+signal net, and passes the macros check, slack (setup +25.1 ps at SS, hold
++7.6 ps at FF) and every other check that had ended (DRC had not) when
+this file was last written; its flat timing meets every lane's core clock
+insertion (550.6 to 585.6 ps at SS). The last top that signed off is run N's, of
 the RTL of `4872d8b`. The top's core clock insertion targets stay open
 (`top_core_clock` in `signoff/pending`).**
 
@@ -94,7 +98,7 @@ their figures are in the records of `runs/`. RTL freeze stands at
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed | run O (`make signoff`, clean clone of `13fed8a`); release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on the macros check: the lane abstract in the top's database differs from the final lane's in 9 places, its obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more; 27 passed; slack 45 of 45, electrical 13 of 13, clocks 22 of 22, DRC, routing, LVS, IR, power, bench, coverage, gate simulation, equivalence and crossings passed; run N (RTL of `4872d8b`): `SIGNOFF PASS`, 28 checks | run O |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on the macros check: the lane abstract in the top's database differs from the final lane's in 9 places, its obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more; 27 passed; slack 45 of 45, electrical 13 of 13, clocks 22 of 22, DRC, routing, LVS, IR, power, bench, coverage, gate simulation, equivalence and crossings passed; run N (RTL of `4872d8b`): `SIGNOFF PASS`, 28 checks; run P, second attempt at `d8fb528`: `routing` failed on one M4 spacing marker (`VDD` and `net12454`), macros passed, slack 45 of 45 (setup +25.1 ps at SS, hold +7.6 ps at FF), DRC not ended when recorded | run O; run P |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run O |
 | bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run O |
 | mutants | 26 of 30 and 14 of 20 control | lane 28 of 30 and 19 of 20 (survivors 5, 18 and 97), top 29 of 30 and 19 of 20 caught, with one equivalent in each draw (survivor 19, and survivor 110: the `test_mode` select of lane 0's `u_core_caught_reset` stuck at 0, which functional mode cannot show) | sign-off runs of run O |
@@ -102,7 +106,7 @@ their figures are in the records of `runs/`. RTL freeze stands at
 | lane setup and hold, every mode and corner, routed | met | setup +135.6 ps at SS, hold +8.2 ps at FF; converter inputs: hold +21.0 ps at FF, +88.1 ps at SS (`make lane-converter-timing`) | run O |
 | top setup and hold, routed (lane models), both modes | met | sign-off's slack check passed, 45 of 45: setup +25.3 ps at SS (the weight bus into lane 7), hold +7.9 ps at FF (`scan_in[34]` into `u_align`); flat timing: setup +23.3 ps at SS, hold +7.9 ps at FF, both in `core_clk` | run O |
 | top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run O |
-| flat timing across the hierarchy | met at SS and FF | `FAIL`: setup +23.3 ps and hold +20.5 ps at SS, setup +335.0 ps and hold +7.9 ps at FF, all met; the lanes' core flops miss their 600 ps insertion at SS in lanes 4 and 5 (603.9 and 600.6 ps); the listed clock rows `OPEN` | flat timing in run O |
+| flat timing across the hierarchy | met at SS and FF | `FAIL`: setup +23.3 ps and hold +20.5 ps at SS, setup +335.0 ps and hold +7.9 ps at FF, all met; the lanes' core flops miss their 600 ps insertion at SS in lanes 4 and 5 (603.9 and 600.6 ps); the listed clock rows `OPEN`; run P: every row met but the listed ones, lanes' core flops 550.6 to 585.6 ps, setup +23.2 ps and hold +26.8 ps at SS, setup +289.4 ps and hold +7.6 ps at FF | flat timing in run O; run P |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 269.1 to 298.7 ps, `lane_half_clk` 272.1 to 276.4 ps; FF up to 184.0 ps and 168.9 ps | the lane's clock report in run O, [record](runs/clean_signoff.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 29.6 ps at SS and 21.2 ps at FF; 9.1 ps at exchanging flops at SS, 9.6 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 9.1 ps at SS | the same |
@@ -164,15 +168,18 @@ Open (the misses are rows of `signoff/pending` with their figures):
   timing views, not its abstract; in run N the two abstracts agreed, in run
   O they do not. Since `d8fb528` one abstract serves the placed and the
   routed lane (the used layers blocked over the lane's core widened by
-  54 nm), byte for byte the same from run P's two lane databases; no top
-  sign-off has yet shown the check passing with it.
+  54 nm), byte for byte the same from run P's two lane databases, and the
+  macros check passed on run P's top.
+- The top of run P fails sign-off's routing check: one `Lef58EolKeepOut`
+  and `Metal_Spacing` marker on M4 between `VDD` and `net12454` at
+  (321.543, 89.889) um, where the router counted no violation. A scripted
+  ECO that reroutes that net on the final database has not been written.
 - Flat timing of run O fails the lanes' core clock insertion at SS: lanes 4
   and 5 reach 603.9 and 600.6 ps against 600 ps (550.1 to 603.9 ps over
   all lanes; run N: 540.6 to 596.6 ps), with setup and hold met. The top's
-  sign-off `clocks` check passed. The clock ECO of `e72051f` (`core_trunk_10`
-  to SLVT, `core_trunk_8` to RVT) brought them to 586.8 and 583.5 ps in a
-  trial on run O's routed top ([record](runs/clean_signoff.rst)); no
-  sign-off run has yet built a top with it.
+  sign-off `clocks` check passed. With the clock ECO of `e72051f`
+  (`core_trunk_10` to SLVT, `core_trunk_8` to RVT), run P's top meets the
+  row: 550.6 to 585.6 ps ([record](runs/clean_signoff.rst)).
 
 - The spurious `sts_drop` and `wt_credit` pulses of the lane reset's race
   and the APB reset's synchronizer have no test that fails on the earlier
