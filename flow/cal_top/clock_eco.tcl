@@ -278,4 +278,4 @@ foreach pin $::arrival_pins before $arrivals {
   }
 }
 report_state after
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_5_clock_eco.odb

@@ -281,10 +281,25 @@ HOLD_ECO_SWAPS ?=
 .PHONY: top-clock-eco
 top-clock-eco: $(VT_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(CK_RESULTS)
-	rm -f $(CK_RESULTS)/5_route.odb
+	rm -f $(CK_RESULTS)/5_5_clock_eco.odb $(CK_RESULTS)/5_route.odb
 	$(CK_FLOW) run ECO_ODB=$(VT_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_ECO_SWAPS="$(CLOCK_ECO_SWAPS)" HOLD_ECO_SWAPS="$(HOLD_ECO_SWAPS)" \
 	  ECO_SETUP_MARGIN=25 ECO_PASSES=10 ECO_HOLD_FLOOR=5 \
 	  RUN_SCRIPT=$(ROOT)/flow/cal_top/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco
+	test -f $(CK_RESULTS)/5_5_clock_eco.odb
+	$(MAKE) --no-print-directory top-route-eco
+
+# route ECO on the clock ECO's database, then the variant's finish
+# route_eco.tcl redraws the wiring of the listed nets, each a net with an
+# error that sign-off's routing report of run P named and the router's own
+# report did not. The names hold for one build only: with another build,
+# set ROUTE_ECO_NETS empty or write its edits.
+ROUTE_ECO_NETS ?= net12454
+.PHONY: top-route-eco
+top-route-eco:
+	test -f $(CK_RESULTS)/5_5_clock_eco.odb
+	rm -f $(CK_RESULTS)/5_route.odb
+	$(CK_FLOW) run ROUTE_ECO_ODB=$(CK_RESULTS)/5_5_clock_eco.odb ROUTE_ECO_NETS="$(ROUTE_ECO_NETS)" \
+	  RUN_SCRIPT=$(ROOT)/flow/cal_top/route_eco.tcl RUN_LOG_NAME_STEM=5_6_route_eco
 	test -f $(CK_RESULTS)/5_route.odb
 	cp $(VT_RESULTS)/5_route.sdc $(CK_RESULTS)/5_route.sdc
 	$(CK_FLOW) do-finish
