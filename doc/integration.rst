@@ -51,7 +51,7 @@ In scan shift the chip must drive the scan clock on every clock port,
 ``core_clk`` enters at the left edge and reaches the lanes' ``core_clk``
 pins through a balanced trunk over the bottom leg. Clock arrivals at the
 registers, from the port, measured on the routed design (flat timing of run
-O's routed top, variant base_vt_ck, with its routed lane). Each register's
+P3's routed top, variant base_vt_ck, with its routed lane). Each register's
 arrival is taken midway between its early and its late arrival, as the port
 budgets count it; the constraints' 5% late derate puts a late arrival about
 5% later than the figure here:
@@ -65,19 +65,19 @@ budgets count it; the constraints' 5% late derate puts a late arrival about
      - FF
    * - ``core_clk``
      - top
-     - mean 547.5 ps, latest 563.0 ps
-     - mean 333.6 ps, latest 347.4 ps
+     - mean 547.4 ps, latest 562.4 ps
+     - mean 333.6 ps, latest 346.4 ps
    * - ``core_clk``
      - lanes' core flops
-     - 550.1 to 603.9 ps
-     - 383.9 to 416.1 ps
+     - 550.6 to 585.6 ps
+     - 384.1 to 406.7 ps
    * - ``lms_clk``
      - top
-     - 542.6 to 568.5 ps
-     - 322.5 to 349.3 ps
+     - 542.8 to 567.5 ps
+     - 322.2 to 348.1 ps
    * - ``laneN_clk``
      - lane N
-     - 270.9 to 300.7 ps
+     - 270.9 to 300.8 ps
      - 163.8 to 185.1 ps
    * - ``laneN_half_clk``
      - lane N's capture registers
@@ -181,11 +181,11 @@ Output to the down-converter
        arrival at the output register
 
 The down-converter captures the stream on the next rising edge of
-``core_clk``. The output register's clock arrives 533.2 to 555.8 ps after the
-``core_clk`` port at SS and 322.2 to 339.6 ps at FF, counted midway between
+``core_clk``. The output register's clock arrives 532.6 to 554.3 ps after the
+``core_clk`` port at SS and 321.8 to 338.5 ps at FF, counted midway between
 early and late arrival as the clock table under "Clocks" counts the top's
 registers; with the constraints' 5% late derate its latest arrival is
-595.8 ps at SS and 363.2 ps at FF (``make top-output-clock`` on run O's
+594.2 ps at SS and 361.9 ps at FF (``make top-output-clock`` on run P3's
 routed top). It is later than the 350 ps target at SS. The down-converter's
 capture registers must be clocked from the same chip clock, with their
 arrival matched to the midway arrival of the output

@@ -820,3 +820,84 @@ is one that sign-off's rule check reads and the router's does not, or one
 that a step after the route made; which of the two was not found. A
 scripted ECO that reroutes ``net12454`` on the final database, then the
 top's sign-off again, is the next step.
+
+Run P, route ECO
+----------------
+
+The routing marker of run P's second attempt is a patch of the detailed
+router. ``net12454`` runs on M4 at y 89.868 um and dips to M2 under the VSS
+and VDD stripes (x 321.24 to 321.55 um), back up at x 321.633 um. That via's
+M4 landing stood at a corner 32 nm by 24 nm from ``net12035``'s landing,
+which the router cleared with two M4 patches stretching the landing left to
+x 321.543 um: 7 nm below the M4 landing of the VDD via stack and 9 nm inside
+it in x. The marker is in the routed database of the base variant already
+(``5_2_route``), before the threshold and clock ECOs, which swap masters
+only. The router's checker (``drt::check_drc``), run on that database over a
+box around the net, finds it; over the whole die it lists 548 markers, most
+of them on one net at points that move with its tiling, where sign-off's
+routing check reads one. Destroying the net's wires and routing the design
+in detail again, with double spacing on the net, reopened the whole top: a
+first pass of 19 minutes on 12 threads with 92 violations, 13 left after
+five passes, when it was stopped.
+
+``9cf7bd2`` adds ``flow/cal_top/route_eco.tcl`` (``make top-route-eco``),
+run after the clock ECO: it redraws the dip on M2 at y 89.829 um, back up at
+x 321.849 um, where no via on the neighbouring M2 tracks stands within a
+corner's reach, from the database's own DEF, and stops if the router's
+checker over the net's box grown by 2 um names the net. On run P's clock ECO
+database it passed with 0 markers naming the net. Tried by hand on bad
+inputs: the dip back up at x 321.669 um is rejected (``FLW-0919``, a corner
+8 nm by 18 nm to ``net12921``'s M2 landing; x 321.741 um left the same
+corner to ``net12135``'s), and a changed statement is rejected
+(``FLW-0916``).
+
+In run P's clone, updated to ``9cf7bd2``, the clock ECO's database was
+copied to ``5_5_clock_eco.odb`` and ``make top-route-eco NUM_CORES=12``
+then ``make -j5 -k signoff-top-checks NUM_CORES=12 CHECK_CORES=3
+TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record`` ran from 04:05 on the clock
+(run P3). This is not a build from a clean checkout: the lane and the top
+up to the clock ECO are run P's second attempt's.
+
+Run P3 ended at 05:06 with exit status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - route ECO
+     - ``net12454`` redrawn, 11 statements replaced by 7; the router's
+       checker over the net's box grown by 2 um named it in 0 markers; the
+       finish's extraction, report and GDS followed
+   * - top sign-off (variant ``base_vt_ck``)
+     - ``SIGNOFF PASS cal_top: 28 passed`` (lock, frozen, antenna, rebuilt,
+       faults and record not applicable). Routing 5 of 5, DRC 3 of 3 (the
+       deck on 303 of the die's 1,512 windows; 192,419 markers in 18 rules
+       that stock blocks break too, not judged; 3,161 s), LVS 7 of 7,
+       macros 11 of 11, slack 45 of 45 (setup +25.1 ps at SS, hold +7.6 ps
+       at FF), electrical 13 of 13, clocks 22 of 22, IR 1.72%, power
+       127.4 mW, bench 24 of 24, coverage 99.3% of lines and 98.7% of
+       branches, mutants (survivors 19 and 110, as in run O), gate
+       simulation 24 of 24, equivalence, RTL, crossings, SDC, constrained,
+       exceptions, corners, parasitics, grid, placement, size, structure,
+       levels and goals passed; ``CLOCK MATRIX PASS``
+   * - flat timing
+     - as run P's second attempt to 0.1 ps: every row met but the three of
+       ``top_core_clock`` (``OPEN``); SS setup +23.2 ps, hold +26.8 ps,
+       lanes' core flops 550.6 to 585.6 ps; FF setup +289.4 ps, hold
+       +7.6 ps
+   * - scan shift, SLVT share, size, views
+     - 37 of 37 chains, 42,713 flops; top 68 SLVT cells, 0.3% (LVT 32.0%);
+       186,150 placed cells and 8 SRAMs; hand-off views of both levels
+       written
+   * - after it
+     - ``make top-output-clock VARIANT=base_vt_ck``: the output register's
+       clock 532.6 to 554.3 ps midway at SS (594.2 ps derated), 321.8 to
+       338.5 ps at FF (361.9 ps); ``make top-picture-gds`` drew
+       ``runs/pictures/cal_top_routed.png``
+
+Both levels of the RTL of ``13fed8a`` have thus passed ``signoff``: the
+lane in runs O and P, the top in run P3. No one ``make signoff`` from a
+clean checkout has yet passed both: run P's top was built in the clone of
+its first attempt at ``d8fb528`` with the lane reused, and run P3 ran the
+route ECO and the checks on it by hand.

@@ -9,25 +9,22 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 `fakeram7_256x32` SRAMs, writes the weights back and sends a 512-bit stream of
 32 samples per core clock. Control is APB4.
 
-![routed top of run M, of the RTL before `13fed8a` (variant base_vt_ck, make top-picture-gds; run O's layout was not drawn) with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
+![routed top of run P3, run P's top with the route ECO of `9cf7bd2` (variant base_vt_ck, make top-picture-gds), with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**The lane passes `signoff` on the RTL of `13fed8a`: `make signoff` from a
-clean clone of `13fed8a` (run O) and of `e72051f` (run P) ended `SIGNOFF
-PASS` for the lane (26 checks). The top of run O does not sign off:
-`SIGNOFF FAIL` on the macros check, whose lane abstract in the top's
-database differs from the final lane's in its obstructions (VT layers, M1
-and 4 more; 27 other checks passed, `make signoff` exit status 2), and flat
-timing fails on the core clock insertion of lanes 4 and 5 (603.9 and 600.6
-ps against 600 ps at SS), with setup and hold met at SS and FF. Run P
-stopped at the top's global route (2 overflows left); its second attempt,
-in the same clone at `d8fb528`, built the top anew: its top fails
-sign-off's routing check on one M4 spacing marker between `VDD` and a
-signal net, and passes the macros check, slack (setup +25.1 ps at SS, hold
-+7.6 ps at FF) and every other check that had ended (DRC had not) when
-this file was last written; its flat timing meets every lane's core clock
-insertion (550.6 to 585.6 ps at SS). The last top that signed off is run N's, of
-the RTL of `4872d8b`. The top's core clock insertion targets stay open
-(`top_core_clock` in `signoff/pending`).**
+**Both levels pass `signoff` on the RTL of `13fed8a`, but not yet from one
+clean checkout. The lane: `make signoff` from a clean clone of `13fed8a`
+(run O) and of `e72051f` (run P) ended `SIGNOFF PASS` for the lane (26
+checks). The top: run P3, run P's top with the route ECO of `9cf7bd2`
+(`make top-route-eco`, then the top's checks of `make signoff`, in run P's
+clone), ended `SIGNOFF PASS cal_top: 28 passed` (setup +25.1 ps at SS, hold
++7.6 ps at FF, DRC, routing and LVS clean), and its flat timing meets every
+row but the listed core clock targets (`top_core_clock` in
+`signoff/pending`). Run P's top was built anew at `d8fb528` in the clone of
+its first attempt, whose lane it reused, so no single `make signoff` from a
+clean checkout has yet signed off both levels of this RTL; the last that
+did is run N, of the RTL of `4872d8b`. The figures below name their runs:
+the lane's come from run O (run P's equal them), the top's from run P3 at
+`9cf7bd2`.**
 
 The RTL was released again at `13fed8a`, which the interface specification
 names under "RTL freeze" ([record](runs/rtl_release_13fed8a.rst)). The lane
@@ -80,10 +77,14 @@ tests, the records, this file, the integration notes and `make
 top-output-clock`, which `make signoff` does not run, and, from
 `e72051f` on, the lane abstract that the top reads, the clock ECO's swap
 list and the top's global route passes, which the top's figures of run O
-do not reflect (run P, [record](runs/clean_signoff.rst)). `make lane-converter-timing` and `make
-top-output-clock` ran in run O's clone after it; `make release` did not run
-on run O. `runs/signoff.csv` still holds the figures that run N's
-`--record` wrote: run O's top did not sign off, so its figures were not copied. Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
+do not reflect (run P, [record](runs/clean_signoff.rst)). Run P3 is run
+P's top with the route ECO of `9cf7bd2` and the top's checks of `make
+signoff`, in run P's clone ([record](runs/clean_signoff.rst)); `make
+top-output-clock` and `make top-picture-gds` ran on its top after them.
+`make lane-converter-timing` ran in run O's clone after it; `make release`
+did not run on runs O to P3. `runs/signoff.csv` holds the figures that run
+P's and run P3's `--record` wrote (the lane's of run P's second attempt, the
+top's of run P3). Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
 `4872d8b`), whose figures equal those of run M's top at `cec8771`; run M is
 `make signoff` from a clean clone of `f810cd1`. Runs before M built
 the RTL of `ac7cde9`: run L is `make signoff` from a clean clone of
@@ -98,35 +99,35 @@ their figures are in the records of `runs/`. RTL freeze stands at
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed | run O (`make signoff`, clean clone of `13fed8a`); release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on the macros check: the lane abstract in the top's database differs from the final lane's in 9 places, its obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more; 27 passed; slack 45 of 45, electrical 13 of 13, clocks 22 of 22, DRC, routing, LVS, IR, power, bench, coverage, gate simulation, equivalence and crossings passed; run N (RTL of `4872d8b`): `SIGNOFF PASS`, 28 checks; run P, second attempt at `d8fb528`: `routing` failed on one M4 spacing marker (`VDD` and `net12454`), macros passed, slack 45 of 45 (setup +25.1 ps at SS, hold +7.6 ps at FF), DRC not ended when recorded | run O; run P |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (lock, frozen, antenna, rebuilt, faults and record not applicable in the clone): slack 45 of 45, electrical 13 of 13, clocks 22 of 22, macros 11 of 11, routing 5 of 5, DRC, LVS, IR, power, bench, coverage, mutants, gate simulation, equivalence and crossings passed; run O: `SIGNOFF FAIL` on the macros check, 27 passed; run P, second attempt: `routing` failed on one M4 spacing marker (`VDD` and `net12454`), which the route ECO of `9cf7bd2` mends | run P3 (run P's top at `9cf7bd2`); run O; run P |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run O |
-| bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run O |
-| mutants | 26 of 30 and 14 of 20 control | lane 28 of 30 and 19 of 20 (survivors 5, 18 and 97), top 29 of 30 and 19 of 20 caught, with one equivalent in each draw (survivor 19, and survivor 110: the `test_mode` select of lane 0's `u_core_caught_reset` stuck at 0, which functional mode cannot show) | sign-off runs of run O |
-| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of run O |
+| bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run O (lane) and run P3 (top) |
+| mutants | 26 of 30 and 14 of 20 control | lane 28 of 30 and 19 of 20 (survivors 5, 18 and 97), top 29 of 30 and 19 of 20 caught, with one equivalent in each draw (survivor 19, and survivor 110: the `test_mode` select of lane 0's `u_core_caught_reset` stuck at 0, which functional mode cannot show); run P3's top: the same | sign-off runs of run O; run P3 (top) |
+| gate simulation | every run from every start | 24 of 24 at each level on its final netlist | sign-off runs of run O (lane) and run P3 (top) |
 | lane setup and hold, every mode and corner, routed | met | setup +135.6 ps at SS, hold +8.2 ps at FF; converter inputs: hold +21.0 ps at FF, +88.1 ps at SS (`make lane-converter-timing`) | run O |
-| top setup and hold, routed (lane models), both modes | met | sign-off's slack check passed, 45 of 45: setup +25.3 ps at SS (the weight bus into lane 7), hold +7.9 ps at FF (`scan_in[34]` into `u_align`); flat timing: setup +23.3 ps at SS, hold +7.9 ps at FF, both in `core_clk` | run O |
-| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run O |
-| flat timing across the hierarchy | met at SS and FF | `FAIL`: setup +23.3 ps and hold +20.5 ps at SS, setup +335.0 ps and hold +7.9 ps at FF, all met; the lanes' core flops miss their 600 ps insertion at SS in lanes 4 and 5 (603.9 and 600.6 ps); the listed clock rows `OPEN`; run P: every row met but the listed ones, lanes' core flops 550.6 to 585.6 ps, setup +23.2 ps and hold +26.8 ps at SS, setup +289.4 ps and hold +7.6 ps at FF | flat timing in run O; run P |
+| top setup and hold, routed (lane models), both modes | met | sign-off's slack check passed, 45 of 45: setup +25.1 ps at SS (`u_lane7/scan_in[3]`), hold +7.6 ps at FF (`u_apb/nominal_in[4]`); flat timing: setup +23.2 ps at SS, hold +7.6 ps at FF | run P3 |
+| top transitions | 320 ps (60 ps at the lanes' data pins, and 80.8 ps at SS at their `test_mode` pins, from their views) | met: the electrical check passed, 13 of 13 | run P3 |
+| flat timing across the hierarchy | met at SS and FF | every row met but the three listed ones (`OPEN`): setup +23.2 ps and hold +26.8 ps at SS, setup +289.4 ps and hold +7.6 ps at FF; lanes' core flops 550.6 to 585.6 ps at SS; run O: `FAIL` on lanes 4 and 5 (603.9 and 600.6 ps) | flat timing in run P3; run O |
 | lane clock insertion at SS, routed | `lane_clk` 350 ps, `lane_half_clk` 420 ps | `lane_clk` 269.1 to 298.7 ps, `lane_half_clk` 272.1 to 276.4 ps; FF up to 184.0 ps and 168.9 ps | the lane's clock report in run O, [record](runs/clean_signoff.rst) |
 | lane clock skew | 80 ps a domain, 80 ps at exchanging flops | `lane_clk` 29.6 ps at SS and 21.2 ps at FF; 9.1 ps at exchanging flops at SS, 9.6 ps at FF | the same |
 | source-to-divided skew (`lane_clk` to `lane_half_clk` at exchanging flops) | 80 ps | within 9.1 ps at SS | the same |
 | `adc_half_clk` port against the mean capture arrival | within 30 ps | +18.3 ps at SS, +5.6 ps at FF | the same |
 | lane's own `core_clk` insertion | (part of the 600 ps below) | 168.6 to 177.3 ps at SS, 96.3 to 108.3 ps at FF | the same |
-| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 550.1 to 603.9 ps (lanes 4 and 5 over 600 ps, failed); top registers mean 547.5 ps, latest 563.0 ps (missed, listed), the output register 533.2 to 555.8 ps midway and up to 595.8 ps with the late derate (`make top-output-clock`); FF: lanes mean 398.5 ps, top 333.6 ps | flat timing, run O; `make top-output-clock` in run O's clone |
-| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 547.5 ps (top) and 576.1 ps (lanes) at SS, 333.6 and 398.5 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (listed) | flat timing, run O |
-| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 542.6 to 568.5 ps at SS (mean 554.9 ps, 7.4 ps from `core_clk`'s top mean; missed, listed); FF 322.5 to 349.3 ps | flat timing, run O |
-| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; 39.2 ps at the top ps at the top, 31.3 ps in the lane | run O |
-| top routing, DRC, LVS | clean | routing, DRC and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations, no violation in the deck's 303 of 1,512 windows (191,120 markers in 19 rules that stock blocks break too, not judged) | run O; run C |
-| static IR drop | 0.8% lane, 2.2% top | lane 0.48%; top 1.72% | run O |
-| power | none | lane 10.47 mW; top 127.4 mW, the lanes counted with their own runs (TT, bench workload) | run O |
-| SLVT share at each level | at most 25% | lane 0% (LVT 58.3%); top 75 cells, 0.3% (LVT 32.1%) | `scripts/check_vt_share.py`, run O |
+| top core clock insertion, routed, SS | 600 ps at lane flops, 350 ps at top flops | lane core flops 550.6 to 585.6 ps (met); top registers mean 547.4 ps, latest 562.4 ps (missed, listed), the output register 532.6 to 554.3 ps midway and up to 594.2 ps with the late derate (`make top-output-clock`); FF: lanes 384.1 to 406.7 ps, top mean 333.6 ps | flat timing, run P3; `make top-output-clock` on run P3's top |
+| core skew through the hierarchy | 100 ps between exchanging top and lane flops | means 547.4 ps (top) and 570.0 ps (lanes) at SS, 333.6 and 396.7 ps at FF; the script's all-register skew counts the enable flops at the tree's root and fails (552.1 ps, listed) | flat timing, run P3 |
+| `lms_clk` insertion | 420 ps, within 80 ps of `core_clk` | 542.8 to 567.5 ps at SS (mean 554.1 ps, 6.7 ps from `core_clk`'s top mean; missed, listed); FF 322.2 to 348.1 ps | flat timing, run P3 |
+| clock transition | 60 ps | the top's and the lane's `clocks` checks passed; 39.2 ps at the top in run O, 31.3 ps in the lane | run O; run P3 (the top's check passed) |
+| top routing, DRC, LVS | clean | routing (5 of 5), DRC (the deck on 303 of 1,512 windows; 192,419 markers in 18 rules that stock blocks break too, not judged) and LVS checks passed; the flow of `3f3cfbe`: 0 opens, shorts and rule violations (run C) | run P3; run C |
+| static IR drop | 0.8% lane, 2.2% top | lane 0.48%; top 1.72% | run O (lane); run P3 (top) |
+| power | none | lane 10.47 mW; top 127.4 mW, the lanes counted with their own runs (TT, bench workload) | run O (lane); run P3 (top) |
+| SLVT share at each level | at most 25% | lane 0% (LVT 58.3%); top 68 cells, 0.3% (LVT 32.0%) | `scripts/check_vt_share.py`, run O (lane), run P3 (top) |
 | lane utilization | plan 54% at placement | 53.9% placed, 61.3% routed (cells without fill); 65.7% routed with the chains in position order | run H; variant `hc2` ([record](runs/cal_lane_scan_order.rst)) |
 | channels between lanes | 12 um (plan), lane pitch 91 um | 11.7 um, lane pitch 90.3 um | the top's floorplan |
 | die area | lane 6,100 to 6,300 um2, top at most 146,000 um2 | lane 6,198.7 um2 (78.6 x 78.8 um), top 144,639 um2 | sign-off runs of run O |
-| cells | about 190,000 placed cells and 8 SRAMs | 186,244 placed cells (8 lanes of 20,164 and the top's 24,932, with 18,766 buffers and 10,477 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run O |
+| cells | about 190,000 placed cells and 8 SRAMs | 186,150 placed cells (8 lanes of 20,164 and the top's 24,838, with 18,671 buffers and 10,478 hold cells; fill, decap and tap apart) and 8 SRAMs | `make size`, run P3 |
 | latency, capture to output FIFO | at most 8 lane cycles | 6 to 7 | `scripts/check_latency.py` |
-| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass | sign-off crossings, then `scripts/check_clock_matrix.py`, run O |
-| scan chains shift | every chain | 37 of 37 chains, 42,713 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run O |
+| crossings against the clock matrix | no unlisted crossing or exception | lane: pass; top: pass | sign-off crossings, then `scripts/check_clock_matrix.py`, run O; run P3 (top) |
+| scan chains shift | every chain | 37 of 37 chains, 42,713 flops (the gated `scan_out` ports pass the chains in shift) | `scripts/scan_shift.py`, run P3 |
 
 The lane misses the requirements' estimate of about 22,000 cells: it has
 17,711 cells after synthesis, before scan and timing repair, about 20% under
@@ -154,32 +155,32 @@ their inputs as flat timing does (run H: sign-off -20.5 ps, flat timing
 -21.0 ps on the same path), and the views handed off carry the transition
 limits of the lane's own sign-off at every input. The hand-off views build
 from the routed databases (`make views`). The top signed off from a clean
-checkout on the RTL of `4872d8b` (run N); on the RTL of `13fed8a` (run O)
-it meets setup and hold and every transition limit but fails sign-off's
-macros check and flat timing's lane core clock insertion (below).
+checkout on the RTL of `4872d8b` (run N). On the RTL of `13fed8a` its
+layout of run P, with the route ECO of `9cf7bd2`, signs off (run P3,
+`SIGNOFF PASS`, 28 checks), and flat timing meets every row but the
+listed core clock targets.
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- The top of run O fails sign-off's macros check: the lane abstract in the
-  top's database differs from the final lane's abstract in 9 places, its
-  obstructions on LVTN, LVTP, RVTN, RVTP, M1 and 4 more. `make signoff`
-  places the top beside the lane's route with views of the placed lane
-  (`LANE_VIEW_SOURCE`), and from the tree step on it reads the final lane's
-  timing views, not its abstract; in run N the two abstracts agreed, in run
-  O they do not. Since `d8fb528` one abstract serves the placed and the
-  routed lane (the used layers blocked over the lane's core widened by
-  54 nm), byte for byte the same from run P's two lane databases, and the
-  macros check passed on run P's top.
-- The top of run P fails sign-off's routing check: one `Lef58EolKeepOut`
-  and `Metal_Spacing` marker on M4 between `VDD` and `net12454` at
-  (321.543, 89.889) um, where the router counted no violation. A scripted
-  ECO that reroutes that net on the final database has not been written.
-- Flat timing of run O fails the lanes' core clock insertion at SS: lanes 4
-  and 5 reach 603.9 and 600.6 ps against 600 ps (550.1 to 603.9 ps over
-  all lanes; run N: 540.6 to 596.6 ps), with setup and hold met. The top's
-  sign-off `clocks` check passed. With the clock ECO of `e72051f`
-  (`core_trunk_10` to SLVT, `core_trunk_8` to RVT), run P's top meets the
-  row: 550.6 to 585.6 ps ([record](runs/clean_signoff.rst)).
+- No `make signoff` from a clean checkout has yet signed off both levels
+  of the RTL of `13fed8a`. Run O's top failed the macros check (the lane
+  abstract in the top's database differed from the final lane's), which
+  `d8fb528` mends with one abstract for the placed and the routed lane;
+  run P's first attempt stopped at the top's global route with 2
+  overflows, which `d8fb528` mends with 50 passes; its second attempt, in
+  the same clone with the lane reused, failed sign-off's routing check on
+  one M4 marker between `VDD` and `net12454`, which the router's report
+  did not count, and which the route ECO of `9cf7bd2` mends on that
+  layout (run P3). A clean-checkout `make signoff` of the current commit
+  has not ended; run P's and run P3's steps add up to about 5 hours 15
+  minutes on this machine.
+- The route ECO (`flow/cal_top/route_eco.tcl`, part of `make signoff`)
+  redraws one net by name and coordinates, found from run P's sign-off
+  report: it holds for that build only, and stops the flow
+  (`FLW-0916`) on any other. A build whose top differs needs its own
+  edits or `ROUTE_ECO_NETS` empty. The router's checker, run over the whole
+  top, lists several hundred markers that move with its tiling, so the
+  stage does not find such errors unaided.
 
 - The spurious `sts_drop` and `wt_credit` pulses of the lane reset's race
   and the APB reset's synchronizer have no test that fails on the earlier
@@ -294,6 +295,7 @@ top's clock ECO and checks at `cec8771`, run N, alone on the machine,
 netlist, SPEF, SDC of both modes) of each level into `build/views`, `make
 size` counts the placed cells, and `make flat-timing`, `make lane-clocks`,
 `make lane-converter-timing`, `make top-grt-repair`, `make top-vt-eco`,
+`make top-route-eco`,
 `make top-eco`, `make top-output-clock` and `make top-picture-gds` run those
 steps alone.
 
