@@ -901,3 +901,18 @@ lane in runs O and P, the top in run P3. No one ``make signoff`` from a
 clean checkout has yet passed both: run P's top was built in the clone of
 its first attempt at ``d8fb528`` with the lane reused, and run P3 ran the
 route ECO and the checks on it by hand.
+
+Run Q
+-----
+
+A fresh clone of ``37c1678``, with ``build/`` empty, started ``make signoff
+NUM_CORES=12 CHECK_CORES=3 TOP_CHECK_CORES=8 SIGNOFF_FLAGS=--record`` at
+05:10 on the clock, with CI beside it for its first 25 minutes. As this
+record was written (07:50), the lane had signed off (``SIGNOFF PASS
+cal_lane: 26 passed``, ``CLOCK MATRIX PASS``, lane SLVT 0%, LVT 58.3%), and
+the top was in its detailed route. The lane's ``6_final.odb`` and the top's
+``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and
+``5_1_grt.odb`` are byte for byte those of run P (second attempt), by
+``md5sum``, so the route ECO's edit, written from run P's sign-off report,
+meets the same database. The run had not ended when this record was
+written; its end falls near the session's limit.

@@ -171,9 +171,12 @@ Open (the misses are rows of `signoff/pending` with their figures):
   the same clone with the lane reused, failed sign-off's routing check on
   one M4 marker between `VDD` and `net12454`, which the router's report
   did not count, and which the route ECO of `9cf7bd2` mends on that
-  layout (run P3). A clean-checkout `make signoff` of the current commit
-  has not ended; run P's and run P3's steps add up to about 5 hours 15
-  minutes on this machine.
+  layout (run P3). Run Q, `make signoff` from a clean clone of `37c1678`,
+  signed off the lane (`SIGNOFF PASS`, 26 checks) and rebuilt the lane and
+  the top through global routing byte for byte as run P did; it had not
+  ended when this file was last written ([record](runs/clean_signoff.rst)).
+  Run P's and run P3's steps add up to about 5 hours 15 minutes on this
+  machine.
 - The route ECO (`flow/cal_top/route_eco.tcl`, part of `make signoff`)
   redraws one net by name and coordinates, found from run P's sign-off
   report: it holds for that build only, and stops the flow
