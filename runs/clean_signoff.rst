@@ -914,5 +914,15 @@ the top was in its detailed route. The lane's ``6_final.odb`` and the top's
 ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and
 ``5_1_grt.odb`` are byte for byte those of run P (second attempt), by
 ``md5sum``, so the route ECO's edit, written from run P's sign-off report,
-meets the same database. The run had not ended when this record was
-written; its end falls near the session's limit.
+meets the same database.
+
+Run Q ended at 10:09 with exit status 0: ``SIGNOFF PASS cal_lane: 26
+passed`` and ``SIGNOFF PASS cal_top: 28 passed`` (DRC 2,744 s), ``CLOCK
+MATRIX PASS`` at both levels, ``SCAN SHIFT PASS`` (37 chains, 42,713
+flops), VT share passed at both levels, and flat timing met every row but
+the listed ``top_core_clock`` rows. The route ECO redrew ``net12454`` with
+0 markers naming it. The clock ECO's database and the top's ``6_final.odb``
+are byte for byte run P3's, and the figures that its ``--record`` wrote
+equal ``runs/signoff.csv`` (runs P and P3), so every figure of run P3 holds
+for run Q. This is the first ``make signoff`` from a clean checkout that
+signs off both levels of the RTL of ``13fed8a``.

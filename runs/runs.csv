@@ -137,4 +137,5 @@ cal_top_flat_d8fb528,2026-12-24,cal_top,flat timing (routed),0.0232,,0.0076,,,,"
 cal_top_route_eco_9cf7bd2,2026-12-25,cal_top,route ECO,,,,,0,,"run P3: route_eco.tcl on run P's clock ECO database redrew net12454's dip (11 statements replaced by 7); the router's checker over its box named it in 0 markers"
 cal_top_signoff_9cf7bd2,2026-12-25,cal_top,sign-off (whole),0.0251,,0.0076,0,0,3519.5,"run P3 (run P's top at 9cf7bd2, run P's clone): SIGNOFF PASS cal_top, 28 passed; routing 5 of 5, drc 3 of 3 (303 windows), macros 11 of 11, slack 45 of 45; 186150 placed cells; 127.4 mW; IR 1.72%"
 cal_top_flat_9cf7bd2,2026-12-25,cal_top,flat timing (routed),0.0232,,0.0076,,,,"run P3: every row met but those of top_core_clock (open); lanes' core flops 550.6 to 585.6 ps at SS; SS setup +23.2 hold +26.8; FF setup +289.4 hold +7.6"
-cal_lane_signoff_37c1678,2026-12-25,cal_lane,sign-off (whole),,,,,,,"run Q, clean clone of 37c1678: SIGNOFF PASS cal_lane, 26 passed; CLOCK MATRIX PASS; 6_final.odb byte for byte run P's"
+cal_lane_signoff_37c1678,2026-12-25,cal_lane,sign-off (whole),0.1356,,0.0082,,,3534.8,"run Q, clean clone of 37c1678: SIGNOFF PASS cal_lane, 26 passed; CLOCK MATRIX PASS; 6_final.odb byte for byte run P's"
+cal_top_signoff_37c1678,2026-12-25,cal_top,sign-off (whole),0.0251,,0.0076,0,0,3519.5,"run Q, clean clone of 37c1678: make signoff exit status 0; SIGNOFF PASS cal_top, 28 passed; 6_final.odb byte for byte run P3's; figures equal run P3's"

@@ -11,20 +11,14 @@ lanes, updates 128 accumulators a channel by sign-data LMS in eight
 
 ![routed top of run P3, run P's top with the route ECO of `9cf7bd2` (variant base_vt_ck, make top-picture-gds), with the lanes' layout merged: lanes in the bottom leg, SRAMs in the left leg, the core trunk in red, the notch empty](runs/pictures/cal_top_routed.png)
 
-**Both levels pass `signoff` on the RTL of `13fed8a`, but not yet from one
-clean checkout. The lane: `make signoff` from a clean clone of `13fed8a`
-(run O) and of `e72051f` (run P) ended `SIGNOFF PASS` for the lane (26
-checks). The top: run P3, run P's top with the route ECO of `9cf7bd2`
-(`make top-route-eco`, then the top's checks of `make signoff`, in run P's
-clone), ended `SIGNOFF PASS cal_top: 28 passed` (setup +25.1 ps at SS, hold
-+7.6 ps at FF, DRC, routing and LVS clean), and its flat timing meets every
-row but the listed core clock targets (`top_core_clock` in
-`signoff/pending`). Run P's top was built anew at `d8fb528` in the clone of
-its first attempt, whose lane it reused, so no single `make signoff` from a
-clean checkout has yet signed off both levels of this RTL; the last that
-did is run N, of the RTL of `4872d8b`. The figures below name their runs:
-the lane's come from run O (run P's equal them), the top's from run P3 at
-`9cf7bd2`.**
+**Both levels pass `signoff` on the RTL of `13fed8a` from a clean checkout:
+`make signoff` from a clean clone of `37c1678` (run Q) ended `SIGNOFF PASS`
+for the lane (26 checks) and the top (28 checks), exit status 0. The top's
+flat timing meets every row but the listed core clock targets
+(`top_core_clock` in `signoff/pending`). Run Q's databases are byte for byte
+those of runs P and P3, so the figures below, which name runs O, P and P3,
+hold for run Q: the lane's come from run O (runs P and Q equal them), the
+top's from run P3.**
 
 The RTL was released again at `13fed8a`, which the interface specification
 names under "RTL freeze" ([record](runs/rtl_release_13fed8a.rst)). The lane
@@ -84,7 +78,9 @@ top-output-clock` and `make top-picture-gds` ran on its top after them.
 `make lane-converter-timing` ran in run O's clone after it; `make release`
 did not run on runs O to P3. `runs/signoff.csv` holds the figures that run
 P's and run P3's `--record` wrote (the lane's of run P's second attempt, the
-top's of run P3). Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
+top's of run P3); run Q's `--record` wrote the same figures. Run Q is
+`make signoff` from a clean clone of `37c1678`, whose databases are byte
+for byte those of runs P and P3. Run N is `make signoff` from a clean clone of `27265fe` (the RTL of
 `4872d8b`), whose figures equal those of run M's top at `cec8771`; run M is
 `make signoff` from a clean clone of `f810cd1`. Runs before M built
 the RTL of `ac7cde9`: run L is `make signoff` from a clean clone of
@@ -99,7 +95,7 @@ their figures are in the records of `runs/`. RTL freeze stands at
 | target (requirements, limits) | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed (lock and record not applicable in the clone); release build: 27 passed, and `--release` 28 passed | run O (`make signoff`, clean clone of `13fed8a`); release build |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (lock, frozen, antenna, rebuilt, faults and record not applicable in the clone): slack 45 of 45, electrical 13 of 13, clocks 22 of 22, macros 11 of 11, routing 5 of 5, DRC, LVS, IR, power, bench, coverage, mutants, gate simulation, equivalence and crossings passed; run O: `SIGNOFF FAIL` on the macros check, 27 passed; run P, second attempt: `routing` failed on one M4 spacing marker (`VDD` and `net12454`), which the route ECO of `9cf7bd2` mends | run P3 (run P's top at `9cf7bd2`); run O; run P |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (lock, frozen, antenna, rebuilt, faults and record not applicable in the clone): slack 45 of 45, electrical 13 of 13, clocks 22 of 22, macros 11 of 11, routing 5 of 5, DRC, LVS, IR, power, bench, coverage, mutants, gate simulation, equivalence and crossings passed; run O: `SIGNOFF FAIL` on the macros check, 27 passed; run P, second attempt: `routing` failed on one M4 spacing marker (`VDD` and `net12454`), which the route ECO of `9cf7bd2` mends | run P3 (run P's top at `9cf7bd2`) and run Q (clean clone of `37c1678`, the same layout byte for byte); run O; run P |
 | output throughput | 32,000 samples per 1,000 core cycles | 32,000 | bench workload run, both levels, run O |
 | bench, coverage | pass; 90% lines and branches | pass; lane 100% lines and 100% branches; top 99.3% and 98.7% | sign-off runs of run O (lane) and run P3 (top) |
 | mutants | 26 of 30 and 14 of 20 control | lane 28 of 30 and 19 of 20 (survivors 5, 18 and 97), top 29 of 30 and 19 of 20 caught, with one equivalent in each draw (survivor 19, and survivor 110: the `test_mode` select of lane 0's `u_core_caught_reset` stuck at 0, which functional mode cannot show); run P3's top: the same | sign-off runs of run O; run P3 (top) |
@@ -155,28 +151,13 @@ their inputs as flat timing does (run H: sign-off -20.5 ps, flat timing
 -21.0 ps on the same path), and the views handed off carry the transition
 limits of the lane's own sign-off at every input. The hand-off views build
 from the routed databases (`make views`). The top signed off from a clean
-checkout on the RTL of `4872d8b` (run N). On the RTL of `13fed8a` its
-layout of run P, with the route ECO of `9cf7bd2`, signs off (run P3,
-`SIGNOFF PASS`, 28 checks), and flat timing meets every row but the
+checkout on the RTL of `4872d8b` (run N) and on the RTL of `13fed8a`
+(run Q, a clean clone of `37c1678`, `SIGNOFF PASS` at both levels, its
+layout byte for byte run P3's), and flat timing meets every row but the
 listed core clock targets.
 
 Open (the misses are rows of `signoff/pending` with their figures):
 
-- No `make signoff` from a clean checkout has yet signed off both levels
-  of the RTL of `13fed8a`. Run O's top failed the macros check (the lane
-  abstract in the top's database differed from the final lane's), which
-  `d8fb528` mends with one abstract for the placed and the routed lane;
-  run P's first attempt stopped at the top's global route with 2
-  overflows, which `d8fb528` mends with 50 passes; its second attempt, in
-  the same clone with the lane reused, failed sign-off's routing check on
-  one M4 marker between `VDD` and `net12454`, which the router's report
-  did not count, and which the route ECO of `9cf7bd2` mends on that
-  layout (run P3). Run Q, `make signoff` from a clean clone of `37c1678`,
-  signed off the lane (`SIGNOFF PASS`, 26 checks) and rebuilt the lane and
-  the top through global routing byte for byte as run P did; it had not
-  ended when this file was last written ([record](runs/clean_signoff.rst)).
-  Run P's and run P3's steps add up to about 5 hours 15 minutes on this
-  machine.
 - The route ECO (`flow/cal_top/route_eco.tcl`, part of `make signoff`)
   redraws one net by name and coordinates, found from run P's sign-off
   report: it holds for that build only, and stops the flow
